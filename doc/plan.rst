@@ -1,0 +1,774 @@
+Urbania-WPE specification
+=========================
+
+Urbania-WPE estimates the rolling-shutter warp of each camera frame. It matches
+8x8 blocks of the current quarter-resolution luma frame against the reference
+frame around an offset predicted from the gyro, turns every accepted match into
+two homography equations for its row band, and at frame end solves one
+smoothness-regularized system for the eight coefficients of every band. The
+block is one flat level, ``wpe`` (top module ``wpe_top``), closed in ASAP7 at
+690 ps (1.45 GHz) at SS, 0.63 V, 100 C, with 45 SRAM macros and about 80,000
+placed cells.
+
+This document is the specification that the reference model, the RTL and the
+testbench are written from. The ports, registers and stream formats are listed
+in the interface description (doc/interface.rst), and every rule there is part
+of this specification.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 8 to 40, built at 32
+     - SAD lanes, set in the design package
+   * - ``P``
+     - ceil(153 / ``LANES``)
+     - passes per block (5 at 32 lanes)
+   * - W
+     - 32 to 1024, multiple of 32
+     - frame width in pixels (register ``WIDTH``)
+   * - H
+     - 8 to 64, multiple of 8
+     - band height in rows (register ``BAND_HEIGHT``)
+   * - B
+     - 1 to 16
+     - bands per frame (register ``BAND_COUNT``)
+   * - Hf = B x H
+     - 16 to 1024
+     - frame height in rows
+   * - NB = W / 8
+     - 4 to 128
+     - blocks per strip, and 64-bit words per row
+   * - NS = Hf / 8
+     - 2 to 128
+     - strips per frame
+   * - n = 8 x B
+     - 8 to 128
+     - unknowns of the frame-end system
+
+A frame whose settings break any of these ranges is refused (see Frame
+sequencing). The smallest accepted frame is 32 x 16 pixels, the smallest area
+that holds one search region of 16 rows by 32 pixels.
+
+
+Clocks, resets and cycle convention
+-----------------------------------
+
+``core_clk`` (690 ps) runs everything except the register ring node, which runs
+on ``ring_clk`` (10 ns, asynchronous). Cycles are counted in ``core_clk``.
+Edge n ends cycle n-1 and starts cycle n. A register loaded at edge n holds its
+new value during cycle n. A stream transfer "at edge n" means that valid and
+ready were both high during cycle n-1.
+
+Configuration reaches the core as one bundle through a four-phase crossing, and
+frame status returns to the ring domain the same way (see Register ring and
+crossings). The core-domain logic never waits on a ring read.
+
+
+Streams
+-------
+
+Both luma inputs carry eight pixels a beat, pixel 0 in bits 7:0, rows in raster
+order. ``tuser`` marks the first beat of a frame and ``tlast`` the last beat of
+a row. Each stream has a two-entry skid buffer at its port. Its ready output is
+a register: it is high in a cycle when the buffer held fewer than two beats at
+the start of that cycle, the core has received a configuration since its last
+reset, and the core is not entering reset. A beat accepted at edge n can be
+consumed by the logic behind the buffer from cycle n on (written into a bank
+at edge n+1 at the earliest, see Input stage).
+
+The gyro port carries one sample a beat, with the same two-entry buffer. The
+output stream carries three 128-bit beats for each band (see Output).
+
+
+Frame sequencing
+----------------
+
+A frame passes four events, each at a defined cycle.
+
+1. **Input start.** The cycle in which the two ``tuser`` beats are consumed
+   together, one from each luma stream (see Input stage). The frame's settings
+   are taken here from the newest configuration received by the core, and
+   travel with the frame through every later stage. A configuration committed
+   during a frame therefore applies from the next frame whose input starts
+   after it arrives.
+2. **Matcher start.** The first cycle after the frame's input start in which
+   the previous frame's last output beat has been accepted (at an edge no
+   later than the start of that cycle). There is no previous frame
+   after a core reset. At the matcher start the statistics clear their
+   per-band written flags, the matcher releases the seed-table half of the
+   previous frame, and the frame's settings become the frame settings used by
+   the matcher, the statistics and the solver.
+3. **Frame end.** 8 x P + 96 cycles after the issue of the frame's last block
+   (see Matcher). The solver starts here. The statistics have finished all
+   updates of the frame by then.
+4. **Results done.** The edge at which the frame's last output beat is
+   accepted. The frame status is captured here and sent to the ring domain.
+
+The first block of a frame is therefore matched only after every result of the
+previous frame has left the block (design review R8). The solver of one frame
+and the input of the next overlap. The next frame's streams are back-pressured,
+never dropped.
+
+A frame is refused when at input start its settings break a range of the
+parameter table. Its beats are then consumed and dropped on each luma stream
+until the next ``tuser``. At its matcher start it releases the previous seed
+half and is finished at once. It produces no output beats. Its status is
+captured at its matcher start with the refused flag set.
+
+
+Input stage
+-----------
+
+The current stream fills the strip buffer, eight banks of 128 words, where row
+y of the frame is held in bank y mod 8, word w (pixels 8w to 8w+7). The
+reference stream fills the window buffer, sixteen banks of 128 words, where row
+r is held in bank r mod 16, word w. Each luma stream has a writer that looks at
+the head beat of its skid buffer once a cycle and either writes it, drops it or
+leaves it waiting. Writing or dropping removes the beat from the buffer. A beat
+written in cycle n loads the bank's address register at edge n+1 (the write's
+cycle 0) and the macro stores it at edge n+2.
+
+The writers count beats by the frame's width and height. ``tlast`` is not used
+for counting. A ``tlast`` that does not fall on the last beat of a row, or a
+``tuser`` on any beat but the first of a frame, sets the frame's framing-error
+status flag and is otherwise ignored.
+
+**Alignment.** After a core reset each writer drops beats, one a cycle, until
+its head beat carries ``tuser``. A ``tuser`` beat is consumed only together
+with the other stream's ``tuser`` beat, in the first cycle in which the input
+of the previous frame is complete on both streams (all rows of both streams
+written or dropped), a configuration has been received, and both beats can be
+written (or, for a refused frame, dropped) under the rules below. This keeps
+the two streams paired frame by frame, also after a reset that fell between a
+reference frame start and the matching current frame start.
+
+**Bank ports.** Each bank has one port. A read issued by the matcher has
+priority. A write whose cycle 0 would fall in a cycle in which the matcher
+reads that bank waits. The matcher reads all strip banks in a block's issue
+cycle t, and all window banks in cycles t to t+3.
+
+The writer rules refer to the matcher's state in the same cycle: its frame fm,
+its current strip s_m and that strip's window top T (see Matcher). T is unset
+from the matcher start of a frame until the first strip's window top is in
+force. The freed counts grow as blocks of the current strip issue:
+
+* ``freed_c`` in cycle n is the number of blocks of strip s_m issued at a cycle
+  no later than n. It is NB once the strip's last block has issued.
+* ``freed_w`` in cycle n is wa_j of the latest block j of strip s_m issued at a
+  cycle no later than n (words below it are free). From cycle t_L + 3, where
+  t_L is the issue of the strip's last block, every word is free.
+
+Frame fm is finished once its last block has issued. A refused frame is
+finished from its matcher start, and counts as having every word free. After a
+core reset the matcher counts as being on such a finished frame, and the
+writers' first frame is fm + 1. The beats of a refused frame are dropped
+whatever the table says.
+
+**Current writer.** The head beat is row y of frame fw, strip sw = y div 8,
+word w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Action
+   * - fw = fm, T set, sw = s_m
+     - write
+   * - fw = fm, T set, sw = s_m + 1
+     - write if w < ``freed_c``, else wait
+   * - fw = fm, T set, sw > s_m + 1
+     - wait
+   * - fw = fm, T unset
+     - write if sw = 0, else wait
+   * - fw = fm + 1, frame fm finished
+     - write if sw = 0 and w < ``freed_c``, else wait
+   * - fw = fm + 1, frame fm not finished
+     - wait
+
+**Reference writer.** The head beat is row r of frame fw, word w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Action
+   * - fw = fm, T set, r < T
+     - drop
+   * - fw = fm, T set, s_m is the frame's last strip, r > T + 15
+     - drop
+   * - fw = fm, T set, T <= r <= T + 15
+     - write
+   * - fw = fm, T set, T + 16 <= r <= T + 23
+     - write if w < ``freed_w``, else wait
+   * - fw = fm, T set, r > T + 23
+     - wait
+   * - fw = fm, T unset
+     - write if r <= 15, else wait
+   * - fw = fm + 1, frame fm finished
+     - write if r <= 15 and w < ``freed_w``, else wait
+   * - fw = fm + 1, frame fm not finished
+     - wait
+
+A write that the table allows still waits while its bank is being read. The
+reference writer runs at most eight rows ahead of the current window. That
+rule makes every window position independent of stream timing, so results
+depend only on the data and the settings.
+
+
+Seeder
+------
+
+A gyro sample is a 64-bit beat: bit 63 marks the first sample of a frame, bits
+62:48 hold the current-frame row at which the sample applies (unsigned), bits
+47:24 the vertical rate and bits 23:0 the horizontal rate (signed, 1/256 pixel
+a sample). The seeder keeps two 32-bit saturating accumulators (x, y) and a
+next-band index nb.
+
+* After a core reset, samples are dropped until one has bit 63 set.
+* A frame-start sample first finishes the previous frame, if any, by writing
+  the remaining bands nb to B-1 with the final accumulators, then switches to
+  the other half of the seed table. It waits until every seed-valid flag of
+  that half is clear. It then clears the accumulators, sets nb = 0, takes the
+  newest received configuration for its band geometry, and is handled as an
+  ordinary sample. The first frame after a reset uses half 0 and does not
+  switch.
+* An ordinary sample at row R writes band nb while nb < B and R >= nb x H +
+  H/2 (one band a cycle, the port's ready held low meanwhile), then adds its
+  rates to the accumulators.
+* A written seed is the accumulator pair saturated to 23 bits each (Q14.8),
+  stored as {y, x} in word 16 x half + band of the 32x46 seed table, and sets
+  that band's seed-valid flag.
+* With a refused geometry the seeder writes nothing for the frame.
+
+The matcher reads a seed as integers sx = (x + 128) >>> 8 and sy = (y + 128)
+>>> 8, each clamped to [-1024, 1023]. Frame f since a core reset (counting
+refused frames) uses half f mod 2 on both sides. At its matcher start, frame f
+clears the seed-valid flags of half (f - 1) mod 2.
+
+
+Matcher
+-------
+
+Strip s of the frame covers rows 8s to 8s+7 and belongs to band b = (8s) div
+H. Block j of the strip covers pixels 8j to 8j+7.
+
+**Strip start.** Strip s starts in cycle c0: the matcher start for s = 0, and
+the cycle after the issue of strip s-1's last block otherwise. In the first
+cycle c >= c0 in which the seed-valid flag of band b (in the frame's half) is
+set, the seed is read, and from cycle c+4 the strip's window top is in force:
+
+* T_0 = min(max(sy - 4, 0), Hf - 16)
+* T_s = min(max(8s + sy - 4, T_(s-1) + 8), Hf - 16) for s >= 1
+* sy_eff = T_s - 8s + 4
+
+The window rows of strip s are T_s to T_s + 15. T_s >= T_(s-1) + 8 holds
+except at the bottom of the frame, because the reference writer may already
+have overwritten the rows below that.
+
+**Horizontal clamp.** For block j, sx_eff = min(max(sx, 8 - 8j), W - 16 - 8j),
+so that no pixel outside the frame is compared. The region read for block j
+starts at word wa_j = (8j + sx_eff - 8) div 8, and ox_j = 8j + sx_eff - 8 -
+8 wa_j (0 to 7) is the region column of offset dx = -8. A block is counted as
+clamped when |sx - sx_eff| > 8 or |sy - sy_eff| > 4, that is when its search
+no longer contains the seed.
+
+**Issue.** Block j of the current strip issues in the first cycle t in which
+all of the following hold:
+
+* t >= t_prev + 8 x P, where t_prev is the issue of the previous block (of any
+  strip or frame since the reset)
+* the strip's window top is in force
+* the current writer has written word j of all eight rows of the strip with
+  write cycle 0 no later than t - 1
+* the reference writer has written words wa_j to wa_j + 3 of rows T_s to
+  T_s + 15 with write cycle 0 no later than t - 1
+
+**Read pipeline.** Cycle t loads the address registers of the eight strip
+banks (word j) and of the sixteen window banks (word wa_j). The window read
+continues with words wa_j + 1 to wa_j + 3 in cycles t+1 to t+3. Every read has
+a latency of three cycles: address register (cycle 0), macro access (edge 1),
+bank select and read register (edge 2), lane operand register (edge 3). The
+bank select maps window row T_s + i, held in bank (T_s + i) mod 16, onto region
+row i. The block's operands (its 8x8 pixels and the region of 16 rows by 32
+pixels) are therefore complete in the operand registers in cycle t + 7.
+
+**Search.** The 153 offsets are k = 0 to 152 with dy = k div 17 - 4 and dx = k
+mod 17 - 8. Pass p (0 to P-1) gives lane l the offset k = p x ``LANES`` + l,
+and lanes with k > 152 are idle. A pass takes eight cycles, one block row a
+cycle. The SAD of offset k is
+
+  SAD(k) = sum over r, c in 0..7 of | cur(r, c) - region(r + dy + 4, ox + dx + 8 + c) |
+
+(14 bits). The passes of a block run while the next block's operands are read,
+so the block interval within a strip is exactly 8 x P cycles when the data
+is present.
+
+**Selection.** The best offset minimizes (SAD, |dx| + |dy|, k) in that order,
+so ties go to the offset nearest the seed (k = 76 first) and then to the
+smaller k. The second SAD is the smallest SAD among offsets with max(|dx -
+dx_best|, |dy - dy_best|) >= 2. The texture is
+
+  sum over r in 0..7, c in 0..6 of |cur(r, c+1) - cur(r, c)| + sum over r in 0..6, c in 0..7 of |cur(r+1, c) - cur(r, c)|
+
+(15 bits). A match is accepted when SAD_best < ``SAD_LIMIT``, texture >
+``TEXTURE_MIN`` and SAD_second > SAD_best + ``UNIQUE_MARGIN``.
+
+**Match record.** Every block gives a record to the statistics, at most 8 x P
++ 27 cycles after its issue: the band b, the accepted and clamped flags, SAD_best,
+and the match in band-centred pixels
+
+* X = 8j + 4 - W/2, Y = 8s + 4 - (b x H + H/2)
+* dxm = sx_eff + dx_best, dym = sy_eff + dy_best
+
+so that the block centre (X, Y) of the current frame is found at (X + dxm,
+Y + dym) of the reference frame.
+
+**Frame figures.** The matcher records the longest interval between
+consecutive issues within one strip (``ST_BLOCK_MAX``) and the cycles from the
+frame's first issue to its last issue plus 8 x P (``ST_MATCH_CYCLES``).
+
+
+Statistics
+----------
+
+Each record updates its band's counters: accepted matches (saturating at
+65,535) and clamped blocks (the same). An accepted record also updates the 45
+sums and, while fewer than 64 matches of the band are stored, the match store.
+
+**Equations.** With q = 8 + ``STAT_SHIFT``, X' = X + dxm and Y' = Y + dym,
+the two equation rows and right-hand sides are 32-bit signed fixed-point
+numbers with q fraction bits of the normalized coordinates u = X/256 and
+v = Y/256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Row 1
+     - Row 2
+   * - 0
+     - X << s
+     - 0
+   * - 1
+     - Y << s
+     - 0
+   * - 2
+     - 1 << q
+     - 0
+   * - 3
+     - 0
+     - X << s
+   * - 4
+     - 0
+     - Y << s
+   * - 5
+     - 0
+     - 1 << q
+   * - 6
+     - -((X X') >>> (8 - s))
+     - -((X Y') >>> (8 - s))
+   * - 7
+     - -((Y X') >>> (8 - s))
+     - -((Y Y') >>> (8 - s))
+   * - e
+     - dxm << s
+     - dym << s
+
+Here s = ``STAT_SHIFT`` and >>> is the arithmetic shift (floor). Row 1 is the
+x equation and row 2 the y equation of the homography, linearized as
+deviations g from the identity warp (see Solver).
+
+**Sums.** Sum n = 0 to 35 is N(i, j) for the upper triangle (i <= j) in row
+order ((0,0), (0,1) ... (0,7), (1,1) ... (7,7)). Sums 36 to 43 are r(0) to
+r(7) and sum 44 is the residual. One match adds
+
+* N(i, j) += sat(sat(a1_i x a1_j) + sat(a2_i x a2_j))
+* r(i) += sat(sat(a1_i x e1) + sat(a2_i x e2))
+* residual += sat(sat(e1 x e1) + sat(e2 x e2))
+
+where each product and each sum saturates to a signed 32-bit result. A
+product is formed from its low 32 bits and flags overflow from the operands'
+leading digits, as described in Gok, "Integer multiplication with overflow
+detection or saturation" (Lehigh University, 2000), chapter 4. Any saturation,
+of a product or of a sum, sets the band's saturated flag. The fixed point is
+chosen so that saturation is an error, not normal operation: at
+``STAT_SHIFT`` = 0 a frame 1,024 pixels wide, with every block of a 64-row band
+accepted and displacements up to 64 pixels, stays several times below the
+limit. Software raises ``STAT_SHIFT`` for narrow frames to keep precision.
+
+**Layout and read-modify-write.** Word w (0 to 22) of band b holds sums 2w
+(bits 31:0) and 2w+1 (bits 63:32); the high half of word 22 is zero. Word w
+lies in sum bank (w div 2) mod 4 at address 8b + 2 (w div 8) + (w mod 2). A match issues its 23
+words in order on consecutive cycles. Each update has the fixed latency of four
+cycles: address register (cycle 0), read (edge 1), read register (edge 2), add
+and saturate (edge 3) and write (edge 4), the write taking the bank's port in
+cycle 4. With this bank order a bank is read in two consecutive cycles and
+written four cycles later, so reads and writes never meet, and matches may
+follow each other every 23 cycles. They come at most every 8 x P >= 32 cycles.
+
+A per-band written flag in flops, cleared by reset and at the matcher start,
+marks the band as updated in this frame. The first update of a band in a frame
+writes the new terms instead of adding them, so the sum banks need no clearing
+and an unwritten band reads as zero.
+
+**Match store.** The m-th accepted match of band b (m < 64) is stored as one
+word in match bank m mod 8 at address 8b + m div 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - X (signed)
+   * - 18:11
+     - Y (signed)
+   * - 30:19
+     - dxm (signed)
+   * - 42:31
+     - dym (signed)
+   * - 56:43
+     - SAD_best
+   * - 63:57
+     - zero
+
+
+Solver
+------
+
+**Arithmetic.** All frame-end arithmetic is IEEE binary32 with round to nearest
+even. Subnormal operands are read as zero of the same sign and subnormal
+results are flushed to zero of the same sign. A NaN result is the quiet NaN
+0x7FC00000. Division is correctly rounded. Every operation below is one
+rounded operation, written fl(...), in the stated order. A product or sum with
+a zero constant from the structure of a matrix is never formed.
+
+**Unknowns.** Band b has eight unknowns g(b) in normalized band-centred
+coordinates (units of 256 pixels), the deviation of the band's homography from
+the identity: h1 = 1 + g1, h2 = g2, ..., h5 = 1 + g5, ..., h8 = g8, with
+
+  x' = (h1 u + h2 v + h3) / (h7 u + h8 v + 1), y' = (h4 u + h5 v + h6) / (h7 u + h8 v + 1).
+
+The unknown of index i = 8b + p is g(b)_(p+1).
+
+**Centre shift.** With d = H / 256, the warp of band b+1 moved to band b's
+centre is, to first order about the identity (renormalization included),
+g' = T g with T the identity plus these entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Value
+   * - T(0,7), T(3,6)
+     - d
+   * - T(2,1), T(5,4)
+     - -d
+   * - T(4,7)
+     - 2d
+   * - T(5,7)
+     - -d^2
+
+M = T^T T is the identity plus M(0,7) = M(3,6) = d, M(1,2) = M(4,5) = -d,
+M(1,1) = M(4,4) = M(6,6) = 1 + d^2, M(4,7) = 2d + d^3, M(5,7) = -d^2,
+M(7,7) = 1 + 5d^2 + d^4 (symmetric). For every legal H these values are exact
+in binary32. Working in deviations from the identity makes the smoothness
+penalty zero for a still scene (an affine shift of centre has a constant term
+that a linear T cannot carry).
+
+**System.** The frame minimizes the sum over bands of the data term, plus
+lambda |g(b) - T g(b+1)|^2 between neighbours, plus mu |g(b)|^2. Its matrix A
+(n x n, block tridiagonal, symmetric) and right-hand side r are, for rows
+i = 8b + p and columns j = 8b' + q with i >= j:
+
+* b = b': A(i, j) = fl(N(q, p)) then, if p = q, fl(. + mu), then if p = q and
+  b < B-1, fl(. + lambda), then if b > 0 and M(q, p) is not zero,
+  fl(. + fl(lambda x M(q, p))).
+* b = b' + 1: A(i, j) = -fl(lambda x T(q, p)) where T(q, p) is not zero, else 0.
+* r(i) = fl(r_b(p)).
+
+N and r_b are the band's sums converted with fl(float(sum) x 2^(-2q)); the
+conversion of a 32-bit integer to binary32 is rounded to nearest even. A band
+whose saturated flag is set, or which falls back (below), uses N = 0 and
+r_b = 0.
+
+**Factorization.** A = L D L^T is factored column by column with W = L D
+stored in place of L. Let f(i) = 8 x max(band(i) - 1, 0) be the first column
+of row i's envelope and last(j) = min(8 x (band(j) + 2), n) - 1 the last row of
+column j's. For j = 0 to n-1:
+
+1. acc_i = A(i, j) for i = j to last(j).
+2. For k = f(j) to j-1: l = fl(W(j, k) x R(k)); then for each i = j to
+   last(j) with f(i) <= k, in increasing i: acc_i = fl(acc_i - fl(W(i, k) x l)).
+3. D(j) = acc_j. The pivot fails when D(j) is not >= fl(2^-20 x A(j, j)).
+4. R(j) = fl(1 / D(j)); W(i, j) = acc_i for i = j+1 to last(j).
+
+When a pivot of band b fails for the first time, band b is assembled again
+with N = 0 and r_b = 0 and factored again from column 8b, and its fallback
+flag is set. A second failure of the same band sets its second-failure flag
+and the factorization goes on.
+
+**Substitution.** z_i = r(i) for all i. Forward, for k = 0 to n-1: y(k) =
+fl(z_k x R(k)), then for i = k+1 to last(k) with f(i) <= k, in increasing i:
+z_i = fl(z_i - fl(W(i, k) x y(k))). Backward, with s_i = +0 for all i, for
+k = n-1 down to 0: g(k) = fl(y(k) - fl(R(k) x s_k)), then for i = f(k) to k-1,
+in increasing i: s_i = fl(s_i + fl(W(k, i) x g(k))).
+
+**Coefficients.** Per band, in pixel units about the band centre: h1 =
+fl(1 + g1), h2 = g2, h3 = fl(g3 x 256), h4 = g4, h5 = fl(1 + g5), h6 =
+fl(g6 x 256), h7 = fl(g7 x 2^-8), h8 = fl(g8 x 2^-8).
+
+**Factor storage.** W(i, k) and R(i) of row i are stored in slot c = k - 8 x
+band(i) + 8 (W, 0 to 15) and c = i - 8 x band(i) + 8 (R) at address i of
+factor bank c div 2, bits 31:0 for even c and 63:32 for odd c.
+
+
+Evaluator
+---------
+
+For each band, after the substitution, the evaluator reprojects the band's
+stored matches (m = 0 to c_b - 1 in store order, c_b = min(accepted, 64))
+through the normalized warp hn (hn1 = fl(1 + g1), hn5 = fl(1 + g5), the rest
+equal to g), with u = X/256, v = Y/256, u' = (X + dxm)/256 and v' = (Y + dym)/256
+(all exact):
+
+* den = fl(fl(fl(hn7 x u) + fl(hn8 x v)) + 1)
+* ex = fl(fl(fl(fl(hn1 x u) + fl(hn2 x v)) + hn3) - fl(u' x den))
+* ey = fl(fl(fl(fl(hn4 x u) + fl(hn5 x v)) + hn6) - fl(v' x den))
+* e = fl(e + fl(fl(ex x ex) + fl(ey x ey))), from e = +0
+
+The band error is +0 when c_b = 0 and fl(fl(e x 65536) / float(c_b))
+otherwise, the mean squared algebraic reprojection error in square pixels. It
+is the error of the linearized equations, the geometric error scaled by the
+warp's denominator, which is within a fraction of a percent of it for the
+warps of a hand-held camera. The residual reported with it is fl(fl(float(sum
+44) x 2^(-2q)) x 65536).
+
+
+Frame-end timing
+----------------
+
+The solver is a fixed sequence whose length depends only on B, the match
+counts and the bands that fall back, so the reference model predicts it cycle
+for cycle. Counting from the frame end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - set-up
+     - 16
+   * - column j (each attempt)
+     - 48 + sum over k = f(j) to j-1 of max(m(j, k), 8), with m(j, k) the
+       number of rows i in j to last(j) with f(i) <= k
+   * - forward step k
+     - 16 + max(last(k) - k, 8)
+   * - backward step k
+     - 16 + max(k - f(k), 8)
+   * - evaluation of band b
+     - 32 + 8 x c_b, then its three beats are offered
+
+The steps follow each other without gaps, in the order set-up, columns 0 to
+n-1, forward steps 0 to n-1, backward steps n-1 to 0, and the evaluation of
+bands 0 to B-1. A column that fails its pivot is followed at once by the
+band's restart at column 8b. Band b's evaluation takes cycles E to E + 31 +
+8 c_b. Its three beats are then offered one a cycle from cycle E + 32 + 8 c_b,
+a beat entering the two-entry output buffer at the end of the cycle in which
+it is offered if the buffer held fewer than two beats at the start of that
+cycle, and waiting otherwise. The next band's evaluation starts in the cycle
+after its third beat entered. A beat that entered at edge x can be accepted at
+edge x+1 at the earliest. For a frame of 16 bands with full match stores the
+frame-end processing takes about 34,000 cycles, inside the budget of 2,500
+cycles a band.
+
+
+Output
+------
+
+Each band gives three beats, band 0 first: coefficients h1 to h4 (h1 in bits
+31:0), h5 to h8, then the status beat. ``out_tuser`` marks the frame's first
+beat and ``out_tlast`` its last. The status beat is listed in the interface
+description.
+
+
+Register ring and crossings
+---------------------------
+
+The ring node, its packet format and the register map are in the interface
+description. A write to ``COMMIT`` copies the configuration registers into a
+committed copy in the ring domain, while the configuration crossing is idle
+(otherwise once it becomes idle), and then sends the copy to the core. The
+core requests the bundle again after its own reset, and it is served from the
+committed copy, never from registers that software may be half way through
+writing. The committed copy returns to the register defaults on a ring reset.
+
+**Configuration crossing.** Four-phase: the ring domain holds the bundle
+stable and raises ``cfg_req``; the core samples the bundle in the cycle in
+which its two-stage synchronized ``cfg_req`` is first seen high and raises
+``cfg_ack``; the ring drops ``cfg_req`` on seeing ``cfg_ack``; the core drops
+``cfg_ack`` on seeing ``cfg_req`` low. The core's level ``cfg_need`` is high
+from its reset until it has received a bundle, and the ring starts a transfer
+when it is idle and sees it. The ring changes the bundle only at its own
+edges while ``cfg_req`` is low, and the core samples it within three core
+cycles of seeing ``cfg_req``, so the core clock must be at least four times
+the ring clock (14.5 times as built).
+
+**Status crossing.** The core loads its status bundle at results done (or at a
+refused frame's matcher start) only while its ``st_req`` is low and its
+synchronized ``st_ack`` is low, otherwise at the first cycle after that.
+The bundle's data registers have no reset and are held through a core reset,
+so a capture already under way in the ring domain reads stable data. The ring
+samples the bundle when its synchronized ``st_req`` is first seen high and
+raises ``st_ack``.
+
+A reset of one domain clears that domain's half of each crossing. Every
+combination was worked through: the other side either completes the handshake
+with stable data or sees the request fall and returns to idle, and a core
+reset in any cycle of a transfer is followed by a fresh bundle.
+
+
+Resets
+------
+
+Each reset input is synchronized in its own domain by two flip-flops, for
+assertion as well as release, so that a reset never changes an output between
+clock edges. In the first cycle in which the synchronized reset is seen, the
+port registers drop their ready and valid outputs (``cur_tready``,
+``ref_tready``, ``gyro_ready``, ``out_tvalid``, ``ring_out_valid``); the rest
+of the domain's logic is reset one cycle later. A beat accepted on the edge at
+which a ready or valid falls was taken by logic that was still running, and is
+then discarded by the reset. Every clock gate of a domain is forced open while
+its reset is asserted, so synchronous reset reaches gated state (design
+review R4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - Minimum length
+   * - ``core_rst_n`` alone
+     - Aborts the frames in progress, clears the core and its half of each
+       crossing, keeps the ring registers. On release the core requests the
+       configuration again and keeps its stream ready outputs low until it
+       arrives. Seed, sum, match and factor memories keep stale data that the
+       valid and written flags hide.
+     - 8 ``core_clk`` cycles
+   * - ``ring_rst_n`` alone
+     - Returns the registers and the committed copy to their defaults, drops
+       the packet in flight, and leaves the core running on its configuration.
+     - 8 ``ring_clk`` cycles
+   * - both
+     - Both of the above.
+     - both lengths
+
+While ``test_mode`` is high each reset passes straight from its port.
+
+
+Clock gating, scan and test
+---------------------------
+
+The SAD array, the statistics, the solver and evaluator, and the seeder run on
+clocks gated by ASAP7's ICG cell, enabled while they have work and forced open
+in reset. Each macro has its own gate, enabled only in its access cycles. Each
+gate's test enable is ``scan_en``. The clock gates, synchronizers and macros
+sit behind wrappers (``wpe_clock_gate``, ``wpe_sync``, ``wpe_reset_sync``,
+``wpe_sram_128x64``, ``wpe_sram_32x46``).
+
+The block has full scan with 16 chains: chains 0 to 14 in the core domain and
+chain 15 in the ring domain, so no chain crosses a clock, and no chain ends on
+a synchronizer's first stage. In ``shift`` mode ``scan_en`` and ``test_mode``
+are 1 and both clocks run at 100 MHz. ASAP7's scan flop has no asynchronous
+reset, so all state other than the synchronizers uses synchronous reset. The
+scan ports are declared in the RTL with ``scan_out`` tied low, and scan is
+inserted by the flow.
+
+
+Fixed latencies and throughput
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Latency
+   * - window or strip read, address register to lane operand register
+     - 3 cycles
+   * - block issue to complete operands
+     - 7 cycles
+   * - statistics read-modify-write, address register to write
+     - 4 cycles
+   * - block issue to match record
+     - at most 8 x P + 27 cycles
+   * - last block issue to frame end
+     - 8 x P + 96 cycles
+
+Within a strip a block issues every 8 x P cycles (40 at 32 lanes). A strip
+change stalls the lanes while the next strip's rows 1 to 7 arrive, because
+both buffers hold exactly one strip and both streams arrive in raster order:
+about 7 x NB cycles plus the pipeline (about 900 cycles at 1,024 pixels, 230
+at the 256-pixel test frame). A strip then takes about NB x 8 x P + 7 x NB
+cycles. The reference model gives both figures exactly.
+
+
+Floorplan and clocking
+----------------------
+
+The outline is a rectangle 1.5 times as tall as wide, sized from 63%
+utilization of standard cells and macros at the first synthesis. The 44 large
+macros stand in four abutted columns of eleven (237.6 um) with their pins
+facing a logic channel; the seed table sits at the north end of channel 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Orientation, faces
+     - Macros, north to south
+   * - A (west edge)
+     - mirrored, channel 1
+     - window banks 0 to 7, strip banks 0 to 2
+   * - B
+     - unmirrored, channel 1
+     - window banks 8 to 15, strip banks 3 to 5
+   * - C
+     - mirrored, channel 2
+     - strip banks 6 and 7, sum bank 0, factor banks 0 to 7
+   * - D (east edge)
+     - unmirrored, channel 2
+     - sum banks 1 to 3, match banks 0 to 7
+
+Channel 1 holds the SAD array and its buffers' logic, channel 2 the seeder,
+output, statistics, solver and evaluator. Channel widths follow the first
+synthesis's cell area by unit. The north edge carries the four wide
+interfaces, west to east: current luma, reference luma, gyro, output, each bus
+LSB first followed by its sideband and handshake signals, in the committed
+pin-order file. Clock, reset, ring and scan pins are on the west edge on M6.
+Signals route on M1 to M7; M8 and M9 carry power only.
+
+**Timing budget.** At SS a register-to-register path has about 550 ps for logic
+and wire after clock-to-output, setup, the 20 ps uncertainty and the 5%
+derate. The macros have a typical view only: their 218 ps access, derated by
+10%, is 240 ps, which leaves about 300 ps for the bank select and wire in the
+cycle after the access. Input ports leave 390 ps (current), 360 ps (reference)
+and 420 ps (gyro) inside the block, and outputs 325 ps, so every port is
+registered next to its pin. The ring's 4 ns budgets leave about 6 ns at
+100 MHz.
+
+**Power.** Static IR drop is held to 3% a rail with 1.8 mW added for each
+128x64 macro and 0.5 mW for the 32x46, on top of Liberty power. Each macro's
+clock is gated to its access cycles, because the kit charges 1.345 pJ on every
+macro clock edge (3.9 mW a macro at 1.45 GHz when ungated).

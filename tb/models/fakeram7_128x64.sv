@@ -1,0 +1,29 @@
+module fakeram7_128x64 (
+  output reg  [63:0] rd_out,
+  input  wire [6:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] mem [0:127];
+
+  // random contents at power-up, as a real array would hold
+  initial begin
+    for (int i = 0; i < 128; i++) begin
+      mem[i] = {$urandom, $urandom};
+    end
+  end
+
+  // one access a cycle; a write returns the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
