@@ -155,9 +155,10 @@ the two streams paired frame by frame, also after a reset that fell between a
 reference frame start and the matching current frame start.
 
 **Bank ports.** Each bank has one port. A read issued by the matcher has
-priority. A write whose cycle 0 would fall in a cycle in which the matcher
-reads that bank waits. The matcher reads all strip banks in a block's issue
-cycle t, and all window banks in cycles t to t+3.
+priority. The matcher decides a block's issue in cycle t and reads all strip
+banks in that cycle, and all window banks in cycles t to t+3, each read
+holding the bank's address register in the following cycle. A writer that
+would write a bank in a cycle in which the matcher reads that bank waits.
 
 The writer rules refer to the matcher's state in the same cycle: its frame fm,
 its current strip s_m and that strip's window top T (see Matcher). T is unset
@@ -295,9 +296,10 @@ all of the following hold:
 * the reference writer has written words wa_j to wa_j + 3 of rows T_s to
   T_s + 15 with write cycle 0 no later than t - 1
 
-**Read pipeline.** Cycle t loads the address registers of the eight strip
-banks (word j) and of the sixteen window banks (word wa_j). The window read
-continues with words wa_j + 1 to wa_j + 3 in cycles t+1 to t+3. Every read has
+**Read pipeline.** The issue in cycle t loads the address registers of the
+eight strip banks (word j) and of the sixteen window banks (word wa_j) at edge
+t+1. The window read continues with words wa_j + 1 to wa_j + 3 from the next
+three cycles' decisions. Every read has
 a latency of three cycles: address register (cycle 0), macro access (edge 1),
 bank select and read register (edge 2), lane operand register (edge 3). The
 bank select maps window row T_s + i, held in bank (T_s + i) mod 16, onto region
