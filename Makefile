@@ -1,0 +1,107 @@
+include tools/tools.mk
+
+DESIGN := wpe
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+export BUILD_DIR := $(BUILD)
+export THREADS
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SETTINGS := flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(BUILD)/platform/views.tcl
+CONSTRAINTS := constraints/wpe.sdc constraints/wpe_func.sdc constraints/wpe_shift.sdc
+
+.PHONY: all platform synth floorplan pdn scan place picture check-floorplan check-floorplan-fault clean FORCE
+all: place
+
+# a stage reruns when the content of its inputs or its command changes, never on dates alone
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+	@start=$$(date +%s); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
+	    echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+# technology views
+platform: $(BUILD)/platform/views.tcl
+$(STAMPS)/platform.sha: flow/platform.tcl $(SETTINGS) FORCE
+	$(call stamp,$(TCLSH) $(FLOW_HOME))
+$(BUILD)/platform/views.tcl: $(STAMPS)/platform.sha
+	$(call run,$(TCLSH) flow/platform.tcl,1_platform)
+
+# synthesis
+synth: $(BUILD)/synth/$(DESIGN).v
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SETTINGS) $(BUILD)/platform/views.tcl FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
+	$(call stamp,$(SYNTH_RUN) $(RTL_FILES))
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
+	$(call run,SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/wpe_func.sdc $(SYNTH_RUN),1_synth)
+	@cat $(BUILD)/synth/cells_by_unit.txt
+
+# layout stages, each from the checkpoint of the one before
+floorplan: $(BUILD)/2_floorplan.odb
+$(STAMPS)/floorplan.sha: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/wpe.pins $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run,$(PNR_RUN) flow/floorplan.tcl,2_floorplan)
+	@grep '^floorplan:' $(LOGS)/2_floorplan.log
+
+pdn: $(BUILD)/3_pdn.odb
+$(STAMPS)/pdn.sha: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha
+	$(call run,$(PNR_RUN) flow/pdn.tcl,3_pdn)
+
+scan: $(BUILD)/4_scan.odb
+$(STAMPS)/scan.sha: $(BUILD)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/4_scan.odb: $(STAMPS)/scan.sha
+	$(call run,$(PNR_RUN) flow/scan_swap.tcl,4_scan)
+	@grep '^scan:' $(LOGS)/4_scan.log
+
+$(STAMPS)/global.sha: $(BUILD)/4_scan.odb flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/5_global.odb: $(STAMPS)/global.sha
+	$(call run,$(PNR_RUN) flow/global_place.tcl,5_global)
+
+$(STAMPS)/stitch.sha: $(BUILD)/5_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/6_stitch.odb: $(STAMPS)/stitch.sha
+	$(call run,$(PNR_RUN) flow/scan_stitch.tcl,6_stitch)
+
+place: $(BUILD)/7_place.odb $(BUILD)/7_place.png
+$(STAMPS)/place.sha: $(BUILD)/6_stitch.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/7_place.odb: $(STAMPS)/place.sha
+	$(call run,$(PNR_RUN) flow/place.tcl,7_place)
+	@cat $(BUILD)/reports/7_place.txt
+
+picture: $(BUILD)/7_place.png
+$(BUILD)/7_place.png: $(BUILD)/7_place.odb flow/picture.tcl
+	$(call run,PICTURE_STAGE=7_place $(PICTURE_RUN) flow/picture.tcl,7_picture)
+
+# floorplan and scan targets on the placed design, and the same check on a copy with two north pins swapped
+check-floorplan: $(BUILD)/7_place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD)/7_place.def $(CHECK_RUN) scripts/check_floorplan.tcl
+
+check-floorplan-fault: $(BUILD)/7_place.odb
+	@mkdir -p $(BUILD)/check
+	$(PYTHON) scripts/swap_pins.py $(BUILD)/7_place.def $(BUILD)/check/swapped.def 'cur_tdata[0]' 'cur_tdata[1]'
+	@if CHECK_STAGE=placed CHECK_DEF=$(BUILD)/check/swapped.def $(CHECK_RUN) scripts/check_floorplan.tcl \
+	    > $(BUILD)/check/swapped.log 2>&1; then \
+	    echo "check_floorplan passed a layout with two north pins swapped"; exit 1; \
+	else grep '^FAIL' $(BUILD)/check/swapped.log; echo "check_floorplan failed the altered copy, as it must"; fi
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# test, sim, signoff, views and the later layout stages come in these
+-include $(wildcard mk/*.mk)

@@ -1,0 +1,2 @@
+set wpe_mode func
+source constraints/wpe.sdc

@@ -1,0 +1,2 @@
+set wpe_mode shift
+source constraints/wpe.sdc

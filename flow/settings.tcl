@@ -1,0 +1,79 @@
+# design
+set design_name wpe
+set top_module wpe_top
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/wpe"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# technology
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set platform_dir $build_dir/platform
+set withdrawn_macros {fakeram_256x64}
+set design_macros {fakeram7_128x64 fakeram_32x46}
+set flavours {L SL}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+set min_route_layer M2
+set max_route_layer M7
+set min_clock_layer M4
+
+# floorplan
+set target_utilization 0.63
+set aspect_ratio 1.5
+set utilization_tolerance 0.03
+set pin_file flow/wpe.pins
+set channel_one_prefix u_front/
+set macro_halo 1.0
+set row_halo 1.0
+set channel_min_width 14.0
+set north_pin_margin 4.0
+set west_pin_margin 4.0
+set pin_depth 0.4
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 21.6
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# scan
+set scan_chains 16
+set ring_chain 15
+set core_clock core_clk
+set ring_clock ring_clk
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_pairs {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+    DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+set scan_skip_patterns {*reset_sync/*}
+set sync_first_stage_patterns {*_sync/stage1*}
+
+# placement
+set place_density 0.68
+set max_fanout 24
+
+# timing repair
+set setup_margin 0
+set repair_max_utilization 90
