@@ -211,9 +211,9 @@ word w.
      - drop
    * - fw = fm, T set, T <= r <= T + 15
      - write
-   * - fw = fm, T set, T + 16 <= r <= T + 23
+   * - fw = fm, T set, T + 16 <= r <= T + 19
      - write if w < ``freed_w``, else wait
-   * - fw = fm, T set, r > T + 23
+   * - fw = fm, T set, r > T + 19
      - wait
    * - fw = fm, T unset
      - write if r <= 15, else wait
@@ -223,7 +223,7 @@ word w.
      - wait
 
 A write that the table allows still waits while its bank is being read. The
-reference writer runs at most eight rows ahead of the current window. That
+reference writer runs at most four rows ahead of the current window. That
 rule makes every window position independent of stream timing, so results
 depend only on the data and the settings.
 
@@ -271,12 +271,16 @@ cycle c >= c0 in which the seed-valid flag of band b (in the frame's half) is
 set, the seed is read, and from cycle c+4 the strip's window top is in force:
 
 * T_0 = min(max(sy - 4, 0), Hf - 16)
-* T_s = min(max(8s + sy - 4, T_(s-1) + 8), Hf - 16) for s >= 1
+* T_s = min(max(8s + sy - 4, T_(s-1) + 4), Hf - 16) for s >= 1
 * sy_eff = T_s - 8s + 4
 
-The window rows of strip s are T_s to T_s + 15. T_s >= T_(s-1) + 8 holds
+The window rows of strip s are T_s to T_s + 15. T_s >= T_(s-1) + 4 holds
 except at the bottom of the frame, because the reference writer may already
-have overwritten the rows below that.
+have overwritten the rows below that. Four rows of lead are enough to keep
+the strip change as short as with more, since the rows after the first new
+one arrive only after the strip's last block anyway, and they let the search
+recover the upward half of its range in the second strip after a seed near
+zero has clamped the first window to the top of the frame.
 
 **Horizontal clamp.** For block j, sx_eff = min(max(sx, 8 - 8j), W - 16 - 8j),
 so that no pixel outside the frame is compared. The region read for block j

@@ -274,7 +274,7 @@ def window_tops(config, seeds_px):
         if strip == 0:
             top = min(max(sy - 4, 0), rows - 16)
         else:
-            top = min(max(8 * strip + sy - 4, tops[-1] + 8), rows - 16)
+            top = min(max(8 * strip + sy - 4, tops[-1] + 4), rows - 16)
         tops.append(top)
     return tops
 
@@ -867,7 +867,7 @@ def workload_timing(frame, lanes):
                     action = "drop"
                 elif row <= top_m + 15:
                     action = "write"
-                elif row <= top_m + 23:
+                elif row <= top_m + 19:
                     action = "write" if word < freed_w else "wait"
                 else:
                     action = "wait"

@@ -491,7 +491,7 @@ module wpe_front_control import wpe_pkg::*; (
   assign sy_clamp = (sy_raw < -16'sd1024) ? -11'sd1024 : (sy_raw > 16'sd1023) ? 11'sd1023 : sy_raw[10:0];
   assign sx_clamp = (sx_raw < -16'sd1024) ? -11'sd1024 : (sx_raw > 16'sd1023) ? 11'sd1023 : sx_raw[10:0];
   assign top_wanted = 17'(sy_raw) + signed'({7'd0, strip, 3'd0}) - 17'sd4;
-  assign top_floor = (strip == 7'd0) ? 17'sd0 : signed'({7'd0, view_top}) + 17'sd8;
+  assign top_floor = (strip == 7'd0) ? 17'sd0 : signed'({7'd0, view_top}) + 17'sd4;
   assign top_raise = top_wanted < top_floor;
   assign top_cut = top_raise ? (top_floor > signed'({7'd0, top_limit})) : (top_wanted > signed'({7'd0, top_limit}));
 
@@ -500,15 +500,15 @@ module wpe_front_control import wpe_pkg::*; (
     if (top_cut) begin
       top_new = top_limit;
       top_new_end = top_limit + 10'd15;
-      top_new_next_end = {1'b0, top_limit} + 11'd23;
+      top_new_next_end = {1'b0, top_limit} + 11'd19;
     end else if (top_raise) begin
       top_new = top_floor[9:0];
       top_new_end = 10'(top_floor + 17'sd15);
-      top_new_next_end = 11'(top_floor + 17'sd23);
+      top_new_next_end = 11'(top_floor + 17'sd19);
     end else begin
       top_new = top_wanted[9:0];
       top_new_end = 10'(top_wanted + 17'sd15);
-      top_new_next_end = 11'(top_wanted + 17'sd23);
+      top_new_next_end = 11'(top_wanted + 17'sd19);
     end
   end
 

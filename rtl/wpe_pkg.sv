@@ -1,7 +1,7 @@
 package wpe_pkg;
 
   // sizing
-  parameter int LANES = 32;
+  parameter int LANES = 8;
   parameter int OFFSETS = 153;
   parameter int PASSES = (OFFSETS + LANES - 1) / LANES;
   parameter int WORDS = 128;
