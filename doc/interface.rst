@@ -78,7 +78,9 @@ Ports
      - west
      - scan chains (``scan_out`` is low in the RTL)
 
-All outputs are driven from registers. ``test_mode`` and ``scan_en`` are low
+All outputs are driven from registers. A ready or valid output is gated by
+the synchronized reset register of its domain, so it falls in the first cycle
+of a reset. ``test_mode`` and ``scan_en`` are low
 in functional operation.
 
 .. list-table:: Port budgets (external delay, from the mean clock arrival at the port registers)

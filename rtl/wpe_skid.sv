@@ -18,6 +18,12 @@ module wpe_skid #(
   logic [WIDTH-1:0] tail;
   logic             accept;
   logic             pop;
+  logic             ready_q;
+  logic             valid_q;
+
+  // a port reset masks both handshake outputs from its first cycle
+  assign in_ready = ready_q & !rst_port;
+  assign out_valid = valid_q & !rst_port;
 
   assign accept = in_valid & in_ready;
   assign pop = out_valid & out_take;
@@ -31,16 +37,15 @@ module wpe_skid #(
     end
   end
 
-  // ready and valid are registers, and both drop in the first cycle of a port reset
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
-      in_ready <= 1'b0;
-      out_valid <= 1'b0;
+      ready_q <= 1'b0;
+      valid_q <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= enable & !rst_port & (count_next != 2'd2);
-      out_valid <= !rst_port & (count_next != 2'd0);
+      ready_q <= enable & !rst_port & (count_next != 2'd2);
+      valid_q <= !rst_port & (count_next != 2'd0);
     end
   end
 
