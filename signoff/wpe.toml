@@ -16,9 +16,11 @@ sdc = ["constraints/wpe_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
