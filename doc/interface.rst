@@ -412,3 +412,7 @@ Outcomes where requests meet
    * - a reset asserted during a beat
      - the beat on the edge at which ready or valid falls is transferred; the
        frame is then aborted
+   * - a core reset alone while a luma stream has delivered the first beats
+       of its next frame and the other stream has not
+     - the delivered beats stay in the port buffer, and the streams pair on
+       that frame after the reset

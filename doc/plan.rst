@@ -150,9 +150,16 @@ its head beat carries ``tuser``. A ``tuser`` beat is consumed only together
 with the other stream's ``tuser`` beat, in the first cycle in which the input
 of the previous frame is complete on both streams (all rows of both streams
 written or dropped), a configuration has been received, and both beats can be
-written (or, for a refused frame, dropped) under the rules below. This keeps
-the two streams paired frame by frame, also after a reset that fell between a
-reference frame start and the matching current frame start.
+written (or, for a refused frame, dropped) under the rules below.
+
+The three input port buffers (current, reference, gyro) keep the beats they
+hold through a core reset alone; only a core reset together with a ring
+reset empties them. A source is not reset with the block and goes on from
+its next beat, so a ``tuser`` beat that one stream delivered just before the
+reset is still at the head of its buffer afterwards and pairs with the other
+stream's next ``tuser``. Emptying the buffers would lose it, and the two
+streams would then pair one frame apart for good. The ring reset is brought
+into the core domain through its own synchronizer for this purpose.
 
 **Bank ports.** Each bank has one port. A read issued by the matcher has
 priority. The matcher decides a block's issue in cycle t and reads all strip
@@ -668,18 +675,20 @@ review R4).
      - Minimum length
    * - ``core_rst_n`` alone
      - Aborts the frames in progress, clears the core and its half of each
-       crossing, keeps the ring registers. On release the core requests the
-       configuration again and keeps its stream ready outputs low until it
-       arrives. Seed, sum, match and factor memories keep stale data that the
-       valid and written flags hide.
+       crossing, keeps the ring registers and the beats held in the input
+       port buffers. On release the core requests the configuration again and
+       keeps its stream ready outputs low until it arrives. Seed, sum, match
+       and factor memories keep stale data that the valid and written flags
+       hide.
      - 8 ``core_clk`` cycles
    * - ``ring_rst_n`` alone
      - Returns the registers and the committed copy to their defaults, drops
        the packet in flight, and leaves the core running on its configuration.
      - 8 ``ring_clk`` cycles
    * - both
-     - Both of the above.
-     - both lengths
+     - Both of the above, and the input port buffers are emptied. Both resets
+       must be asserted together at power-up.
+     - both lengths, overlapping by 8 ``core_clk`` cycles
 
 While ``test_mode`` is high each reset passes straight from its port.
 

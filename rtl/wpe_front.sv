@@ -2,6 +2,7 @@ module wpe_front import wpe_pkg::*; (
   input  logic        clk,
   input  logic        rst_port,
   input  logic        rst,
+  input  logic        port_clear,      // both resets together: empty the port buffers
   input  logic        scan_en,
   input  logic [63:0] cur_tdata,
   input  logic        cur_tvalid,
@@ -45,6 +46,7 @@ module wpe_front import wpe_pkg::*; (
     .clk       (clk),
     .rst_port  (rst_port),
     .rst       (rst),
+    .clear     (port_clear),
     .enable    (cfg_ok),
     .in_data   ({cur_tuser, cur_tlast, cur_tdata}),
     .in_valid  (cur_tvalid),
@@ -58,6 +60,7 @@ module wpe_front import wpe_pkg::*; (
     .clk       (clk),
     .rst_port  (rst_port),
     .rst       (rst),
+    .clear     (port_clear),
     .enable    (cfg_ok),
     .in_data   ({ref_tuser, ref_tlast, ref_tdata}),
     .in_valid  (ref_tvalid),

@@ -4,6 +4,7 @@ module wpe_skid #(
   input  logic             clk,
   input  logic             rst_port,
   input  logic             rst,
+  input  logic             clear,
   input  logic             enable,
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_valid,
@@ -26,7 +27,7 @@ module wpe_skid #(
   assign out_valid = valid_q & !rst_port;
 
   assign accept = in_valid & in_ready;
-  assign pop = out_valid & out_take;
+  assign pop = out_valid & out_take & !rst;
 
   always_comb begin
     count_next = count;
@@ -37,13 +38,20 @@ module wpe_skid #(
     end
   end
 
+  // held beats survive a reset unless clear is raised with it
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      count <= 2'd0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 2'd0;
       ready_q <= 1'b0;
       valid_q <= 1'b0;
     end else begin
-      count <= count_next;
       ready_q <= enable & !rst_port & (count_next != 2'd2);
       valid_q <= !rst_port & (count_next != 2'd0);
     end

@@ -1639,6 +1639,7 @@ module wpe_solver import wpe_pkg::*; (
     .clk       (gclk),
     .rst_port  (rst_port),
     .rst       (rst),
+    .clear     (rst),
     .enable    (1'b1),
     .in_data   ({offer_last, offer_user, offer_data}),
     .in_valid  (phase == OFFER),

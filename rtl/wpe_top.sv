@@ -53,6 +53,21 @@ module wpe_top import wpe_pkg::*; (
     .rst_logic (ring_rst)
   );
 
+  // both resets together empty the input port buffers; a core reset alone keeps
+  // their beats so that a frame start already taken from one stream is not lost
+  logic ring_rst_at_core;
+  logic port_clear;
+
+  wpe_reset_sync u_ring_reset_core_sync (
+    .clk       (core_clk),
+    .rst_n_in  (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_port  (),
+    .rst_logic (ring_rst_at_core)
+  );
+
+  assign port_clear = core_rst & ring_rst_at_core;
+
   // scan chains are stitched by the flow
   assign scan_out = 16'd0;
 
@@ -110,6 +125,7 @@ module wpe_top import wpe_pkg::*; (
     .clk               (core_clk),
     .rst_port          (core_rst_port),
     .rst               (core_rst),
+    .port_clear        (port_clear),
     .scan_en           (scan_en),
     .cur_tdata         (cur_tdata),
     .cur_tvalid        (cur_tvalid),
@@ -197,6 +213,7 @@ module wpe_top import wpe_pkg::*; (
     .clk               (core_clk),
     .rst_port          (core_rst_port),
     .rst               (core_rst),
+    .port_clear        (port_clear),
     .scan_en           (scan_en),
     .gyro_data         (gyro_data),
     .gyro_valid        (gyro_valid),
