@@ -17,3 +17,12 @@ CHECK_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
 TCLSH ?= tclsh
 PYTHON ?= python3
+
+# the simulator runs the top-level bench four-state, one run per plusargs entry
+SIM_RUN = $(SIM) sim --timescale 1ns/1ps --build-threads $(THREADS)
+
+# the four tools come with the machine; a missing one fails the build at once
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
