@@ -1,0 +1,42 @@
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/wpe.toml
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: test cases cases-check sim function early slack-check
+
+# generated test cases, and a check that the committed ones are current
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	@mkdir -p $(BUILD)/cases
+	$(PYTHON) model/wpe_model.py check
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
+	diff -r -q tests/cases $(BUILD)/cases
+
+# every bench run in the simulator, four-state
+sim:
+	@mkdir -p $(BUILD)/sim $(LOGS)
+	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/sim/files.f
+	@fail=0; for run in $(BENCH_RUNS); do \
+	    $(SIM_RUN) -f $(BUILD)/sim/files.f --top wpe_tb +test=$$run +period_ns=0.69 > $(BUILD)/sim/$$run.log 2>&1; \
+	    if grep -q '^BENCH PASS' $(BUILD)/sim/$$run.log && ! grep -q 'BENCH FAIL' $(BUILD)/sim/$$run.log; then \
+	        echo "pass  test=$$run"; else echo "FAIL  test=$$run"; fail=1; fi; \
+	done; exit $$fail
+
+# sign-off's function checks on the RTL and the bench
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+# constraints and taps of the placed design
+early: $(BUILD)/7_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_place.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+# negative slack of the flow's last stage fails unless signoff/pending lists it
+slack-check: $(BUILD)/7_place.odb
+	$(PYTHON) scripts/check_slack.py $(BUILD)/reports signoff/pending
+
+# the continuous-integration set, each step run and counted even after a failure
+test:
+	@$(PYTHON) scripts/run_steps.py cases-check function place check-floorplan check-floorplan-fault slack-check early
