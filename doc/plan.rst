@@ -743,9 +743,13 @@ Floorplan and clocking
 ----------------------
 
 The outline is a rectangle 1.5 times as tall as wide, sized from 63%
-utilization of standard cells and macros at the first synthesis. The 44 large
-macros stand in four abutted columns of eleven (237.6 um) with their pins
-facing a logic channel; the seed table sits at the north end of channel 2.
+utilization of standard cells and macros at the first synthesis at 8 lanes:
+15,070 um2 of cells and 15,959 um2 of macros give a core of 181.2 x 272.2 um
+(62.9%), fixed in the flow's settings from then on. The 44 large macros stand
+in four abutted columns of eleven (237.6 um) with their pins facing a logic
+channel. The core is 34.6 um taller than the columns, and that strip along
+the north edge, under the wide interfaces, holds the port registers and the
+seed table above channel 2.
 
 .. list-table::
    :header-rows: 1
@@ -768,7 +772,8 @@ facing a logic channel; the seed table sits at the north end of channel 2.
 
 Channel 1 holds the SAD array and its buffers' logic, channel 2 the seeder,
 output, statistics, solver and evaluator. Channel widths follow the first
-synthesis's cell area by unit. The north edge carries the four wide
+synthesis's cell area by unit: channel 1 takes 58% of the cell area and is
+66.3 um wide, channel 2 is 48.0 um. The north edge carries the four wide
 interfaces, west to east: current luma, reference luma, gyro, output, each bus
 LSB first followed by its sideband and handshake signals, in the committed
 pin-order file. Clock, reset, ring and scan pins are on the west edge on M6.

@@ -1,0 +1,127 @@
+Integration notes
+=================
+
+Urbania-WPE is delivered as one hardened block, ``wpe_top``, for the camera
+SoC's top level. This note covers what the integrator needs beyond the
+interface description (doc/interface.rst).
+
+
+Hand-off views
+--------------
+
+``make views`` builds every view from a clean checkout into build/wpe/views/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Note
+   * - layout
+     - ``wpe_top.gds``
+     - ASAP7 cells merged; the SRAM macros are the kit's abstracts
+   * - abstract
+     - ``wpe_top.lef``
+     - pins, obstructions on M1 to M7, supply pins on M9
+   * - timing
+     - ``wpe_top_ss.lib``, ``wpe_top_tt.lib``, ``wpe_top_ff.lib``
+     - each written in a session with only that corner loaded, from
+       constraints without a driving cell
+   * - netlist
+     - ``wpe_top.v``
+     - final netlist with scan stitched
+   * - parasitics
+     - ``wpe_top.spef``
+     - extracted from the routed layout
+   * - constraints
+     - ``wpe_func.sdc``, ``wpe_shift.sdc``
+     - one file a mode
+   * - pin order
+     - ``wpe.pins``
+     - the committed order of the north and west pins
+
+The timing views leave out the clock tree inside the block only as far as
+the abstract model does; hold at the block's ports was repaired with the
+specification's port budgets, and the SoC's own flat timing should read the
+netlist and parasitics.
+
+
+Placement in the SoC
+--------------------
+
+Every wide interface is on the north edge on M5, west to east: current luma,
+reference luma, gyro samples, output, each data bus LSB first followed by its
+sideband and handshake signals. This is the order of the SoC's stream fabric,
+and wpe.pins records it. The clock, reset, ring and scan pins are on the west
+edge on M6, ``core_clk`` near mid-height. Signals use M1 to M7; M8 and M9 are
+reserved for power, and the block's VDD and VSS pins are straps on M9.
+
+Column A's macros lie along the west edge and block M1 to M4 there; routes
+to the west pins arrive on M6.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+   * - ``core_clk``
+     - 690 ps
+     - functional
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - functional and shift
+   * - both
+     - 10 ns
+     - scan shift
+
+The core clock must be at least four times the ring clock, because the core
+samples a configuration bundle within three core cycles of its request.
+
+Both resets are active low and synchronized inside the block for assertion
+and release. At power-up both must be asserted together, overlapping for at
+least 8 core cycles, because only that empties the input port buffers. A
+core reset alone keeps the ring registers and the port buffers' beats; a
+ring reset alone keeps the core running. Minimum lengths are 8 cycles of
+each reset's own clock.
+
+
+Bring-up sequence
+-----------------
+
+1. Assert both resets with both clocks running, then release them.
+2. Write the geometry, thresholds, ``LAMBDA``, ``MU`` and ``STAT_SHIFT``
+   over the ring and write ``COMMIT``. Poll ``COMMIT`` until it reads 0.
+3. Start the gyro stream with a frame-start sample, then the two luma
+   streams. The luma streams' ready outputs stay low until step 2 has
+   reached the core.
+4. Read ``ST_FRAME`` and the figures after each frame's results.
+
+A configuration that changes the band geometry should be committed with no
+frame in progress on any stream, because the seeder takes its band geometry
+at its own frame start and the luma input at the frame's first beats.
+
+
+Scan
+----
+
+There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 hold
+the core domain and chain 15 the ring domain. ASAP7's scan flop has only an
+inverted output, so each chain inverts at every stage; the pattern
+generator must follow the stitching order written with the netlist. The
+reset synchronizer flip-flops and the clock-gate latches are not on a chain.
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz; ``test_mode`` also passes each reset straight from its port.
+
+
+Power
+-----
+
+Static IR drop is held to 3% of the supply a rail inside the block, with
+1.8 mW added for each 128x64 macro and 0.5 mW for the 32x46 on top of Liberty
+power. The SoC's own grid drop adds to this, so the SoC must budget its share
+of the drop from the bumps to the block's M9 pins separately.
