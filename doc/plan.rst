@@ -662,8 +662,10 @@ clock edges. In the first cycle in which the synchronized reset is seen, the
 port registers drop their ready and valid outputs (``cur_tready``,
 ``ref_tready``, ``gyro_ready``, ``out_tvalid``, ``ring_out_valid``); the rest
 of the domain's logic is reset one cycle later. A beat accepted on the edge at
-which a ready or valid falls was taken by logic that was still running, and is
-then discarded by the reset. Every clock gate of a domain is forced open while
+which a ready or valid falls was taken by logic that was still running. An
+output beat taken so is gone from the block; an input beat stays in its port
+buffer through a core reset alone and is dropped afterwards unless it starts
+a frame. Every clock gate of a domain is forced open while
 its reset is asserted, so synchronous reset reaches gated state (design
 review R4).
 

@@ -7,7 +7,7 @@ hand. Run it again after a change of the model or of the scenes.
 import argparse
 import math
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -308,7 +308,11 @@ def case_bad_bands():
     one_strip = Frame(second, current, reference, gyro_for_seeds(second, [(2, 3)] * 4),
                       "one-strip bands, band 1 with a single match, band 3 empty")
 
-    case = Case("bad_bands", [saturating, one_strip])
+    overflow = Frame(replace(first, lambda_bits=0x7F000000), current=saturating.current,
+                     reference=saturating.reference, samples=saturating.samples,
+                     note="lambda 2^127, the diagonal rounds past the largest binary32")
+
+    case = Case("bad_bands", [saturating, one_strip, overflow])
 
     def bands_as_intended():
         a = saturating.result.bands
@@ -319,6 +323,14 @@ def case_bad_bands():
                 and not b[0].fallback and not b[2].fallback)
     case.checks.append(("band 1 saturates, a one-match band falls back, empty bands stay empty",
                         bands_as_intended))
+
+    def overflow_as_intended():
+        result = overflow.result
+        words = [word for band in result.bands for word in band.coefficients]
+        return (any(math.isinf(pivot) for pivot in result.solution.pivots)
+                and all(math.isfinite(model.float_of_bits(word)) for word in words))
+    case.checks.append(("lambda 2^127 overflows a pivot to infinity and the coefficients stay finite",
+                        overflow_as_intended))
     return case
 
 
@@ -357,11 +369,19 @@ def case_settings():
     second = small_config(sad_limit=1000, texture_min=1500, unique_margin=60,
                           lambda_bits=float_word(0.25), mu_bits=float_word(0.05), stat_shift=3)
     base = normal_frame(rng, first)
-    frames = [Frame(first, base.current, base.reference, base.samples, "settings A"),
+    centre = first.band_height + first.band_height // 2
+    early = [sample for sample in base.samples if (sample >> 48) & 0x7FFF < centre - 4]
+    third = model.Config(width=32, band_height=48, band_count=2, stat_shift=5,
+                         lambda_bits=float_word(24.3), mu_bits=float_word(0.003))
+    frames = [Frame(first, base.current, base.reference, early,
+                    "settings A, gyro ending before the last band's centre"),
               Frame(second, base.current, base.reference, base.samples,
-                    "settings B, committed during frame 0")]
+                    "settings B, committed during frame 0"),
+              normal_frame(rng, third, "settings C, 48-row bands under a strong lambda")]
     case = Case("settings", frames)
     case.checks.append(("the new settings change the results", differ(frames[0], frames[1])))
+    case.checks.append(("frame 0's gyro stops short, so frame 1's first sample writes its last seed",
+                        lambda: all((sample >> 48) & 0x7FFF < centre for sample in early)))
     return case
 
 
@@ -369,8 +389,8 @@ def case_stream_align():
     rng = np.random.RandomState(112)
     config = small_config()
     frames = [normal_frame(rng, config, "frame N"),
-              normal_frame(rng, config, "frame N+1, cut by the reset"),
-              normal_frame(rng, config, "frame N+2, paired after the reset")]
+              normal_frame(rng, config, "frame N+1, reference start held through a core reset"),
+              normal_frame(rng, config, "frame N+2, the next pair")]
     case = Case("stream_align", frames)
     case.checks.append(("frames N+1 and N+2 give different results", differ(frames[1], frames[2])))
     return case

@@ -59,6 +59,7 @@ module wpe_tb;
   logic [7:0]   ring_out_data;
   logic         ring_out_valid;
   logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   wpe_top dut (
     .cur_tdata      (cur_beat[63:0]),
@@ -88,7 +89,7 @@ module wpe_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -272,9 +273,11 @@ module wpe_tb;
   endfunction
 
   // reset tracking
-  // A reset input passes a two-stage synchronizer, and a port register may
-  // take the synchronized reset one edge later, so beats may still transfer
-  // on the first three edges after the assertion and none after.
+  // In functional mode a reset reaches the port registers through a two-stage
+  // synchronizer, so beats can still transfer on the first two edges after the
+  // assertion. From the third edge the handshake outputs stay low up to the
+  // fourth edge after the release, while the logic behind the port is still in
+  // reset. In test mode each reset acts straight from its pin.
 
   int core_assert_edges = 0;
   int core_release_edges = 1000;
@@ -284,22 +287,79 @@ module wpe_tb;
   int ring_release_edges = 1000;
   bit ring_reset_acted = 1'b0;
   bit ring_armed = 1'b0;
+  int both_edges = 0;
+  bit powered_up = 1'b0;
 
-  function automatic bit core_must_be_quiet();
-    return core_assert_edges >= 4 || (core_reset_acted && core_release_edges >= 1 && core_release_edges <= 3);
+  function automatic bit must_be_quiet(input int assert_edges, input int release_edges, input bit acted);
+    if (test_mode) begin
+      return assert_edges >= 1 || (acted && release_edges == 1);
+    end
+    return assert_edges >= 3 || (acted && release_edges >= 1 && release_edges <= 4);
   endfunction
 
-  function automatic bit core_near_reset();
-    return core_assert_edges >= 1 || core_release_edges <= 3;
+  function automatic bit core_must_be_quiet();
+    return must_be_quiet(core_assert_edges, core_release_edges, core_reset_acted);
   endfunction
 
   function automatic bit ring_must_be_quiet();
-    return ring_assert_edges >= 4 || (ring_reset_acted && ring_release_edges >= 1 && ring_release_edges <= 3);
+    return must_be_quiet(ring_assert_edges, ring_release_edges, ring_reset_acted);
   endfunction
 
+  // the node may drop or forward the rest of a burst that a ring reset cut
   function automatic bit ring_near_reset();
-    return ring_assert_edges >= 1 || ring_release_edges <= 5;
+    return ring_must_be_quiet() || (ring_assert_edges == 0 && ring_release_edges <= 5);
   endfunction
+
+  // handshake outputs seen high in the last cycle before their reset took them low
+  localparam int PORT_CUR = 0;
+  localparam int PORT_REF = 1;
+  localparam int PORT_GYRO = 2;
+  localparam int PORT_OUT = 3;
+  localparam int PORT_RING = 4;
+  localparam string PORT_NAME [5] = '{"cur_tready", "ref_tready", "gyro_ready", "out_tvalid", "ring_out_valid"};
+  int fell_at_sync [5] = '{0, 0, 0, 0, 0};
+  int fell_at_pin [5] = '{0, 0, 0, 0, 0};
+
+  function automatic logic [4:0] handshakes();
+    return {ring_out_valid, out_tvalid, gyro_ready, ref_tready, cur_tready};
+  endfunction
+
+  // A reset may only start alone once both have been asserted together,
+  // because nothing else empties the input port buffers from a random start.
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0 && ring_rst_n === 1'b0) begin
+      both_edges++;
+      if (both_edges >= CORE_RESET_CYCLES) begin
+        powered_up = 1'b1;
+      end
+    end else begin
+      both_edges = 0;
+    end
+  end
+
+  always @(negedge core_rst_n or negedge ring_rst_n) begin
+    if (!powered_up && (core_rst_n !== 1'b0 || ring_rst_n !== 1'b0)) begin
+      fail("a reset was asserted alone before both resets had been asserted together");
+    end
+  end
+
+  // outputs change only at clock edges, except that in test mode they fall with their reset pin
+  realtime core_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
+
+  always @(cur_tready or ref_tready or gyro_ready or out_tvalid) begin
+    if (core_armed && $realtime != core_edge_time
+        && !(test_mode && core_rst_n === 1'b0 && handshakes()[3:0] === 4'b0000)) begin
+      fail($sformatf("core handshake changed between core_clk edges: cur_tready %b, ref_tready %b, gyro_ready %b, out_tvalid %b",
+                     cur_tready, ref_tready, gyro_ready, out_tvalid));
+    end
+  end
+
+  always @(ring_out_valid) begin
+    if (ring_armed && $realtime != ring_edge_time && !(test_mode && ring_rst_n === 1'b0 && ring_out_valid === 1'b0)) begin
+      fail($sformatf("ring_out_valid changed to %b between ring_clk edges", ring_out_valid));
+    end
+  end
 
   // output checking
 
@@ -322,13 +382,14 @@ module wpe_tb;
   always @(posedge core_clk) begin
     logic [129:0] beat;
 
+    core_edge_time = $realtime;
     if (core_rst_n !== 1'b1) begin
       core_assert_edges++;
       core_release_edges = 0;
       if (core_assert_edges == 1) begin
         core_reset_acted = 1'b0;
       end
-      if (core_assert_edges >= 3) begin
+      if (core_must_be_quiet()) begin
         core_reset_acted = 1'b1;
         core_armed = 1'b1;
       end
@@ -344,10 +405,16 @@ module wpe_tb;
     if (core_armed) begin
       if (core_must_be_quiet()) begin
         if (cur_tready !== 1'b0 || ref_tready !== 1'b0 || gyro_ready !== 1'b0 || out_tvalid !== 1'b0) begin
-          fail($sformatf("core in reset but cur_tready %b, ref_tready %b, gyro_ready %b, out_tvalid %b",
-                         cur_tready, ref_tready, gyro_ready, out_tvalid));
+          fail($sformatf("core in reset for %0d edges (released %0d edges ago) but cur_tready %b, ref_tready %b, gyro_ready %b, out_tvalid %b",
+                         core_assert_edges, core_release_edges, cur_tready, ref_tready, gyro_ready, out_tvalid));
         end
-      end else if (!core_near_reset()) begin
+      end else begin
+        // the last cycle before the synchronized reset reaches the ports
+        if (!test_mode && core_assert_edges == 2) begin
+          for (int port = PORT_CUR; port <= PORT_OUT; port++) begin
+            fell_at_sync[port] += (handshakes() >> port) & 1;
+          end
+        end
         if ($isunknown({cur_tready, ref_tready, gyro_ready, out_tvalid})) begin
           fail($sformatf("unknown handshake output: cur_tready %b, ref_tready %b, gyro_ready %b, out_tvalid %b",
                          cur_tready, ref_tready, gyro_ready, out_tvalid));
@@ -370,7 +437,7 @@ module wpe_tb;
         last_out_cycle = cycle;
       end
 
-      held_valid = !core_near_reset() && out_tvalid === 1'b1 && out_tready !== 1'b1;
+      held_valid = !core_must_be_quiet() && out_tvalid === 1'b1 && out_tready !== 1'b1;
       held_beat = beat;
     end
 
@@ -395,6 +462,7 @@ module wpe_tb;
   event ring_byte_taken;
 
   always @(posedge ring_clk) begin
+    ring_edge_time = $realtime;
     if (ring_rst_n !== 1'b1) begin
       ring_assert_edges++;
       ring_release_edges = 0;
@@ -402,7 +470,7 @@ module wpe_tb;
         ring_reset_acted = 1'b0;
         shadow_defaults();
       end
-      if (ring_assert_edges >= 3) begin
+      if (ring_must_be_quiet()) begin
         ring_reset_acted = 1'b1;
         ring_armed = 1'b1;
       end
@@ -416,9 +484,13 @@ module wpe_tb;
     if (ring_armed) begin
       if (ring_must_be_quiet()) begin
         if (ring_out_valid !== 1'b0) begin
-          fail($sformatf("ring in reset but ring_out_valid is %b", ring_out_valid));
+          fail($sformatf("ring in reset for %0d edges (released %0d edges ago) but ring_out_valid is %b",
+                         ring_assert_edges, ring_release_edges, ring_out_valid));
         end
       end else if (!ring_near_reset() && !ring_cut) begin
+        if (!test_mode && ring_assert_edges == 2 && ring_out_valid === 1'b1) begin
+          fell_at_sync[PORT_RING]++;
+        end
         if ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data))) begin
           fail($sformatf("unknown ring output: valid %b data %h", ring_out_valid, ring_out_data));
         end
@@ -1242,6 +1314,128 @@ module wpe_tb;
     send_frame(frames - 1);
     expect_frame(frames - 1);
     finish_frame(frames - 1, $sformatf("frame %0d after the resets", frames - 1));
+
+    test_mode_resets(frames - 1, 0);
+  endtask
+
+  // the reference source delivers the first two beats of frame f, whose tuser beat then waits for its pair
+  task automatic hold_reference_start(input int f);
+    int held;
+    ref_source.push(f * MAX_BEATS, ref_beats[f]);
+    held = ref_source.accepted + 2;
+    wait_accepted(0, held, frame_limit(f));
+    repeat (50) @(posedge core_clk);
+    if (ref_source.accepted != held || ref_tready !== 1'b0 || ref_tvalid !== 1'b1) begin
+      fail($sformatf("reference stream took %0d beats of frame %0d with the current stream blank, ref_tready %b, ref_tvalid %b",
+                     ref_source.accepted - held + 2, f, ref_tready, ref_tvalid));
+    end
+  endtask
+
+  // In test mode each reset passes straight from its pin, so the handshake
+  // outputs fall before the next edge and the logic leaves reset with the pin.
+  task automatic test_mode_resets(input int f, input int g);
+    logic [4:0] seen;
+
+    // a result beat held by out_tready low, with the input streams idle
+    ready_mode = READY_LOW;
+    send_frame(f);
+    expect_frame(f);
+    wait_streams($sformatf("frame %0d", f), frame_limit(f));
+    wait_out_valid(frame_limit(f));
+    wait_core(8);
+
+    @(posedge core_clk);
+    #(core_phase());
+    test_mode = 1'b1;
+    note("test_mode raised");
+    ring_expect(REG_ID, 32'h5750_4531);
+
+    // core reset with every core handshake high
+    @(posedge core_clk);
+    #(core_phase());
+    seen = handshakes();
+    if (seen[3:0] !== 4'b1111) begin
+      fail($sformatf("before the test-mode core reset cur_tready %b, ref_tready %b, gyro_ready %b, out_tvalid %b, expected all high",
+                     seen[0], seen[1], seen[2], seen[3]));
+    end
+    core_rst_n = 1'b0;
+    #(core_period / 20.0);
+    seen = handshakes();
+    if (seen[3:0] !== 4'b0000) begin
+      fail($sformatf("test-mode core reset left cur_tready %b, ref_tready %b, gyro_ready %b, out_tvalid %b",
+                     seen[0], seen[1], seen[2], seen[3]));
+    end
+    for (int port = PORT_CUR; port <= PORT_OUT; port++) begin
+      fell_at_pin[port]++;
+    end
+    #(core_period * CORE_RESET_CYCLES);
+    core_rst_n = 1'b1;
+    core_was_reset();
+    drop_expected();
+    ready_mode = READY_HIGH;
+    wait_tready(2000);
+
+    // a core reset alone keeps a held reference start, also in test mode
+    hold_reference_start(g);
+    note($sformatf("test-mode core reset with the reference start of frame %0d held", g));
+    core_reset(CORE_RESET_CYCLES);
+    core_was_reset();
+    cur_source.push(g * MAX_BEATS, cur_beats[g]);
+    gyro_source.push(g * MAX_BEATS, gyro_beats[g]);
+    expect_frame(g);
+    finish_frame(g, $sformatf("frame %0d after the test-mode core reset", g));
+
+    // ring reset while the node forwards a reply
+    ring_lock();
+    ring_flush();
+    fork
+      ring_send({32'h0, REG_ID, CMD_READ, 6'd0}, 6);
+      begin
+        wait (ring_out_valid === 1'b1);
+        @(posedge ring_clk);
+        #(RING_PERIOD * (0.2 + 0.6 * $urandom_range(1000, 0) / 1000.0));
+        if (ring_out_valid !== 1'b1) begin
+          fail("ring_out_valid fell inside the reply before the test-mode ring reset");
+        end
+        ring_rst_n = 1'b0;
+        #(RING_PERIOD / 20.0);
+        if (ring_out_valid !== 1'b0) begin
+          fail("test-mode ring reset left ring_out_valid high");
+        end
+        fell_at_pin[PORT_RING]++;
+        #(RING_PERIOD * RING_RESET_CYCLES);
+        ring_rst_n = 1'b1;
+      end
+    join
+    ring_flush();
+    ring_unlock();
+
+    // the node takes a write in the first ring cycle after the pin is released
+    ring_write(REG_WIDTH, 32'd512);
+    ring_expect(REG_WIDTH, 32'd512);
+    ring_write(REG_WIDTH, 32'd1024);
+    check_defaults();
+
+    // both resets together empty a held reference start
+    hold_reference_start(f);
+    note($sformatf("test-mode resets together with the reference start of frame %0d held", f));
+    both_reset(RING_PERIOD * RING_RESET_CYCLES, RING_PERIOD * RING_RESET_CYCLES);
+    core_was_reset();
+    flush_sources();
+    configure_full(g);
+    send_frame(g);
+    expect_frame(g);
+    finish_frame(g, $sformatf("frame %0d after the test-mode resets", g));
+
+    // back in functional mode a frame runs as usual
+    @(posedge core_clk);
+    #(core_phase());
+    test_mode = 1'b0;
+    note("test_mode lowered");
+    configure_full(f);
+    send_frame(f);
+    expect_frame(f);
+    finish_frame(f, $sformatf("frame %0d after test mode", f));
   endtask
 
   task automatic test_backpressure();
@@ -1288,6 +1482,35 @@ module wpe_tb;
         end
       end
     join
+
+    frame_with_pause(0);
+  endtask
+
+  // The current source pauses in mid-frame for longer than 2^18 cycles, and
+  // ST_MATCH_CYCLES must then span the pause.
+  localparam int LONG_PAUSE = 1 << 18;
+
+  task automatic frame_with_pause(input int f);
+    int unsigned start;
+    logic [31:0] match_cycles;
+
+    ready_mode = READY_HIGH;
+    set_gaps(0);
+    configure_full(f);
+    start = cycle;
+    send_frame(f);
+    expect_frame(f);
+    wait_accepted(cur_source.accepted + cur_beats[f] / 2, 0, frame_limit(f));
+    cur_source.blank = 1'b1;
+    note($sformatf("current source paused for %0d cycles", LONG_PAUSE));
+    wait_core(LONG_PAUSE);
+    cur_source.blank = 1'b0;
+    finish_frame(f, $sformatf("frame %0d with the pause", f));
+    ring_read(REG_ST_MATCH_CYCLES, match_cycles);
+    if (match_cycles < LONG_PAUSE || match_cycles > cycle - start) begin
+      fail($sformatf("ST_MATCH_CYCLES reads %0d after a pause of %0d cycles in a frame of %0d cycles",
+                     match_cycles, LONG_PAUSE, cycle - start));
+    end
   endtask
 
   task automatic test_sequence();
@@ -1307,6 +1530,7 @@ module wpe_tb;
   task automatic test_stream_align();
     int next;
     int after;
+    int held;
 
     next = (frames > 1) ? 1 : 0;
     after = (frames > 2) ? 2 : 0;
@@ -1314,34 +1538,32 @@ module wpe_tb;
     ready_mode = READY_HIGH;
     configure(0);
 
-    // frame N completes on both streams
+    // frame N is read in on both streams
     send_frame(0);
     expect_frame(0);
     wait_streams("frame 0", frame_limit(0));
 
-    // the reference stream delivers the first beats of frame N+1 while the current stream is blank
-    ref_source.push(next * MAX_BEATS, ref_beats[next]);
-    gyro_source.push(next * MAX_BEATS, gyro_beats[next]);
-    wait_accepted(0, ref_source.accepted + 2, frame_limit(0));
+    // the reference source delivers the first two beats of frame N+1 while the current source is blank
+    hold_reference_start(next);
+    held = ref_source.accepted;
     wait_outputs("frame 0", frame_limit(0));
     frame_finished();
     check_status(1);
-    repeat (50) @(posedge core_clk);
-    note($sformatf("core reset with %0d reference beats of frame %0d taken and the current stream blank",
-                   ref_source.accepted - ref_beats[0], next));
+    note($sformatf("core reset with two reference beats of frame %0d held and the current stream blank", next));
     core_reset(CORE_RESET_CYCLES);
     core_was_reset();
 
-    // the reference stream ends frame N+1 and both then start frame N+2
-    if (after != next && reg_writes[after] > 0) begin
-      configure(after);
+    // the current source starts frame N+1 and the reference source goes on with its third beat
+    if (ref_source.accepted != held) begin
+      fail($sformatf("reference stream took %0d more beats before the current stream started", ref_source.accepted - held));
     end
-    cur_source.push(after * MAX_BEATS, cur_beats[after]);
-    ref_source.push(after * MAX_BEATS, ref_beats[after]);
-    gyro_source.push(after * MAX_BEATS, gyro_beats[after]);
-    expect_frame(after);
-    wait_streams($sformatf("frame %0d", after), frame_limit(after) + 2 * ref_beats[next]);
-    finish_frame(after, $sformatf("frame %0d after the reset", after));
+    cur_source.push(next * MAX_BEATS, cur_beats[next]);
+    gyro_source.push(next * MAX_BEATS, gyro_beats[next]);
+    expect_frame(next);
+    finish_frame(next, $sformatf("frame %0d after the reset", next));
+
+    // and frame N+2 follows as usual
+    run_frame(after);
   endtask
 
   // resets against the configuration and status crossings
@@ -1514,6 +1736,20 @@ module wpe_tb;
     finish_frame(0, "last frame");
   endtask
 
+  // every port named in the masks must have been seen high up to its reset
+  task automatic reset_windows(input logic [4:0] at_sync, input logic [4:0] at_pin);
+    string text = "";
+    for (int port = 0; port < 5; port++) begin
+      text = {text, $sformatf(" %s %0d/%0d", PORT_NAME[port], fell_at_sync[port], fell_at_pin[port])};
+    end
+    $display("handshakes high until their reset (synchronized/pin):%s", text);
+    for (int port = 0; port < 5; port++) begin
+      if ((at_sync[port] && fell_at_sync[port] == 0) || (at_pin[port] && fell_at_pin[port] == 0)) begin
+        fail($sformatf("%s was never high up to its %s reset", PORT_NAME[port], at_sync[port] ? "synchronized" : "pin"));
+      end
+    end
+  endtask
+
   // main
 
   initial begin
@@ -1526,7 +1762,11 @@ module wpe_tb;
     case_dir = {"tests/cases/", test_name};
     load_case();
 
-    watchdog = (test_name == "crossing_resets") ? 1_500_000 : 300_000;
+    case (test_name)
+      "crossing_resets": watchdog = 1_500_000;
+      "backpressure": watchdog = 300_000 + LONG_PAUSE;
+      default: watchdog = 300_000;
+    endcase
     fork
       begin
         wait (cycle >= watchdog);
@@ -1545,6 +1785,13 @@ module wpe_tb;
       "stream_align": test_stream_align();
       "selection", "global_warp", "bad_bands", "edges": test_sequence();
       default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    case (test_name)
+      "reset_core": reset_windows(5'b01111, 5'b00000);
+      "reset_ring": reset_windows(5'b10000, 5'b00000);
+      "reset_both": reset_windows(5'b00000, 5'b11111);
+      default: reset_windows(5'b00000, 5'b00000);
     endcase
 
     // nothing may come out after the last expected beat
