@@ -157,7 +157,8 @@ Output stream
 -------------
 
 Each band of a frame gives three 128-bit beats in band order. ``out_tuser`` is
-high on the first beat of a frame's results and ``out_tlast`` on its last.
+high on the first beat of a frame's results and ``out_tlast`` on its last;
+both are low while ``out_tvalid`` is low.
 ``out_tdata`` and the sideband signals are stable while ``out_tvalid`` is high
 and ``out_tready`` low.
 

@@ -1653,8 +1653,9 @@ module wpe_solver import wpe_pkg::*; (
   assign out_tvalid = buffer_valid & ~rst_port;
   assign pop = out_tvalid & out_tready;
   assign out_tdata = buffer_head[127:0];
-  assign out_tuser = buffer_head[128];
-  assign out_tlast = buffer_head[129];
+  // sideband is low without a beat, so it is never unknown after reset
+  assign out_tuser = buffer_head[128] & out_tvalid;
+  assign out_tlast = buffer_head[129] & out_tvalid;
 
   // frame status
   always_ff @(posedge gclk) begin
