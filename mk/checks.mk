@@ -1,0 +1,92 @@
+CHECKS := build/checks
+CHECK_NETLIST := $(CHECKS)/netlist/final.v
+WITHDRAWN_MACRO := fakeram_256x64
+SLVT_LIMIT := 0.35
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
+CHECK_LAYOUT := final.odb final.def final.gds
+XCHECK_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/models/icg_asap7.sv tests/xcheck/xcheck_tb.sv
+
+.PHONY: checks-copy check-handoff check-handoff-fault scan-sim xcheck xcheck-netlist xcheck-fault
+
+# The checks work on their own copy of the routed layout and the synthesized netlist, and never
+# rebuild a stage, so that they can run beside the flow. checks-copy takes a fresh copy.
+checks-copy:
+	@for file in $(CHECK_LAYOUT) scan_chains.txt; do \
+	    test -f $(BUILD)/$$file || { echo "no $(BUILD)/$$file: run the flow first"; exit 1; }; done
+	@mkdir -p $(CHECKS)
+	cp $(addprefix $(BUILD)/,$(CHECK_LAYOUT) scan_chains.txt synth/$(DESIGN).v) $(CHECKS)/
+	ln -sfn $(abspath $(BUILD)/platform) $(CHECKS)/platform
+	rm -f $(CHECK_NETLIST)
+
+$(CHECKS)/final.odb:
+	@$(MAKE) --no-print-directory checks-copy
+
+$(CHECK_NETLIST): $(CHECKS)/final.odb scripts/write_netlist.tcl
+	$(call run,BUILD_DIR=$(CHECKS) NETLIST_STAGE=final NETLIST_DIR=$(CHECKS)/netlist $(PNR_RUN) scripts/write_netlist.tcl,checks_netlist)
+
+$(CHECKS)/cells.v: scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELL_MODELS) --flavours L SL --out $@
+
+# hand-off: SLVT share, the withdrawn macro in every view, and the floorplan checks on the routed DEF
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --netlist $(CHECK_NETLIST) --gds $(CHECKS)/final.gds \
+    --lef $(CHECKS)/platform/lef/*.lef --withdrawn $(WITHDRAWN_MACRO) --slvt-limit $(SLVT_LIMIT)
+
+check-handoff: $(CHECK_NETLIST)
+	@start=$$(date +%s); status=0; \
+	$(HANDOFF_CHECK) --def $(CHECKS)/final.def || status=1; \
+	BUILD_DIR=$(CHECKS) CHECK_STAGE=placed CHECK_DEF=$(CHECKS)/final.def $(CHECK_RUN) scripts/check_floorplan.tcl \
+	    > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
+	grep -E '^FAIL|north pins|every pin|^check_floorplan' $(CHECKS)/check_floorplan.log; \
+	echo "check-handoff: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# the same check on a copy of the DEF in which one macro instance is of the withdrawn shape
+check-handoff-fault: $(CHECK_NETLIST)
+	sed '0,/ fakeram7_128x64 /s// $(WITHDRAWN_MACRO) /' $(CHECKS)/final.def > $(CHECKS)/withdrawn.def
+	@if $(HANDOFF_CHECK) --def $(CHECKS)/withdrawn.def > $(CHECKS)/withdrawn.log 2>&1; then \
+	    cat $(CHECKS)/withdrawn.log; echo "check_handoff passed a DEF with a $(WITHDRAWN_MACRO) instance"; exit 1; \
+	else grep '^FAIL' $(CHECKS)/withdrawn.log; echo "check_handoff failed the altered copy, as it must"; fi
+
+# scan shift through all 16 chains of the routed netlist, with lengths and inversions traced from it
+scan-sim: $(CHECK_NETLIST) $(CHECKS)/cells.v
+	@mkdir -p $(CHECKS)/scan
+	$(PYTHON) scripts/scan_chains.py $(CHECK_NETLIST) --plusargs $(CHECKS)/scan/chains.f
+	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) tests/scan/scan_tb.sv > $(CHECKS)/scan/files.f
+	@start=$$(date +%s); \
+	$(SIM_NETLIST_RUN) -f $(CHECKS)/scan/files.f -f $(CHECKS)/scan/chains.f --top scan_tb > $(CHECKS)/scan/scan.log 2>&1; status=$$?; \
+	grep -E '^(shifting|chain|SCAN)|SCAN FAIL' $(CHECKS)/scan/scan.log; \
+	echo "scan-sim: $$(( $$(date +%s) - start )) s"; \
+	grep -q '^SCAN PASS' $(CHECKS)/scan/scan.log && [ $$status -eq 0 ]
+
+# four-state run from power-up: every 1-bit output known once its reset has acted
+define xcheck_run
+	@mkdir -p $(CHECKS)/xcheck
+	@printf '%s\n' $(2) > $(CHECKS)/xcheck/$(1).f
+	@start=$$(date +%s); \
+	$(3) -f $(CHECKS)/xcheck/$(1).f --top xcheck_tb $(4) > $(CHECKS)/xcheck/$(1).log 2>&1; status=$$?; \
+	grep -E '^unknown output|cycles|XCHECK|^fault:' $(CHECKS)/xcheck/$(1).log; \
+	echo "xcheck $(1): $$(( $$(date +%s) - start )) s"; \
+	grep -q '^XCHECK PASS' $(CHECKS)/xcheck/$(1).log && [ $$status -eq 0 ]
+endef
+
+xcheck:
+	$(call xcheck_run,rtl,$(XCHECK_RTL_FILES),$(SIM_RUN))
+
+xcheck-netlist: $(CHECKS)/final.odb $(CHECKS)/cells.v
+	$(call xcheck_run,netlist,$(CHECKS)/cells.v $(MACRO_MODELS) $(CHECKS)/$(DESIGN).v tests/xcheck/xcheck_tb.sv,$(SIM_NETLIST_RUN))
+
+# Unknown valids are driven into both domains after the release. The run has to fail on an output
+# that the unaltered run found known, because outputs unknown in both would prove nothing.
+xcheck-fault:
+	-@$(MAKE) --no-print-directory xcheck
+	-@$(MAKE) --no-print-directory xcheck_fault_run
+	@grep -h '^unknown output' $(CHECKS)/xcheck/rtl.log | cut -d' ' -f3 | sort > $(CHECKS)/xcheck/rtl.unknown
+	@grep -h '^unknown output' $(CHECKS)/xcheck/fault.log | cut -d' ' -f3 | sort > $(CHECKS)/xcheck/fault.unknown
+	@added=$$(comm -13 $(CHECKS)/xcheck/rtl.unknown $(CHECKS)/xcheck/fault.unknown | tr '\n' ' '); \
+	if [ -n "$$added" ] && ! grep -q '^XCHECK PASS' $(CHECKS)/xcheck/fault.log; then \
+	    echo "xcheck found unknown $$added in the run with unknown inputs, as it must"; \
+	else echo "xcheck found no new unknown output in the run with unknown inputs"; exit 1; fi
+
+.PHONY: xcheck_fault_run
+xcheck_fault_run:
+	$(call xcheck_run,fault,$(XCHECK_RTL_FILES),$(SIM_RUN),+fault=x_input)
