@@ -21,7 +21,8 @@ set_keep_hierarchy -all -across
 read_rtl -top $top_module {*}$rtl_files
 link_design $top_module
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize
+# inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out_dir/stages
 report_results
 report_checks -path_count 1 -group_path_count 3
 write_netlist -flat -paths $out_dir/$design_name.v

@@ -11,6 +11,9 @@ PNR_RUN = $(PNR) $(PNR_FLAGS)
 SIM ?= poppy
 EQUIV ?= eqcheck
 
+GDS_SCRIPT ?= tools/gds.tcl
+GDS_RUN = $(PNR_RUN) $(GDS_SCRIPT)
+
 OPENROAD ?= openroad
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
 CHECK_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS)
@@ -26,3 +29,8 @@ SIM_RUN = $(SIM) sim --timescale 1ns/1ps --build-threads $(THREADS)
 tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+include tools/equiv.mk
+
+# gate-level runs: the kit's cell models without their timing
+SIM_NETLIST_RUN = $(SIM_RUN) -nospecify

@@ -1,0 +1,43 @@
+EQUIV_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,7_place)
+EQUIV_BUDGET_S ?= 1800
+EQUIV_WORK = $(BUILD)/equiv/$(EQUIV_STAGE)
+EQUIV_FAULT_WORK = $(BUILD)/equiv/fault
+EQUIV_FAULT_CELLS ?= AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L
+
+# eqcheck refuses inputs in its own folder and paths through a link, so it runs in the resolved work
+# folder with its inputs one level down; only exit 0 is a proof, and 2 (no answer) fails like 1
+define equiv_run
+	@cd $$(realpath $(1)) || exit 1; start=$$(date +%s); \
+	$(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	echo "$(2): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -eq 0 ]; then grep 'Verdict' run.log; else grep -E 'Found difference|diagnosis|Verdict' run.log | cut -c1-400; fi; \
+	echo $$status > status
+endef
+
+.PHONY: equiv equiv-fault
+
+# the last layout netlist against the RTL, with scan held off
+equiv:
+	@$(MAKE) --no-print-directory $(BUILD)/$(EQUIV_STAGE).odb
+	@test -d $(BUILD)/synth/stages || { echo "synthesis left no stages in $(BUILD)/synth"; exit 1; }
+	@rm -rf $(EQUIV_WORK)
+	$(call run,NETLIST_STAGE=$(EQUIV_STAGE) NETLIST_DIR=$(EQUIV_WORK)/inputs $(PNR_RUN) scripts/write_netlist.tcl,equiv_netlist)
+	$(call run,EQUIV_BUILD=$$(realpath $(BUILD)) EQUIV_WORK=$(EQUIV_WORK) EQUIV_NETLIST=$(EQUIV_STAGE)_functional.v EQUIV_HINTS=$(BUILD)/synth/stages \
+	    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) RTL_FILES="$(RTL_FILES)" $(SYNTH) tools/equiv.tcl,equiv_reference)
+	$(call equiv_run,$(EQUIV_WORK),equiv $(EQUIV_STAGE))
+	@test "$$(cat $(EQUIV_WORK)/status)" = 0
+
+# the same job on a copy with one gate changed, which has to end in a difference
+equiv-fault:
+	@test -f $(EQUIV_WORK)/job.yaml || { echo "no equivalence job for $(EQUIV_STAGE): run make equiv first"; exit 1; }
+	@rm -rf $(EQUIV_FAULT_WORK)
+	@mkdir -p $(EQUIV_FAULT_WORK)/inputs
+	@cp $(EQUIV_WORK)/job.yaml $(EQUIV_FAULT_WORK)/
+	@cp $(EQUIV_WORK)/inputs/ref.v $(EQUIV_WORK)/inputs/ref.v.boxes $(EQUIV_FAULT_WORK)/inputs/
+	$(PYTHON) scripts/swap_cell.py $(EQUIV_WORK)/inputs/$(EQUIV_STAGE)_functional.v \
+	    $(EQUIV_FAULT_WORK)/inputs/$(EQUIV_STAGE)_functional.v $(EQUIV_FAULT_CELLS)
+	$(call equiv_run,$(EQUIV_FAULT_WORK),equiv-fault $(EQUIV_STAGE))
+	@status=$$(cat $(EQUIV_FAULT_WORK)/status); \
+	if [ "$$status" = 1 ]; then echo "the equivalence check failed the altered copy, as it must"; \
+	elif [ "$$status" = 0 ]; then echo "the equivalence check passed a netlist with one gate changed"; exit 1; \
+	else echo "the equivalence check gave no verdict on the altered copy"; exit 1; fi
