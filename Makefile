@@ -12,8 +12,8 @@ SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(BUILD)/platform/views.tcl
 CONSTRAINTS := constraints/wpe.sdc constraints/wpe_func.sdc constraints/wpe_shift.sdc
 
-.PHONY: all platform synth floorplan pdn scan place picture check-floorplan check-floorplan-fault clean FORCE
-all: place
+.PHONY: all platform synth floorplan pdn scan place picture cts grt route gds picture-final eco views check-floorplan check-floorplan-fault clean FORCE
+all: views
 
 # a stage reruns when the content of its inputs or its command changes, never on dates alone
 define stamp
@@ -84,6 +84,73 @@ $(BUILD)/7_place.odb: $(STAMPS)/place.sha
 picture: $(BUILD)/7_place.png
 $(BUILD)/7_place.png: $(BUILD)/7_place.odb flow/picture.tcl
 	$(call run,PICTURE_STAGE=7_place $(PICTURE_RUN) flow/picture.tcl,7_picture)
+
+cts: $(BUILD)/8_cts.odb $(BUILD)/reports/8_cts_clocks.txt
+$(STAMPS)/cts.sha: $(BUILD)/7_place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/8_cts.odb: $(STAMPS)/cts.sha
+	$(call run,$(PNR_RUN) flow/cts.tcl,8_cts)
+	@cat $(BUILD)/reports/8_cts.txt
+
+grt: $(BUILD)/9_grt.odb $(BUILD)/reports/9_grt_clocks.txt
+$(STAMPS)/grt.sha: $(BUILD)/8_cts.odb flow/grt.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/9_grt.odb: $(STAMPS)/grt.sha
+	$(call run,$(PNR_RUN) flow/grt.tcl,9_grt)
+	@cat $(BUILD)/reports/9_grt.txt
+
+route: $(BUILD)/final.odb $(BUILD)/reports/final_clocks.txt
+$(STAMPS)/route.sha: $(BUILD)/9_grt.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/final.odb: $(STAMPS)/route.sha
+	$(call run,$(PNR_RUN) flow/route.tcl,10_route)
+	@cat $(BUILD)/reports/10_route.txt
+
+# layout stream with the kit's cells, the macros as black boxes
+gds: $(BUILD)/final.gds
+$(BUILD)/%.gds: $(BUILD)/%.odb $(GDS_SCRIPT)
+	$(call run,GDS_STAGE=$* $(GDS_RUN),$*_gds)
+
+picture-final: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
+	$(call run,PICTURE_STAGE=final PICTURE_WIRES=1 $(PICTURE_RUN) flow/picture.tcl,final_picture)
+
+# last repair on the routed database, off by default
+eco: $(BUILD)/11_eco.odb $(BUILD)/11_eco.gds
+ECO_ENV = $(foreach name,ECO_SPEF ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$(if $($(name)),$(name)=$($(name))))
+$(STAMPS)/eco.sha: $(BUILD)/final.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(ECO_ENV) $(PNR_RUN))
+$(BUILD)/11_eco.odb: $(STAMPS)/eco.sha
+	$(call run,$(ECO_ENV) $(PNR_RUN) flow/eco.tcl,11_eco)
+	@cat $(BUILD)/reports/11_eco.txt
+
+# hand-off views of the routed block
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib .pins)
+views: $(VIEW_FILES)
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.spef $@
+$(VIEWS)/$(DESIGN).pins: flow/wpe.pins
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
+	$(call run,VIEW=layout $(PNR_RUN) flow/views.tcl,views_layout)
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/views.tcl $(CONSTRAINTS)
+	$(call run,VIEW=sdc VIEW_MODE=$* $(PNR_RUN) flow/views.tcl,views_sdc_$*)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc flow/views.tcl
+	$(call run,VIEW=liberty VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl,views_liberty_$*)
+
+# skew and insertion delay by clock and corner
+CLOCK_PARASITICS_8_cts := placement
+CLOCK_PARASITICS_9_grt := global_routing
+CLOCK_PARASITICS_final := extraction
+$(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/clock_report.tcl
+	$(call run,CLOCK_STAGE=$* CLOCK_PARASITICS=$(CLOCK_PARASITICS_$*) $(PNR_RUN) scripts/clock_report.tcl,$*_clocks)
 
 # floorplan and scan targets on the placed design, and the same check on a copy with two north pins swapped
 check-floorplan: $(BUILD)/7_place.odb

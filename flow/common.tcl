@@ -3,9 +3,17 @@ source flow/macros.tcl
 source $platform_dir/views.tcl
 set_thread_count $threads
 
-proc read_libraries {} {
+proc read_libraries {{corners {}}} {
     global libs_SS macro_libs
-    foreach lib [concat $libs_SS $macro_libs] { read_liberty $lib }
+    if {$corners eq ""} {
+        foreach lib [concat $libs_SS $macro_libs] { read_liberty $lib }
+        return
+    }
+    set ::loaded_corners [dict keys $corners]
+    define_corners {*}$::loaded_corners
+    dict for {corner kit_corner} $corners {
+        foreach lib [concat [set ::libs_$kit_corner] $macro_libs] { read_liberty -corner $corner $lib }
+    }
 }
 
 proc read_technology {} {
@@ -15,16 +23,46 @@ proc read_technology {} {
 }
 
 # a stage's checkpoint with its timing set up
-proc open_stage {name {constraints 1}} {
+# options: -no_sdc, -corners (slow and fast loaded), -tree (clocks propagated), -parasitics placement,
+# global_routing or a SPEF file, read ahead of the constraints so that port budgets see the wires
+proc open_stage {name args} {
     global build_dir platform_dir min_route_layer max_route_layer min_clock_layer m8_resistance m9_resistance
-    read_libraries
+    if {"-corners" in $args} {
+        read_libraries $::analysis_corners
+    } else {
+        read_libraries
+    }
     read_db $build_dir/$name.odb
-    if {$constraints} { read_sdc constraints/wpe_func.sdc }
-    set_dont_use $::dont_use
     source $platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance $m8_resistance
     set_layer_rc -layer M9 -resistance $m9_resistance
+    set_wire_rc -clock -layer $::clock_wire_layer
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+    set_dont_use $::dont_use
+
+    set at [lsearch $args -parasitics]
+    if {$at >= 0} {
+        set parasitics [lindex $args $at+1]
+        if {$parasitics in {placement global_routing}} {
+            estimate_parasitics -$parasitics
+        } else {
+            read_spef $parasitics
+        }
+    }
+    if {"-no_sdc" in $args} return
+
+    # port budgets follow the mean clock arrival once the tree stands
+    set ::clock_tree_built [expr {"-tree" in $args}]
+    read_sdc $::flow_sdc
+    if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+}
+
+# parasitics of the routed wires, handed to the timer through a SPEF file
+proc extract_wires {name} {
+    global build_dir rc_rules
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $build_dir/$name.spef
+    read_spef $build_dir/$name.spef
 }
 
 proc save_stage {name} {
@@ -37,3 +75,57 @@ proc dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMi
 
 # instance names without the escapes of the divider and brackets
 proc plain_name {object} { string map {\\ ""} [$object getName] }
+
+# slack by corner, area and paths of a stage, in reports/
+proc report_stage {name} {
+    global build_dir
+    file mkdir $build_dir/reports
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set lines [list \
+        [format "setup_wns_ps %.1f" [worst_slack -max]] \
+        [format "setup_tns_ps %.1f" [total_negative_slack -max]] \
+        [format "hold_wns_ps %.1f" [worst_slack -min]] \
+        [format "hold_tns_ps %.1f" [total_negative_slack -min]]]
+    if {[info exists ::loaded_corners]} {
+        foreach corner $::loaded_corners {
+            lappend lines [format "setup_wns_ps_%s %.1f" $corner [worst_slack -max -corner $corner]]
+            lappend lines [format "hold_wns_ps_%s %.1f" $corner [worst_slack -min -corner $corner]]
+            lappend lines [format "hold_tns_ps_%s %.1f" $corner [total_negative_slack -min -corner $corner]]
+        }
+    }
+    lappend lines [format "utilization_pct %.1f" [expr {100 * $cell_area / (double([$core dx]) * [$core dy])}]]
+    lappend lines [format "instances %d" [llength [$block getInsts]]]
+    set handle [open $build_dir/reports/$name.txt w]
+    puts $handle [join $lines \n]
+    close $handle
+    puts [join $lines \n]
+
+    report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/${name}_setup_ends.txt
+    report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} > $build_dir/reports/${name}_setup.txt
+    report_checks -path_delay min -group_path_count 3 > $build_dir/reports/${name}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${name}_electrical.txt
+}
+
+# markers left by the router and antenna violations, added to a stage's report
+proc report_routing {name antennas} {
+    global build_dir
+    set violations 0
+    if {[file exists $build_dir/reports/${name}_drc.rpt]} {
+        set handle [open $build_dir/reports/${name}_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    set handle [open $build_dir/reports/$name.txt a]
+    puts $handle "router_violations $violations"
+    puts $handle "antenna_violations $antennas"
+    close $handle
+    puts "router_violations $violations"
+    puts "antenna_violations $antennas"
+}

@@ -4,7 +4,7 @@ read_technology
 read_libraries
 read_verilog $build_dir/synth/$design_name.v
 link_design $top_module
-read_sdc constraints/wpe_func.sdc
+read_sdc $flow_sdc
 
 # areas from the synthesized netlist
 set block [ord::get_db_block]
@@ -28,12 +28,11 @@ set channel_one_share [expr {$channel_one_area / $cell_area}]
 
 # outline on the site, row and M4 track grids
 set site_width 0.054
-set row_height 0.27
 set column_grid 2.16
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
-set core_height [expr {$column_grid * round($core_width * $aspect_ratio / $column_grid)}]
+foreach {value grid} [list $core_width $site_width $core_height $column_grid $channel_one_width $site_width] {
+    if {abs($value / $grid - round($value / $grid)) > 1e-6} { error "$value um is off the $grid um grid" }
+}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -68,12 +67,13 @@ if {[dict size $column_macros] != [dict size $slots] || [llength $seed_macros] !
 set master [[lindex [dict values $column_macros] 0] getMaster]
 set macro_width [expr {double([$master getWidth]) / $units}]
 set macro_height [expr {double([$master getHeight]) / $units}]
-set column_height [expr {11 * $macro_height}]
+set column_pitch [expr {$macro_height + $macro_gap}]
+set column_height [expr {11 * $macro_height + 10 * $macro_gap}]
 if {$column_height + $row_halo > $core_height} {
     error [format "core height %.2f um leaves no room for the %.2f um macro columns" $core_height $column_height]
 }
 set channels [expr {$core_width - 4 * $macro_width}]
-set channel_one [expr {$site_width * round($channel_one_share * $channels / $site_width)}]
+set channel_one $channel_one_width
 set channel_two [expr {$channels - $channel_one}]
 if {$channel_one < $channel_min_width || $channel_two < $channel_min_width} {
     error [format "channels of %.2f and %.2f um are too narrow" $channel_one $channel_two]
@@ -88,7 +88,7 @@ dict for {key place} $slots {
     lassign $place column slot
     set inst [dict get $column_macros $key]
     set x [dict get $column_x $column]
-    set y [expr {$core_y0 + (10 - $slot) * $macro_height}]
+    set y [expr {$core_y0 + (10 - $slot) * $column_pitch}]
     $inst setOrient [dict get $column_orient $column]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM

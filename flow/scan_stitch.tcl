@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 5_global 0
+open_stage 5_global -no_sdc
 
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_pairs]

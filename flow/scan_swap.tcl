@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 3_pdn 0
+open_stage 3_pdn -no_sdc
 
 # swap plain flops for their scan twins by odb, because scan_replace crashes on this kit
 # reset synchronizers stay plain by name, and the clock gate cells have their own test enable

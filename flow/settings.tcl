@@ -18,10 +18,18 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 set min_route_layer M2
 set max_route_layer M7
 set min_clock_layer M4
+set clock_wire_layer M5
 
 # floorplan
 set target_utilization 0.63
 set aspect_ratio 1.5
+
+# fixed outline and channel 1 width, from the first synthesis at LANES = 8 (15,077 um2 of cells at 63%,
+# 58% of them in channel 1), so that later RTL changes do not move the floorplan
+set core_width 181.224
+set core_height 272.16
+set channel_one_width 66.312
+
 set utilization_tolerance 0.03
 set pin_file flow/wpe.pins
 set channel_one_prefix u_front/
@@ -31,6 +39,11 @@ set channel_min_width 14.0
 set north_pin_margin 4.0
 set west_pin_margin 4.0
 set pin_depth 0.4
+
+# two M4 tracks between the macros of a column: each macro's lowest pin (rd_out[0]) lies 0.048 um from
+# its edge, and M4 needs 0.072 um beside the wide obstruction of the next macro, so they can neither abut
+# nor stand one track apart
+set macro_gap 0.096
 
 # power grid
 set rail_width 0.018
@@ -67,13 +80,21 @@ set scan_pairs {
     DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
     DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
 }
-set scan_skip_patterns {*reset_sync/*}
+set scan_skip_patterns {*reset_sync/* *reset_core_sync/*}
 set sync_first_stage_patterns {*_sync/stage1*}
 
 # placement
 set place_density 0.68
 set max_fanout 24
 
+# routing
+set routing_adjustment 0.25
+set congestion_iterations 100
+set fill_cells [concat {*}[lmap flavour $flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+
 # timing repair
+set flow_sdc constraints/wpe_func.sdc
+set analysis_corners {slow SS fast FF}
 set setup_margin 0
+set hold_margin 5
 set repair_max_utilization 90

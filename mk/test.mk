@@ -34,9 +34,10 @@ early: $(BUILD)/7_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/7_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # negative slack of the flow's last stage fails unless signoff/pending lists it
-slack-check: $(BUILD)/7_place.odb
+slack-check:
 	$(PYTHON) scripts/check_slack.py $(BUILD)/reports signoff/pending
 
 # the continuous-integration set, each step run and counted even after a failure
 test:
-	@$(PYTHON) scripts/run_steps.py cases-check function place check-floorplan check-floorplan-fault slack-check early
+	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route check-floorplan check-floorplan-fault \
+	    slack-check early equiv checks-copy check-handoff check-handoff-fault scan-sim

@@ -90,11 +90,12 @@ dict for {column ys} $slot_y {
     set height [dict get $slot_height $column]
     set xs [lsort -unique [dict values [dict get $slot_x $column]]]
     check [expr {[llength $xs] == 1}] "column $column stands in one line"
-    set abutted 1
+    set stacked 1
+    set pitch [expr {$height + round($macro_gap * $units)}]
     dict for {slot y} $ys {
-        if {[dict exists $ys [expr {$slot + 1}]] && [dict get $ys [expr {$slot + 1}]] != $y - $height} { set abutted 0 }
+        if {[dict exists $ys [expr {$slot + 1}]] && [dict get $ys [expr {$slot + 1}]] != $y - $pitch} { set stacked 0 }
     }
-    check $abutted "column $column abutted north to south in slot order"
+    check $stacked [format "column %s stacked north to south in slot order, %.3f um apart" $column $macro_gap]
 }
 lassign [dict get $column_box A] ax0 - ax1 -
 lassign [dict get $column_box B] bx0 - bx1 -

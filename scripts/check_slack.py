@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on negative setup or hold slack in the flow's stage reports unless signoff/pending lists it.
+"""Fail on negative slack or router and antenna violations in the flow's last stage report, unless signoff/pending lists them.
 
 A stage report holds lines 'setup_wns_ps N' and 'hold_wns_ps N'. Hold before the clock tree is
 measured on ideal clocks and repaired with the tree, so it is judged only from the tree on.
@@ -50,5 +50,16 @@ for name, key in checks:
         print(f"{last}: {name} {value:+.1f} ps, negative and listed as {key}")
     else:
         print(f"{last}: {name} {value:+.1f} ps, negative and not listed in signoff/pending")
+        status = 1
+for name, key in (("router_violations", "wpe:flow:drc"), ("antenna_violations", "wpe:flow:antenna")):
+    if name not in figures:
+        continue
+    value = figures[name]
+    if value == 0:
+        print(f"{last}: {name} 0")
+    elif key in pending:
+        print(f"{last}: {name} {value:.0f}, listed as {key}")
+    else:
+        print(f"{last}: {name} {value:.0f}, not listed in signoff/pending")
         status = 1
 sys.exit(status)

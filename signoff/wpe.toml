@@ -1,10 +1,13 @@
 include = "signoff/wpe.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/wpe"
+
 [files]
-synth = "build/wpe/synth/wpe.v"
-def = "build/wpe/final.def"
-gds = "build/wpe/final.gds"
+synth = "$layout/synth/wpe.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,3 +30,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan, so the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_cfg.cfg_ack", "u_core_cfg.cfg_need", "u_core_status.st_req", "u_ring.u_cfg_send.cfg_req", "u_ring.u_status_receive.st_ack"]
+reason = "request, acknowledge and need levels of the four-phase configuration and status crossings, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_cfg_send.cfg_bundle"]
+to = ["u_core_cfg.cfg_next"]
+reason = "configuration bundle held stable by the ring domain while its request is high, sampled under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_status.st_bundle"]
+to = ["u_ring.u_status_receive.st_block_max", "u_ring.u_status_receive.st_end_cycles", "u_ring.u_status_receive.st_frame", "u_ring.u_status_receive.st_match_cycles"]
+reason = "status bundle held stable by the core domain while its request is high, sampled under the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each reset input enters two-stage synchronizers in the domains it resets"
