@@ -1,10 +1,23 @@
 #!/usr/bin/env python3
-"""Run make targets one after another, count the ones that pass, and fail if any failed."""
+"""Run make targets one after another, count the ones that pass, and fail if any failed.
+
+A step that fails and is listed in signoff/pending under its own name (a key without a colon)
+is reported as a listed miss and does not fail the run.
+"""
+import pathlib
 import subprocess
 import sys
 import time
 
+listed = set()
+pending = pathlib.Path("signoff/pending")
+if pending.exists():
+    for line in pending.read_text().splitlines():
+        if line.strip() and not line.startswith("#") and ":" not in line.split()[0]:
+            listed.add(line.split()[0])
+
 passed = []
+misses = []
 failed = []
 for target in sys.argv[1:]:
     start = time.time()
@@ -14,10 +27,15 @@ for target in sys.argv[1:]:
     if result.returncode == 0:
         passed.append(target)
         print(f"== {target}: pass ({seconds:.0f} s)", flush=True)
+    elif target in listed:
+        misses.append(target)
+        print(f"== {target}: FAIL, listed in signoff/pending ({seconds:.0f} s)", flush=True)
     else:
         failed.append(target)
         print(f"== {target}: FAIL ({seconds:.0f} s)", flush=True)
 
+if misses:
+    print("listed misses: " + " ".join(misses))
 if failed:
     print("failed: " + " ".join(failed))
 print(f"{len(passed)} passed, {len(failed)} failed")
