@@ -10,7 +10,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 cases-check:
-	@mkdir -p $(BUILD)/cases
+	@mkdir -p $(BUILD)/cases $(LOGS)
 	$(PYTHON) model/wpe_model.py check
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
 	diff -r -q tests/cases $(BUILD)/cases
