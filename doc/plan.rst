@@ -748,10 +748,13 @@ The outline is a rectangle 1.5 times as tall as wide, sized from 63%
 utilization of standard cells and macros at the first synthesis at 8 lanes:
 15,070 um2 of cells and 15,959 um2 of macros give a core of 181.2 x 272.2 um
 (62.9%), fixed in the flow's settings from then on. The 44 large macros stand
-in four abutted columns of eleven (237.6 um) with their pins facing a logic
-channel. The core is 34.6 um taller than the columns, and that strip along
-the north edge, under the wide interfaces, holds the port registers and the
-seed table above channel 2.
+in four columns of eleven with their pins facing a logic channel. The macros
+of a column are stacked 0.096 um apart (238.56 um a column), not abutted,
+because each macro's lowest read-data pin lies 0.048 um above its edge and
+M4 needs 0.072 um to the obstruction of the macro below; two tracks of gap
+route clean. The core is 33.6 um taller than the columns, and that strip
+along the north edge, under the wide interfaces, holds the port registers and
+the seed table above channel 2.
 
 .. list-table::
    :header-rows: 1

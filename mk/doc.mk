@@ -4,4 +4,4 @@ LAYOUT_PICTURE ?= $(BUILD)/final.png
 .PHONY: doc-picture
 doc-picture:
 	@test -f $(LAYOUT_PICTURE) || { echo "no picture at $(LAYOUT_PICTURE): run the flow first"; exit 1; }
-	convert $(LAYOUT_PICTURE) -resize 320x doc/layout.png
+	convert $(LAYOUT_PICTURE) -resize 280x -colors 32 doc/layout.png

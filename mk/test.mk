@@ -41,3 +41,9 @@ slack-check:
 test:
 	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route check-floorplan check-floorplan-fault \
 	    slack-check early equiv checks-copy check-handoff check-handoff-fault scan-sim
+
+# a whole sign-off run on the routed block, then the project's own scripts
+.PHONY: signoff
+signoff: route gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(BUILD) --out $(BUILD)/signoff/full -j 6
+	@$(PYTHON) scripts/run_steps.py checks-copy check-handoff scan-sim xcheck

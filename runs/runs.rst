@@ -1,0 +1,128 @@
+Runs
+====
+
+One row a run that decided something. Slack in ps from the flow's own
+reports: setup at SS; hold at the worse of SS and FF from the clock tree on,
+and on ideal clocks before it (marked i). Overflow is global-route overflow
+(edges with no free track; the router's reserve-track count is given after
+the slash). DRC is the router's own check after detailed routing. Area is the
+utilization of the core by cells, taps and macros, fill excluded. Records of
+the runs named in the last column are in this folder.
+
+The flow runs 1 to 12 were made at 8 lanes in the order given, on the RTL of
+commit 8fb0a1a (runs 1 and 2 on the RTL of ffb7585), with the layout scripts
+that commit 01a3d6e holds in their run-12 state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Instances
+     - Record
+   * - 32 lanes
+     - place
+     - +32.3
+     - 0
+     - -10.2 i
+     -
+     -
+     - 68.4%
+     - 126,209
+     - 01_first_synthesis.rst
+   * - 1
+     - place
+     - +34.2
+     - 0
+     - -2.2 i
+     -
+     -
+     - 68.7%
+     - 112,934
+     - 02_flow_8_lanes.rst
+   * - 2
+     - place
+     - +32.6
+     - 0
+     - -1.8 i
+     -
+     -
+     - 68.3%
+     - 111,629
+     - 02_flow_8_lanes.rst
+   * - 3
+     - clock tree
+     - +15.7
+     - 0
+     - +5.2
+     -
+     -
+     - 69.8%
+     - 120,220
+     - 02_flow_8_lanes.rst
+   * - 4
+     - global route
+     - +3.8
+     - 0
+     - +5.5
+     - 0 / 8
+     -
+     - 70.6%
+     - 123,896
+     - 02_flow_8_lanes.rst
+   * - 5
+     - detailed route
+     - (run 4)
+     -
+     -
+     - (run 4)
+     - 70
+     -
+     -
+     - 02_flow_8_lanes.rst
+   * - 6
+     - detailed route
+     - +21.2
+     - 0
+     - +6.2
+     - 0 / 37
+     - 60
+     - 70.5%
+     - 123,462
+     - 02_flow_8_lanes.rst
+   * - 7
+     - route, GDS, views
+     - +13.0
+     - 0
+     - +5.7
+     - 0 / 78
+     - 0
+     - 71.8%
+     - 131,592
+     - 03_signoff_run7.rst
+   * - 8 to 11
+     - global route
+     - +8.2 to +11.3
+     - 0
+     - +6.4 to +7.2
+     - 0 / 23 to 60
+     -
+     - 70.7 to 71.7%
+     - 124,763 to 131,045
+     - 02_flow_8_lanes.rst
+   * - 12
+     - route, GDS, views
+     - +8.0
+     - 0
+     - +6.2
+     - 0 / 53
+     - 0
+     - 70.8%
+     - 124,811
+     - 02_flow_8_lanes.rst
