@@ -122,10 +122,19 @@ proc report_routing {name antennas} {
         set violations [regexp -all -line {^\s*violation type:} [read $handle]]
         close $handle
     }
+    # signal nets with two or more pins and no wire
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
     set handle [open $build_dir/reports/$name.txt a]
     puts $handle "router_violations $violations"
     puts $handle "antenna_violations $antennas"
+    puts $handle "unrouted_nets $unrouted"
     close $handle
     puts "router_violations $violations"
     puts "antenna_violations $antennas"
+    puts "unrouted_nets $unrouted"
 }

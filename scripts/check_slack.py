@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on negative slack or router and antenna violations in the flow's last stage report, unless signoff/pending lists them.
+"""Fail on negative slack, router and antenna violations or unrouted nets in the flow's last stage report, unless signoff/pending lists them.
 
 A stage report holds lines 'setup_wns_ps N' and 'hold_wns_ps N'. Hold before the clock tree is
 measured on ideal clocks and repaired with the tree, so it is judged only from the tree on.
@@ -51,7 +51,8 @@ for name, key in checks:
     else:
         print(f"{last}: {name} {value:+.1f} ps, negative and not listed in signoff/pending")
         status = 1
-for name, key in (("router_violations", "wpe:flow:drc"), ("antenna_violations", "wpe:flow:antenna")):
+for name, key in (("router_violations", "wpe:flow:drc"), ("antenna_violations", "wpe:flow:antenna"),
+                  ("unrouted_nets", "wpe:flow:unrouted")):
     if name not in figures:
         continue
     value = figures[name]
