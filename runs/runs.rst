@@ -9,7 +9,7 @@ the slash). DRC is the router's own check after detailed routing. Area is the
 utilization of the core by cells, taps and macros, fill excluded. Records of
 the runs named in the last column are in this folder.
 
-The flow runs 1 to 12 were made at 8 lanes in the order given, on the RTL of
+The RTL is frozen at commit e8d4ebf. The flow runs 1 to 12 were made at 8 lanes in the order given, on the RTL of
 commit 8fb0a1a (runs 1 and 2 on the RTL of ffb7585), with the layout scripts
 that commit 01a3d6e holds in their run-12 state.
 
