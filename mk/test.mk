@@ -39,7 +39,7 @@ slack-check:
 
 # the continuous-integration set, each step run and counted even after a failure
 test:
-	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route check-floorplan check-floorplan-fault \
+	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route gds check-floorplan check-floorplan-fault \
 	    slack-check early equiv checks-copy check-handoff check-handoff-fault scan-sim
 
 # a whole sign-off run on the routed block, then the project's own scripts
