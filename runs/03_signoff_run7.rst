@@ -33,6 +33,18 @@ configuration as committed in 01a3d6e. It is the block's first whole run.
    PASS  macros       11 of 11 items passed
    PASS  ir           2 of 2 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for wpe: run once with --record, and commit it
+   SIGNOFF FAIL wpe (not signed off): 26 passed; failed: crossings, electrical, record;
+           not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -47,6 +59,10 @@ configuration as committed in 01a3d6e. It is the block's first whole run.
      - 274 ps, 19.3 ps, 7.0 ps, 30.6 ps
    * - static IR drop VDD / VSS
      - 1.56% / 1.32%
+   * - power on the workload
+     - 147.4 mW
+   * - synthesized cells, core area, wire length
+     - 96,370, 49,322 um2, 1.07 m
 
 **Crossings.** The four crossing schemes that the run drafted (request,
 acknowledge and need synchronizers, the two held bundles, the reset
@@ -64,5 +80,8 @@ signoff/pending.
 **Port buffers.** Ten ports met logic directly. Flow run 12 inserts port
 buffers; its own slack, electrical and clock checks are the next run.
 
-Not run in this record: the ECO stage. The goals, record and faults checks
-and DRC ran later in the same run and are added below when it ends.
+**Record.** The project had no runs/signoff.csv yet. A run with ``--only
+bench,goals --record`` wrote the bench figures to it; the other main figures
+join it at the next whole run.
+
+The run took 83 minutes on six cores. Not run in this record: the ECO stage.

@@ -73,9 +73,13 @@ Closed:
   the RTL; scan shift through all 16 chains; four-state reset check.
 
 Open (each listed in signoff/pending or runs/):
-- sign-off run 7 failed `crossings` (the raw core reset reaches registers
-  through synthesized test-mode bypass logic) and `electrical:port_buffers`
-  (fixed in flow run 12, which has not had its whole run yet);
+- sign-off run 7 ended SIGNOFF FAIL with 26 checks passed, DRC, LVS, IR,
+  power, gate-level simulation and timing among them; it failed `crossings`
+  (the raw core reset reaches registers through synthesized test-mode bypass
+  logic), `electrical:port_buffers` (fixed in flow run 12, which has not had
+  its whole run yet) and `record` (runs/signoff.csv written since);
+- in one CI build the placed DEF's chain 10 did not trace whole, though the
+  routed one did and the scan shift simulation passed (signoff/pending);
 - check-handoff fails on a scan_en net with 74 loads after routing;
 - known weaknesses: gyro samples taken before a core reset alone are lost,
   so a frame whose first gyro sample arrived just before such a reset is
