@@ -51,10 +51,14 @@ proc open_stage {name args} {
     }
     if {"-no_sdc" in $args} return
 
-    # port budgets follow the mean clock arrival once the tree stands
+    # port budgets follow the mean clock arrival once the tree stands, and repairs behind the tree keep
+    # the fanout limit that the scan enable tree was built to
     set ::clock_tree_built [expr {"-tree" in $args}]
     read_sdc $::flow_sdc
-    if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        set_max_fanout $::max_fanout [current_design]
+    }
 }
 
 # parasitics of the routed wires, handed to the timer through a SPEF file

@@ -11,9 +11,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
 
-# setup, then hold at both corners
+# setup, the fanout limit on what setup repair buffered anew, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_design -case_ports -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement

@@ -36,7 +36,7 @@ proc data_loads {net {depth 0}} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "D"} {
             lappend found $inst
-        } elseif {$depth < 2 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        } elseif {$depth < 2 && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} { lappend found {*}[data_loads $out [expr {$depth + 1}]] }
         }

@@ -257,7 +257,7 @@ if {$stage eq "placed"} {
                     set pin [[$iterm getMTerm] getName]
                     if {$pin eq "SI" && [[$inst getMaster] getName] in $::scan_masters} {
                         lappend loads [list flop $inst]
-                    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                         set out [[$inst findITerm Y] getNet]
                         if {$out ne "NULL"} { lappend next $out }
                     }
@@ -346,7 +346,7 @@ if {$stage eq "placed"} {
                 incr fanout
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SE"} { incr enables }
-                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm Y] getNet] }
+                if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm Y] getNet] }
             }
             set widest [expr {max($widest, $fanout)}]
         }

@@ -30,7 +30,7 @@ for match in instance.finditer(text):
 
 scan_flop = re.compile(r"^SDF[HL]x\d_ASAP7_75t_S?L$")
 passing = re.compile(r"^(BUF|HB\d)\w*_ASAP7")
-inverting = re.compile(r"^INV\w*_ASAP7")
+inverting = re.compile(r"^(CK)?INV\w*_ASAP7")
 
 
 # scan inputs and the chain output behind buffers and inverters, with the inversions on the way
