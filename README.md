@@ -76,11 +76,12 @@ Open (each listed in signoff/pending or runs/):
 - sign-off run 7 ended SIGNOFF FAIL with 26 checks passed, DRC, LVS, IR,
   power, gate-level simulation and timing among them; it failed `crossings`
   (the raw core reset reaches registers through synthesized test-mode bypass
-  logic), `electrical:port_buffers` (fixed in flow run 12, which has not had
-  its whole run yet) and `record` (runs/signoff.csv written since);
-- in one CI build the placed DEF's chain 10 did not trace whole, though the
-  routed one did and the scan shift simulation passed (signoff/pending);
-- check-handoff fails on a scan_en net with 74 loads after routing;
+  logic), `electrical:port_buffers` and `record` (runs/signoff.csv written
+  since); flow run 13 of commit 0251a26 adds port buffers and passes sign-off
+  slack (+27.2 ps setup, +5.8 ps hold), clocks and electrical, but has not
+  had a whole run;
+- the scan_en fanout and chain-trace fixes of 0251a26 wait for a CI build
+  to confirm them (signoff/pending);
 - known weaknesses: gyro samples taken before a core reset alone are lost,
   so a frame whose first gyro sample arrived just before such a reset is
   seeded from the next frame's samples; the seeder and the luma input take
