@@ -120,7 +120,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 # core to ring: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to $ring_capture_pins
 
-# resets are asynchronous inputs, sampled by their synchronizers and passed straight through in test mode
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# resets are asynchronous inputs, sampled by their synchronizers and passed straight through in test mode;
+# in functional mode test_mode at 0 stops them at the bypass cell, so they reach only the first stages
+if {$wpe_mode eq "func"} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] \
+        -to [capture_pins {u_*reset*_sync/stage1*}]
+} else {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+}
 # resets have no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

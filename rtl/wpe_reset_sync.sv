@@ -1,4 +1,6 @@
-module wpe_reset_sync (
+module wpe_reset_sync #(
+  parameter bit PORT_OUT = 1'b1
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -9,6 +11,7 @@ module wpe_reset_sync (
   logic stage1;
   logic stage2;
   logic stage3;
+  logic test_mode_n;
 
   // assertion and release both pass the synchronizer, so outputs only change at edges
   always_ff @(posedge clk) begin
@@ -17,8 +20,30 @@ module wpe_reset_sync (
     stage3 <= stage2;
   end
 
+  // The test-mode bypass, test_mode ? ~rst_n_in : stage, is a kit cell, so that
+  // synthesis cannot merge it into the logic behind it: with test_mode at 0 the raw
+  // reset then stops at this cell and reaches nothing but the synchronizer's first stage.
+  assign test_mode_n = ~test_mode;
+
+  AOI22x1_ASAP7_75t_L u_bypass_logic (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (~stage3),
+    .Y  (rst_logic)
+  );
+
   // ports drop first, the logic behind them one cycle later
-  assign rst_port = test_mode ? ~rst_n_in : stage2;
-  assign rst_logic = test_mode ? ~rst_n_in : stage3;
+  if (PORT_OUT) begin : g_port
+    AOI22x1_ASAP7_75t_L u_bypass_port (
+      .A1 (test_mode),
+      .A2 (rst_n_in),
+      .B1 (test_mode_n),
+      .B2 (~stage2),
+      .Y  (rst_port)
+    );
+  end else begin : g_no_port
+    assign rst_port = 1'b0;
+  end
 
 endmodule

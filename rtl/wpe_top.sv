@@ -58,7 +58,9 @@ module wpe_top import wpe_pkg::*; (
   logic ring_rst_at_core;
   logic port_clear;
 
-  wpe_reset_sync u_ring_reset_core_sync (
+  wpe_reset_sync #(
+    .PORT_OUT (1'b0)
+  ) u_ring_reset_core_sync (
     .clk       (core_clk),
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
