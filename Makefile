@@ -7,6 +7,10 @@ LOGS := $(BUILD)/logs
 export BUILD_DIR := $(BUILD)
 export THREADS
 
+# the open flow's home, which holds the kit's platform; the machine's environment sets it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(BUILD)/platform/views.tcl
