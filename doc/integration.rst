@@ -115,7 +115,11 @@ inverted output, so each chain inverts at every stage; the pattern
 generator must follow the stitching order written with the netlist. The
 reset synchronizer flip-flops and the clock-gate latches are not on a chain.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-100 MHz; ``test_mode`` also passes each reset straight from its port.
+100 MHz; ``test_mode`` also passes each reset straight from its port,
+through one AOI22 cell for each synchronizer output (``u_bypass_logic`` and
+``u_bypass_port`` in each ``wpe_reset_sync``). In functional mode the SDC
+bounds the reset ports only to the synchronizers' first stages, the only
+registers they reach with ``test_mode`` low.
 
 
 Power

@@ -692,7 +692,11 @@ review R4).
        must be asserted together at power-up.
      - both lengths, overlapping by 8 ``core_clk`` cycles
 
-While ``test_mode`` is high each reset passes straight from its port.
+While ``test_mode`` is high each reset passes straight from its port. The
+bypass is one ASAP7 AOI22 cell for each synchronizer output, instantiated in
+``wpe_reset_sync``, so that synthesis cannot merge it into the logic behind
+it: with ``test_mode`` low the raw reset stops at that cell and reaches only
+the synchronizers' first stages.
 
 
 Clock gating, scan and test
