@@ -9,9 +9,18 @@ the slash). DRC is the router's own check after detailed routing. Area is the
 utilization of the core by cells, taps and macros, fill excluded. Records of
 the runs named in the last column are in this folder.
 
-The RTL is frozen at commit e8d4ebf. The flow runs 1 to 12 were made at 8 lanes in the order given, on the RTL of
+runs/signoff.csv is generated: the sign-off command writes it in a run with
+``--record`` (last written by sign-off run 14), and its record check compares
+later runs' main figures with it.
+
+The RTL was frozen at commit e8d4ebf. The flow runs 1 to 12 were made at 8 lanes in the order given, on the RTL of
 commit 8fb0a1a (runs 1 and 2 on the RTL of ffb7585), with the layout scripts
-that commit 01a3d6e holds in their run-12 state.
+that commit 01a3d6e holds in their run-12 state. Flow run 13 is the RTL of
+e8d4ebf with the scripts of 0251a26 (port buffers, scan_en fanout held after
+the tree). Flow run 14 is commit 4dc9862: the one RTL change after the
+freeze, the reset bypass as a kit cell that sign-off run 7's crossings check
+called for, with the functional reset bound of the same commit; its scripts
+are those of run 13. Runs 13 and 14 use eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +135,23 @@ that commit 01a3d6e holds in their run-12 state.
      - 70.8%
      - 124,811
      - 02_flow_8_lanes.rst
+   * - 13
+     - route, GDS, views
+     - +23.1
+     - 0
+     - +6.1
+     - 0 / 4
+     - 0
+     - 70.6%
+     - 123,328
+     - 04_signoff_run14.rst
+   * - 14
+     - route, GDS, views
+     - +13.3
+     - 0
+     - +5.3
+     - 0 / 5
+     - 0
+     - 70.6%
+     - 123,359
+     - 04_signoff_run14.rst

@@ -1,0 +1,195 @@
+Flow runs 13 and 14, and the whole sign-off run on flow run 14
+==============================================================
+
+Flow run 13
+-----------
+
+Flow run 13 took the frozen RTL of commit e8d4ebf through the scripts of
+commit 0251a26, which add port buffers (sign-off run 7 failed
+``electrical:port_buffers`` on ten ports), hold the ``scan_en`` tree's fanout
+within 24 after the clock tree, and follow clock inverters on scan paths. It
+routed with setup +23.1 ps and hold +6.1 ps in the flow's own report, no
+global-route overflow (4 edges one track into the reserve), and 0 router,
+antenna and unrouted-net faults. ``signoff run --only slack,electrical,clocks``
+on it passed (+27.2 ps setup, +5.8 ps hold). It had no whole sign-off run:
+its crossings fault (below) was known to remain.
+
+The RTL change after the freeze
+-------------------------------
+
+Sign-off run 7 failed ``crossings`` (record 03): synthesis had merged the
+test-mode bypass of the core reset synchronizer, ``test_mode ? ~rst_n :
+stage``, into an OA222 in the logic of 2,638 registers, so the raw
+``core_rst_n`` reached them structurally. Commit 4dc9862 builds each bypass
+around an ASAP7 AOI22x1 instance in ``wpe_reset_sync``; synthesis keeps the
+cell, and with ``test_mode`` at 0 the raw reset stops at it. This is the only
+RTL change after the freeze at e8d4ebf, and its reason is that report.
+
+A first synthesis of the change read the layout estimate 149 ps short of the
+clock: the functional SDC bounded every path from the reset ports, and the
+synthesis estimate timed core paths through the bypass cell against the
+port's bound, then relaxed the whole clock. The functional SDC now bounds the
+reset ports only to the synchronizers' first stages, the only registers that
+they reach with ``test_mode`` at 0 (shift mode keeps the bound to all
+registers). The estimate then read 66 ps short at the ports, against 47 ps
+before the change; the layout meets it.
+
+Flow run 14
+-----------
+
+Commit 4dc9862 with the scripts of run 13, eight threads. Synthesis gave
+95,628 cells (22,730 registers); the floorplan reads 62.9% utilization
+against the 63% target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Utilization
+     - Instances
+   * - placement
+     - +31.7 ps
+     - +15.1 ps (ideal)
+     - 68.3%
+     - 109,959
+   * - clock tree
+     - +19.4 ps
+     - +6.7 ps
+     - 70.2%
+     - 120,675
+   * - global route
+     - +9.5 ps
+     - +6.9 ps
+     - 70.6%
+     - 123,359
+   * - detailed route
+     - +13.3 ps
+     - +5.3 ps
+     - 70.6%
+     - 123,359 and fillers
+
+Global route left no overflow (5 edges one track into the reserve); detailed
+routing left 0 router markers, 0 antenna violations and 0 unrouted nets. The
+worst setup path runs inside the solver's multiplier. The flow took 4.5
+minutes.
+
+The CI dry run of commit 67a9e6e (same RTL, constraints and scripts) on a
+clean clone with an empty home folder built a DEF, GDS and synthesized
+netlist bit for bit equal to flow run 14's (same MD5 sums), so the figures
+below hold for that commit's build. Its 15 test steps all passed in 22.4
+minutes: cases, sign-off function checks (452 s), the four-state reset check
+and its fault test, the flow through detailed routing (247 s), GDS, floorplan
+check and fault test, slack check, early sign-off on the placed DEF (450 s),
+equivalence of the routed netlist with the RTL (eqcheck exit 0, 39 s, scan_en
+and test_mode held at 0, scan outputs left out), hand-off check and fault
+test, scan shift simulation.
+
+Project checks on flow run 14 (the CI build)
+--------------------------------------------
+
+.. code-block:: text
+
+   PASS floorplan utilization 62.9%, target 63%
+   PASS north pins west to east in the order of the pin file
+   PASS 22443 of 22443 scan flops on the chains
+   PASS scan_en buffer tree fanout at most 24, limit 24
+   PASS SLVT share 16.6% (19540 of 117689 standard cells), limit 35%
+   PASS no fakeram_256x64 in the DEF, netlist, LEF macros or GDS cells
+   SCAN PASS: 16 chains at 17252.5 ns (chain 0 to 14: 1,466 to 1,469 flops, chain 15: 440)
+   XCHECK PASS (RTL and routed netlist): 31814 samples of the control outputs, 0 unknown
+
+The clock report (``reports/final_clocks.txt``) reads for ``core_clk``
+1,205 tree buffers and inverters, latency 190 to 301 ps at SS and 115 to
+183 ps at FF over registers, clock gates and macro clock pins.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/wpe.toml -D layout=build/run14 --out
+build/signoff/run14 -j 6 --record`` on commit 67a9e6e, both modes at SS, TT
+and FF, signoff 1.6d; 82 minutes on six cores.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins,
+           and no device was extracted
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 387 of 71689 compare points rest on 20000 random cycles
+   PASS  macros       11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wpe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func SS / TT / FF
+     - +19.4 / +114.0 / +152.0 ps
+   * - hold slack, func SS / TT / FF (shift the same)
+     - +12.8 / +11.4 / +6.3 ps
+   * - output setup slack at SS (reset synchronizer to ``out_tlast``)
+     - +65.3 ps
+   * - clock latency at SS, skew, port skew, clock slew
+     - 261 ps, 22.9 ps, 7.5 ps, 28.4 ps
+   * - worst slew (``u_solver/u_gate/u_icg/SE``, scan_en)
+     - 311 ps against 320 ps
+   * - static IR drop VDD / VSS
+     - 1.57% / 1.28%
+   * - power on the workload, TT
+     - 145.0 mW (macros 88.7 mW, leakage 6.2 mW)
+   * - synthesized cells, placed cells, core area, wire length
+     - 95,628, 117,689, 49,322 um2, 1.06 m
+   * - crossings by scheme
+     - 5 synchronizers, 133 + 85 qualified bundle bits, 3 reset
+   * - coverage, mutants all / control
+     - 99.1% lines, 97.6% branches; 28 of 30, 16 of 20
+
+What the run leaves open
+------------------------
+
+- The DRC deck ran on 107 of the die's 532 windows, as the command draws
+  them; 70,491 markers in 15 rules that the command does not judge (stock
+  blocks break them too) were not looked into.
+- LVS in this kit traces metal and vias to the cells' pins; no device was
+  extracted, and the two memory macros are black boxes at their LEF pins.
+- The ``rtl`` check rests 387 of 71,689 compare points (the front's
+  ``clamp_y_held_diff`` registers and others) on 20,000 random cycles; the
+  equivalence check of the same netlist by eqcheck in CI is a full proof.
+- Mutant survivors: two of the 30 drawn in ``all`` (sum-bank clock-gate
+  enable stuck on, an overflow threshold of the solver's rounding one lower)
+  and four of the 20 in ``control`` (the reference skid's pop during reset,
+  the solver's last-row condition, the texture minimum's copy at a block
+  start, the SAD array's last-group flag). The bars (85% and 70%) are met;
+  none has its own better test yet.
+- The worst hold slack is 6.3 ps at FF, on a scan path; the ECO stage stays
+  off.

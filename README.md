@@ -6,34 +6,43 @@ reference frame around a gyro-predicted offset, turns each accepted match into
 two homography equations for its row band, and at frame end solves one
 smoothness-regularized system for the eight coefficients of every band. It is
 one flat block, `wpe_top`, in ASAP7 at 690 ps (1.45 GHz, SS, 0.63 V, 100 C),
-with 45 SRAM macros, built at 8 SAD lanes. The block is **not signed off**:
-the one whole sign-off run so far ended SIGNOFF FAIL (see Status).
+with 45 SRAM macros, built at 8 SAD lanes. The installed sign-off command's
+whole run on the routed layout of commit 67a9e6e ended **SIGNOFF PASS**
+(sign-off run 14, runs/04_signoff_run14.rst); what stays open is listed
+under Status.
 
 <img src="doc/layout.png" width="200" alt="routed block: four macro columns, two logic channels, interfaces on the north edge">
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in runs/. "Sign-off
-run 7" is the installed `signoff` command's whole run on flow run 7's routed
-layout (commit 01a3d6e with the layout of flow run 7); "flow run 12" is the
-flow as committed in 01a3d6e.
+run 14" is the installed `signoff` command's whole run, both modes at SS, TT
+and FF, on flow run 14's routed layout. Flow run 14 is the flow of commit
+4dc9862; the CI build of commit 67a9e6e reproduced its DEF, GDS and netlist
+bit for bit, so these figures are that commit's (later commits change no
+RTL, constraint or layout script).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, both modes | >= 0 at 690 ps | +21.0 ps (func, SS) | sign-off run 7 |
-| hold at SS and FF, both modes | >= 0 | +5.4 ps (FF), +12.2 ps (SS) | sign-off run 7 |
-| setup and hold, final layout | >= 0 | +8.0 ps, +6.2 ps (flow's own report) | flow run 12 |
-| SLVT share of cells | at most 35% | 16.2% | flow run 12, check-handoff |
-| static IR drop | at most 3% a rail | VDD 1.56%, VSS 1.32% | sign-off run 7 |
-| withdrawn fakeram_256x64 | none | none in netlist, DEF or GDS | flow run 12, check-handoff |
-| north pin order | fabric order | matches flow/wpe.pins | flow run 12, check-handoff |
-| router violations, antennas | 0 | 0, 0 | flow run 12 |
-| lanes | 8 to 40 | 8 | bench, commit e8d4ebf |
+| setup at SS, both modes | >= 0 at 690 ps | +19.4 ps (func, SS) | sign-off run 14 |
+| hold at SS, TT and FF, both modes | >= 0 | +6.3 ps (FF), +12.8 ps (SS) | sign-off run 14 |
+| setup and hold, final layout | >= 0 | +13.3 ps, +5.3 ps (flow's own report) | flow run 14 |
+| SLVT share of cells | at most 35% | 16.6% | flow run 14, check-handoff |
+| static IR drop | at most 3% a rail | VDD 1.57%, VSS 1.28% | sign-off run 14 |
+| power on the workload (TT) | none set | 145.0 mW | sign-off run 14 |
+| withdrawn fakeram_256x64 | none | none in netlist, DEF, LEF or GDS | flow run 14, check-handoff |
+| north pin order | pin-order file | matches flow/wpe.pins | flow run 14, check-handoff |
+| floorplan utilization | 63% target | 62.9% | flow run 14, check-floorplan |
+| DRC, LVS, routing, antennas | clean | pass; 0 router markers, 0 antenna | sign-off run 14, flow run 14 |
+| crossings | every crossing listed | 5 synchronizers, 2 bundles, 1 reset entry; pass | sign-off run 14 |
+| equivalence, routed netlist to RTL | proved | eqcheck exit 0, 39 s | CI dry run of 67a9e6e |
+| scan | 16 chains shift | 16 chains, 0 wrong bits | flow run 14, scan-sim |
+| lanes | 8 to 40 | 8 | bench |
 | block interval within a strip | 8 x ceil(153/lanes) = 160 | 160 | bench workload |
 | workload frame | under 50,000 cycles | 37,195, equal to the model | bench workload |
-| coverage | 90% of lines and branches | 99.1%, 97.6% | sign-off function checks |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off function checks |
-| placed instances | about 80,000 planned | 111,126 (before fill) | flow run 12 |
+| coverage | 90% of lines and branches | 99.1%, 97.6% | sign-off run 14 |
+| mutants | 85% of all, 70% of control | 28 of 30, 16 of 20 | sign-off run 14 |
+| placed instances | about 80,000 planned | 117,689 cells (before fill) | sign-off run 14 |
 
 ## Test command
 
@@ -49,7 +58,7 @@ targets, slack and router violations against signoff/pending; runs the
 early sign-off on the placed DEF; proves the routed netlist equal to the
 RTL; and runs the hand-off and scan-shift checks. Each failing step that
 signoff/pending lists by name is reported and does not fail the run.
-`make signoff` (a whole sign-off run, about 70 minutes), `make sim` (every
+`make signoff` (a whole sign-off run, about 80 minutes on six cores), `make sim` (every
 bench run in the four-state simulator), `make views` (GDS, LEF, Liberty a
 corner, netlist, SPEF, SDC, pin order) and each stage name (`make place`,
 `make route`) are the other entry points.
@@ -62,41 +71,53 @@ versions and the step each one runs are described in tools/README.rst.
 
 ## Status
 
+Figures in this section come from flow run 14, sign-off run 14 and the CI
+dry run of commit 67a9e6e (runs/04_signoff_run14.rst).
+
 Closed:
 - specification (doc/plan.rst, doc/interface.rst), design review table
   (doc/design_review.rst), integration notes (doc/integration.rst);
 - reference model and generated cases; full-size RTL; top-level testbench
   with twelve runs, all passing bit for bit and cycle for cycle against the
   model, also from random start states; coverage and mutant bars;
-- flow at full size to routed GDS and hand-off views at 690 ps with setup and
-  hold met in the flow and at sign-off; equivalence of the routed netlist with
-  the RTL; scan shift through all 16 chains; four-state reset check.
+- flow at full size to routed GDS and hand-off views (GDS, LEF, Liberty for
+  SS, TT and FF each written in a session with only that corner loaded,
+  netlist, SPEF, SDC for both modes, pin order) at 690 ps; the block is one
+  level, so its sign-off timing is its flat timing;
+- whole sign-off run 14: SIGNOFF PASS, 28 checks passed; signoff/pending is
+  empty;
+- CI dry run of 67a9e6e on a clean clone: 15 of 15 steps passed in 22 minutes,
+  with an empty signoff/pending.
 
-Open (each listed in signoff/pending or runs/):
-- sign-off run 7 ended SIGNOFF FAIL with 26 checks passed, DRC, LVS, IR,
-  power, gate-level simulation and timing among them; it failed `crossings`
-  (the raw core reset reaches registers through synthesized test-mode bypass
-  logic), `electrical:port_buffers` and `record` (runs/signoff.csv written
-  since); flow run 13 of commit 0251a26 adds port buffers and passes sign-off
-  slack (+27.2 ps setup, +5.8 ps hold), clocks and electrical, but has not
-  had a whole run;
-- the scan_en fanout and chain-trace fixes of 0251a26 wait for a CI build
-  to confirm them (signoff/pending);
+Open:
+- six mutant survivors (two in `all`, four in `control`, listed in
+  runs/04_signoff_run14.rst) have no better test of their own yet; the bars
+  are met;
+- the sign-off DRC ran on 107 of 532 windows, as the command draws them;
+  ASAP7 has no LVS deck, so LVS traced metal to the cells' pins without
+  extracting devices; the `rtl` check rests 387 of 71,689 compare points on
+  random runs (eqcheck proves the same netlist in full);
+- the worst hold slack is 6.3 ps at FF, on a scan path; the ECO stage is
+  scripted but off;
 - known weaknesses: gyro samples taken before a core reset alone are lost,
   so a frame whose first gyro sample arrived just before such a reset is
   seeded from the next frame's samples; the seeder and the luma input take
   the band geometry at different moments, so geometry should be committed
   between frames.
 
-The RTL is frozen at commit e8d4ebf; later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit e8d4ebf. One change followed, with its reason
+from a report: commit 4dc9862 builds the test-mode reset bypass around a kit
+cell, because sign-off run 7's crossings check found the raw core reset
+merged into the logic of 2,638 registers (runs/03_signoff_run7.rst,
+runs/04_signoff_run14.rst). Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module a file |
-| tb/ | top-level testbench, macro and clock-gate models |
+| tb/ | top-level testbench; models of the macros, the clock gate and the reset bypass cell |
 | model/ | reference model and case generator |
 | tests/ | generated cases, scan and four-state check benches |
 | constraints/ | SDC for the `func` and `shift` modes |
