@@ -185,11 +185,44 @@ What the run leaves open
 - The ``rtl`` check rests 387 of 71,689 compare points (the front's
   ``clamp_y_held_diff`` registers and others) on 20,000 random cycles; the
   equivalence check of the same netlist by eqcheck in CI is a full proof.
-- Mutant survivors: two of the 30 drawn in ``all`` (sum-bank clock-gate
-  enable stuck on, an overflow threshold of the solver's rounding one lower)
-  and four of the 20 in ``control`` (the reference skid's pop during reset,
-  the solver's last-row condition, the texture minimum's copy at a block
-  start, the SAD array's last-group flag). The bars (85% and 70%) are met;
-  none has its own better test yet.
+- Mutant survivors: two of the 30 drawn in ``all`` and four of the 20 in
+  ``control``. The bars (85% and 70%) are met. Each was then studied. By the
+  reasoning below, which is not a proof (the command's own proof did not
+  decide them), five can't change an output at the ports, so no bench run
+  can catch them; one is still without a test:
+
+  * 7, ``u_stats.write_hit[0]`` stuck at 1 in a sum bank's ``sum_ce``: bank 0
+    then reads in every cycle and keeps the statistics clock on (``busy``).
+    The read data is taken only under the read's own valid flag, and the
+    extra clock edges come while the unit has no work; the effect is power.
+    That every register on the gated clock ignores such edges was reasoned,
+    not checked register by register.
+  * 92, ``!rst`` stuck at 1 in the reference skid's ``pop``: ``out_valid`` is
+    ``valid_q & !rst_port``; the port reset rises a cycle before ``rst`` and
+    falls a cycle before it, and ``valid_q`` is cleared at every edge at which
+    ``rst`` is high, so ``out_valid`` is 0 in every cycle in which ``rst`` is
+    high (in test mode both resets are the raw input). The term is redundant.
+  * 94, ``last_row`` loaded in every cycle instead of at ``frame_end``, and
+    97, ``texture_min_copy`` loaded in every cycle but a block start: both
+    follow the frame settings, which change only at a legal matcher start,
+    and a legal start waits for ``results_done`` of the frame before it
+    (``start`` needs ``results_ok | results_done``, and ``results_ok`` is
+    cleared by the start). While a frame's blocks and solve are in flight the
+    settings therefore hold, and the copies take the same values. A fourth
+    ``settings`` frame with three bands and the largest texture minimum,
+    written while frame 2 ran, left both mutants passing (the simulation
+    binary of this run with ``+signoff_mutant=94`` and ``97``) and was not
+    kept.
+  * 101, ``group_final_pass`` inverted: the register then feeds its own
+    inverse back between loads, so it toggles; after seven steps from its load
+    (``group_index`` 7, the only cycle in which ``winner_last`` reads it) it
+    holds the loaded value again.
+  * 19, a constant bit in the overflow branch of the rounding of the solver's
+    second adder (``u_solver.u_add1``): open. Twelve pairs of LAMBDA and MU
+    between 2^125 and the largest binary32, on the saturating and the
+    one-strip frames of ``bad_bands``, all passed with the mutant on; the
+    second adder's sums did not overflow in them, or the overflow did not
+    reach an output. A directed test of that adder's overflow is still to be
+    found.
 - The worst hold slack is 6.3 ps at FF, on a scan path; the ECO stage stays
   off.

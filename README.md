@@ -90,9 +90,13 @@ Closed:
   with an empty signoff/pending.
 
 Open:
-- six mutant survivors (two in `all`, four in `control`, listed in
-  runs/04_signoff_run14.rst) have no better test of their own yet; the bars
-  are met;
+- one mutant survivor has no better test: a constant bit of the overflow
+  branch of the solver's second adder's rounding (twelve extreme LAMBDA and
+  MU settings did not reach it); by reasoning, not proof, the other five
+  can't change an output at the ports (power-only enable, a redundant reset term, settings
+  that only change once the frame before is out, a register that toggles
+  back to its value), as runs/04_signoff_run14.rst explains; the bars are
+  met;
 - the sign-off DRC ran on 107 of 532 windows, as the command draws them;
   ASAP7 has no LVS deck, so LVS traced metal to the cells' pins without
   extracting devices; the `rtl` check rests 387 of 71,689 compare points on
