@@ -43,7 +43,8 @@ Hand-off views
 The timing views leave out the clock tree inside the block only as far as
 the abstract model does; hold at the block's ports was repaired with the
 specification's port budgets, and the SoC's own flat timing should read the
-netlist and parasitics.
+netlist and parasitics. The block is one level, with no hardened partition
+inside it, so its sign-off timing is its flat timing.
 
 
 Placement in the SoC
