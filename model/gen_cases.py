@@ -312,7 +312,13 @@ def case_bad_bands():
                      reference=saturating.reference, samples=saturating.samples,
                      note="lambda 2^127, the diagonal rounds past the largest binary32")
 
-    case = Case("bad_bands", [saturating, one_strip, overflow])
+    # y(17) and r(17) s(17) are both normal and differ by less than 2^-126
+    underflow = Frame(replace(second, lambda_bits=0x76000000, mu_bits=0x76800000),
+                      current=one_strip.current, reference=one_strip.reference,
+                      samples=one_strip.samples,
+                      note="lambda 2^109, mu 2^110, g(17) cancels below the smallest normal")
+
+    case = Case("bad_bands", [saturating, one_strip, overflow, underflow])
 
     def bands_as_intended():
         a = saturating.result.bands
@@ -331,6 +337,12 @@ def case_bad_bands():
                 and all(math.isfinite(model.float_of_bits(word)) for word in words))
     case.checks.append(("lambda 2^127 overflows a pivot to infinity and the coefficients stay finite",
                         overflow_as_intended))
+
+    def underflow_as_intended():
+        band = underflow.result.bands[2]
+        return band.accepted > 0 and band.coefficients[1] == 0x80000000
+    case.checks.append(("g(17) flushes to a signed zero in the back substitution",
+                        underflow_as_intended))
     return case
 
 

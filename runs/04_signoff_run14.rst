@@ -189,7 +189,7 @@ What the run leaves open
   ``control``. The bars (85% and 70%) are met. Each was then studied. By the
   reasoning below, which is not a proof (the command's own proof did not
   decide them), five can't change an output at the ports, so no bench run
-  can catch them; one is still without a test:
+  can catch them. The sixth now has its test:
 
   * 7, ``u_stats.write_hit[0]`` stuck at 1 in a sum bank's ``sum_ce``: bank 0
     then reads in every cycle and keeps the statistics clock on (``busy``).
@@ -217,12 +217,33 @@ What the run leaves open
     inverse back between loads, so it toggles; after seven steps from its load
     (``group_index`` 7, the only cycle in which ``winner_last`` reads it) it
     holds the loaded value again.
-  * 19, a constant bit in the overflow branch of the rounding of the solver's
-    second adder (``u_solver.u_add1``): open. Twelve pairs of LAMBDA and MU
-    between 2^125 and the largest binary32, on the saturating and the
-    one-strip frames of ``bad_bands``, all passed with the mutant on; the
-    second adder's sums did not overflow in them, or the overflow did not
-    reach an output. A directed test of that adder's overflow is still to be
-    found.
+  * 19, in the rounding of the solver's second adder (``u_solver.u_add1``):
+    the tool names the overflow test's line, but the mutated netlist shows
+    the flipped bit in the branch below the smallest normal, where a sum
+    that flushes to a signed zero comes out as the smallest subnormal. Twelve
+    extreme LAMBDA and MU pairs had not caught it. That adder also does the
+    back substitution g = y - r s, and g1 and g3 leave the block raw as
+    coefficients, so a frame was searched for in the model in which y and
+    r s are both normal and differ by less than 2^-126. A fourth
+    ``bad_bands`` frame (the one-strip images, LAMBDA 2^109, MU 2^110; band
+    2's h1 is -0) now catches it (see below).
+
 - The worst hold slack is 6.3 ps at FF, on a scan path; the ECO stage stays
   off.
+
+After the run
+-------------
+
+The ``bad_bands`` case gained that fourth frame, and its generator a check
+that band 2's h1 is a signed zero. The first three frames' files are
+unchanged. The simulation binary of sign-off run 14 with
+``+signoff_mutant=19`` now fails the run (frame 3 output beat 6 reads
+``...13f800000`` for ``...03f800000``) and passes without it. ``signoff run
+--only lock,design,bench,coverage,mutants,gatesim`` on flow run 14 with the
+new case (22 minutes, eight cores) passed: bench 16 of 16, coverage 99.1% and
+97.6%, mutants 29 of 30 and 16 of 20, gate-level simulation 24 of 24 on the
+synthesized and routed netlists. All twelve runs also pass in the four-state
+simulator.
+
+``signoff run --only drc --seed 2`` drew another 107 of the 532 windows and
+passed (258 rules, 46 minutes on four cores beside other jobs).
