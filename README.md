@@ -41,7 +41,7 @@ RTL, constraint or layout script).
 | block interval within a strip | 8 x ceil(153/lanes) = 160 | 160 | bench workload |
 | workload frame | under 50,000 cycles | 37,195, equal to the model | bench workload |
 | coverage | 90% of lines and branches | 99.1%, 97.6% | sign-off run 14 |
-| mutants | 85% of all, 70% of control | 28 of 30, 16 of 20 | sign-off run 14 |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off function checks after run 14 |
 | placed instances | about 80,000 planned | 117,689 cells (before fill) | sign-off run 14 |
 
 ## Test command
@@ -71,8 +71,10 @@ versions and the step each one runs are described in tools/README.rst.
 
 ## Status
 
-Figures in this section come from flow run 14, sign-off run 14 and the CI
-dry run of commit 67a9e6e (runs/04_signoff_run14.rst).
+Figures in this section come from flow run 14, sign-off run 14, the CI dry
+runs of commits 67a9e6e and 704e565, and the sign-off function and
+gate-level checks made after run 14 with the fourth `bad_bands` frame
+(runs/04_signoff_run14.rst).
 
 Closed:
 - specification (doc/plan.rst, doc/interface.rst), design review table
@@ -86,18 +88,18 @@ Closed:
   level, so its sign-off timing is its flat timing;
 - whole sign-off run 14: SIGNOFF PASS, 28 checks passed; signoff/pending is
   empty;
-- CI dry run of 67a9e6e on a clean clone: 15 of 15 steps passed in 22 minutes,
-  with an empty signoff/pending.
+- CI dry runs of 67a9e6e and 704e565 on clean clones: 15 of 15 steps passed
+  in each (22 and 25 minutes), with an empty signoff/pending.
 
 Open:
-- one mutant survivor has no better test: a constant bit of the overflow
-  branch of the solver's second adder's rounding (twelve extreme LAMBDA and
-  MU settings did not reach it); by reasoning, not proof, the other five
-  can't change an output at the ports (power-only enable, a redundant reset term, settings
-  that only change once the frame before is out, a register that toggles
-  back to its value), as runs/04_signoff_run14.rst explains; the bars are
-  met;
-- the sign-off DRC ran on 107 of 532 windows, as the command draws them;
+- five mutant survivors have no test of their own: by reasoning, not
+  proof, they can't change an output at the ports (power-only enable, a
+  redundant reset term, settings that only change once the frame before is
+  out, a register that toggles back to its value), as
+  runs/04_signoff_run14.rst explains; the bars are met (a sixth survivor, in
+  the solver's rounding, is now caught by a fourth `bad_bands` frame);
+- the sign-off DRC ran on 107 of 532 windows a draw, as the command draws
+  them (the whole run's draw and a second one with `--seed 2` passed);
   ASAP7 has no LVS deck, so LVS traced metal to the cells' pins without
   extracting devices; the `rtl` check rests 387 of 71,689 compare points on
   random runs (eqcheck proves the same netlist in full);
