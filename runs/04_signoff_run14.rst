@@ -245,5 +245,10 @@ new case (22 minutes, eight cores) passed: bench 16 of 16, coverage 99.1% and
 synthesized and routed netlists. All twelve runs also pass in the four-state
 simulator.
 
-``signoff run --only drc --seed 2`` drew another 107 of the 532 windows and
-passed (258 rules, 46 minutes on four cores beside other jobs).
+``signoff run --only drc`` with ``--seed 2`` and with ``--seed 3`` drew two
+more sets of 107 of the 532 windows, and both passed (258 rules, about 45
+minutes each on four cores beside other jobs). The three draws may overlap,
+and no draw covers the whole die.
+
+The CI dry run of commit 5427f66, with the fourth ``bad_bands`` frame,
+passed its 15 steps in 25.6 minutes.

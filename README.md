@@ -72,7 +72,7 @@ versions and the step each one runs are described in tools/README.rst.
 ## Status
 
 Figures in this section come from flow run 14, sign-off run 14, the CI dry
-runs of commits 67a9e6e and 704e565, and the sign-off function and
+runs of commits 67a9e6e, 704e565 and 5427f66, and the sign-off function and
 gate-level checks made after run 14 with the fourth `bad_bands` frame
 (runs/04_signoff_run14.rst).
 
@@ -88,8 +88,8 @@ Closed:
   level, so its sign-off timing is its flat timing;
 - whole sign-off run 14: SIGNOFF PASS, 28 checks passed; signoff/pending is
   empty;
-- CI dry runs of 67a9e6e and 704e565 on clean clones: 15 of 15 steps passed
-  in each (22 and 25 minutes), with an empty signoff/pending.
+- CI dry runs of 67a9e6e, 704e565 and 5427f66 on clean clones: 15 of 15
+  steps passed in each (22 to 26 minutes), with an empty signoff/pending.
 
 Open:
 - five mutant survivors have no test of their own: by reasoning, not
@@ -99,7 +99,8 @@ Open:
   runs/04_signoff_run14.rst explains; the bars are met (a sixth survivor, in
   the solver's rounding, is now caught by a fourth `bad_bands` frame);
 - the sign-off DRC ran on 107 of 532 windows a draw, as the command draws
-  them (the whole run's draw and a second one with `--seed 2` passed);
+  them (the whole run's draw and two more with `--seed 2` and `--seed 3`
+  passed, and they may overlap);
   ASAP7 has no LVS deck, so LVS traced metal to the cells' pins without
   extracting devices; the `rtl` check rests 387 of 71,689 compare points on
   random runs (eqcheck proves the same netlist in full);
