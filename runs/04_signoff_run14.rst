@@ -82,7 +82,7 @@ below hold for that commit's build. Its 15 test steps all passed in 22.4
 minutes: cases, sign-off function checks (452 s), the four-state reset check
 and its fault test, the flow through detailed routing (247 s), GDS, floorplan
 check and fault test, slack check, early sign-off on the placed DEF (450 s),
-equivalence of the routed netlist with the RTL (eqcheck exit 0, 39 s, scan_en
+equivalence of the routed netlist with the RTL (proved, exit 0, 39 s, scan_en
 and test_mode held at 0, scan outputs left out), hand-off check and fault
 test, scan shift simulation.
 
@@ -184,7 +184,7 @@ What the run leaves open
   extracted, and the two memory macros are black boxes at their LEF pins.
 - The ``rtl`` check rests 387 of 71,689 compare points (the front's
   ``clamp_y_held_diff`` registers and others) on 20,000 random cycles; the
-  equivalence check of the same netlist by eqcheck in CI is a full proof.
+  equivalence check of the same netlist in CI is a full proof.
 - Mutant survivors: two of the 30 drawn in ``all`` and four of the 20 in
   ``control``. The bars (85% and 70%) are met. Each was then studied. By the
   reasoning below, which is not a proof (the command's own proof did not

@@ -35,7 +35,7 @@ RTL, constraint or layout script).
 | floorplan utilization | 63% target | 62.9% | flow run 14, check-floorplan |
 | DRC, LVS, routing, antennas | clean | pass; 0 router markers, 0 antenna | sign-off run 14, flow run 14 |
 | crossings | every crossing listed | 5 synchronizers, 2 bundles, 1 reset entry; pass | sign-off run 14 |
-| equivalence, routed netlist to RTL | proved | eqcheck exit 0, 39 s | CI dry run of 67a9e6e |
+| equivalence, routed netlist to RTL | proved | proved (exit 0), 39 s | CI dry run of 67a9e6e |
 | scan | 16 chains shift | 16 chains, 0 wrong bits | flow run 14, scan-sim |
 | lanes | 8 to 40 | 8 | bench |
 | block interval within a strip | 8 x ceil(153/lanes) = 160 | 160 | bench workload |
@@ -103,7 +103,7 @@ Open:
   passed, and they may overlap);
   ASAP7 has no LVS deck, so LVS traced metal to the cells' pins without
   extracting devices; the `rtl` check rests 387 of 71,689 compare points on
-  random runs (eqcheck proves the same netlist in full);
+  random runs (the equivalence check in CI proves the same netlist in full);
 - the worst hold slack is 6.3 ps at FF, on a scan path; the ECO stage is
   scripted but off;
 - known weaknesses: gyro samples taken before a core reset alone are lost,
