@@ -87,3 +87,8 @@ max = 0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 50000
+
+# outline at RTL freeze: 63% utilization of the frozen netlist's cells and macros, 1.5 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 51300
