@@ -748,12 +748,59 @@ cycles. The reference model gives both figures exactly.
 Floorplan and clocking
 ----------------------
 
-The outline is a rectangle 1.5 times as tall as wide, sized from 63%
-utilization of standard cells and macros at the first synthesis at 8 lanes:
-15,070 um2 of cells and 15,959 um2 of macros give a core of 181.2 x 272.2 um
-(62.9%), fixed in the flow's settings from then on. The 44 large macros stand
-in four columns of eleven with their pins facing a logic channel. The macros
-of a column are stacked 0.096 um apart (238.56 um a column), not abutted,
+The outline is a rectangle 1.5 times as tall as wide, sized for 63%
+utilization by the standard cells and macros of the first synthesis at 8 lanes
+(flow run 1). It has been fixed in the flow's settings since, so that later
+RTL changes do not move the floorplan. The core's width is taken in whole
+sites of 0.054 um and its height in steps of 2.16 um (eight rows of 0.27 um,
+also 45 M4 tracks), as the floorplan script requires. The die adds a margin of
+2.16 um on every side.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Step
+     - Arithmetic
+     - Result
+   * - standard cells (flow run 1)
+     -
+     - 15,077 um2
+   * - macros
+     - 44 x 16.72 x 21.6 + 6.08 x 11.2
+     - 15,958.8 um2
+   * - core at 63%
+     - (15,077 + 15,958.8) / 0.63
+     - 49,263.1 um2
+   * - width and height at 1.5
+     - sqrt(49,263.1 / 1.5), 1.5 x 181.224
+     - 181.224 x 271.836 um
+   * - on the grids
+     - 3,356 sites, 126 steps of 2.16 um (1,008 rows)
+     - 181.224 x 272.16 um
+   * - core
+     - 181.224 x 272.16
+     - 49,321.9 um2, aspect 1.502, 62.9% used
+   * - die
+     - (181.224 + 4.32) x (272.16 + 4.32) = 185.544 x 276.48
+     - 51,299.2 um2
+
+The die is 0.8 um2 inside the specification's goal of at most 51,300 um2, so
+one more site of width or step of height would break it. Sign-off run 14
+measured the same die and core, with 18,680.9 um2 of standard cells after
+routing (taps, end caps and fill aside) and 15,958.8 um2 of macros. At the
+floorplan, flow run 14's netlist (15,051 um2 of cells) fills the core to
+62.9%.
+
+The floorplan check holds the core's height within 0.02 of 1.5 times its
+width, at the floorplan and on the placed layout. At the floorplan it also
+holds the area of the synthesized cells and macros, taps and end caps aside,
+within three points of 63% of the core area. Flow run 14 read 1.502 and 62.9%.
+The check does not judge the die area. The sign-off's goals check does, but
+the goal joined the limits after sign-off run 14, so no sign-off run has
+judged it yet.
+
+The 44 large macros stand in four columns of eleven with their pins facing a
+logic channel. The macros of a column are stacked 0.096 um apart (238.56 um a column), not abutted,
 because each macro's lowest read-data pin lies 0.048 um above its edge and
 M4 needs 0.072 um to the obstruction of the macro below; two tracks of gap
 route clean. The core is 33.6 um taller than the columns, and that strip
