@@ -7,8 +7,8 @@ frame around an offset predicted from the gyro, turns every accepted match into
 two homography equations for its row band, and at frame end solves one
 smoothness-regularized system for the eight coefficients of every band. The
 block is one flat level, ``wpe`` (top module ``wpe_top``), closed in ASAP7 at
-690 ps (1.45 GHz) at SS, 0.63 V, 100 C, with 45 SRAM macros and about 80,000
-placed cells.
+690 ps (1.45 GHz) at SS, 0.63 V, 100 C, with 45 SRAM macros and about 120,000
+placed cells at 8 SAD lanes.
 
 This document is the specification that the reference model, the RTL and the
 testbench are written from. The ports, registers and stream formats are listed
@@ -30,11 +30,11 @@ Parameters and sizes
      - Value
      - Meaning
    * - ``LANES``
-     - 8 to 40, built at 32
+     - 8 to 40, built at 8
      - SAD lanes, set in the design package
    * - ``P``
      - ceil(153 / ``LANES``)
-     - passes per block (5 at 32 lanes)
+     - passes per block (20 at 8 lanes)
    * - W
      - 32 to 1024, multiple of 32
      - frame width in pixels (register ``WIDTH``)
@@ -60,6 +60,101 @@ Parameters and sizes
 A frame whose settings break any of these ranges is refused (see Frame
 sequencing). The smallest accepted frame is 32 x 16 pixels, the smallest area
 that holds one search region of 16 rows by 32 pixels.
+
+**Lane count.** ``LANES`` is built at 8, the bottom of its range. The first
+synthesis, at the 32 lanes first planned, gave 109,510 cells against 70,000
+estimated, and fewer lanes shrink the SAD array (about 44,800 cells at 32
+lanes, about 31,000 expected at 8). The lane count in 8 to 40 nearest the
+planned size is therefore 8, although the block stays well above the first
+estimate even there. At 8 lanes P = ceil(153 / 8) = 20, a block takes
+8 x 20 = 160 cycles within a strip, and the workload frame takes 37,195
+cycles, under the specification's bar of 50,000 cycles. The bench measured both
+figures in sign-off run 14, equal to the reference model.
+
+**Size.** The first estimate was 70,000 synthesized and about 80,000 placed
+cells. The first synthesis measured three causes of the excess, none of which
+depends on the lane count:
+
+* Registers are kept as written and in their own polarity, because the
+  equivalence check pairs them by name. ASAP7's flip-flops have only an
+  inverted output, so each kept register brings an inverter (22,730 registers
+  in flow run 14).
+* The SAD array keeps its own copy of the 4,608 operand bits beside the
+  front's operand registers.
+* The solver holds two 16 x 32 row files and four binary32 units where the
+  estimate counted one unit.
+
+The corrected plan takes the first synthesis unit by unit, with the SAD array
+at its 8-lane size. Growth in the layout is planned from the flow runs at
+8 lanes before the RTL freeze: about 1,000 clock tree buffers (960 in flow run
+12), about 13,000 hold buffers, most of them on the macro inputs, and about
+10,000 cells of repair at placement. Flow run 1 placed 112,934 instances from
+96,948 synthesized cells, and taking off the 5,670 taps, end caps and macros
+of flow run 14's floorplan leaves about 10,300 cells added. Cells are counted
+without the 45 macros.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Corrected plan, 8 lanes
+     - Flow run 14
+   * - ``u_front`` (stream inputs, buffers, matcher, SAD array)
+     - 48,000
+     - 49,300
+     - 50,008
+   * - ``u_solver`` (solver, evaluator, output)
+     - 8,000
+     - 27,900
+     - 27,588
+   * - ``u_stats``
+     - 10,000
+     - 14,000
+     - 13,828
+   * - seeder, ring, crossings, top
+     - 4,000
+     - 4,500
+     - 4,204
+   * - synthesized
+     - 70,000
+     - 95,700
+     - 95,628
+   * - scan swap and stitching
+     - 10,000 for scan, tree and repair
+     - 0
+     - -16
+   * - clock tree buffers
+     -
+     - 1,000
+     - 1,228
+   * - hold buffers
+     -
+     - 13,000
+     - 11,351
+   * - repair, port buffers and ties
+     -
+     - 10,000
+     - 9,498
+   * - placed
+     - 80,000
+     - 119,700
+     - 117,689
+
+Scan adds no cells. The flow swaps 22,443 flops for their scan twins (7 are
+left out by name) and stitches them through their own pins, and the stitching
+removes the 16 tie cells that held ``scan_out`` low. Placement adds 380 port
+buffers (221 input, 159 output), 14 tie cells and 8,283 cells of repair, which
+is 9,067 buffers and 1,065 cells of rebuilt logic less 1,849 synthesized cells
+removed. The clock tree stage builds 1,228 clock buffers (1,205 on
+``core_clk``, 23 on ``ring_clk``), inserts 8,667 hold buffers (62 and 8,605
+in its two hold repairs) and adds 821 cells net in setup repair. Global
+routing adds 2,684 hold buffers. Its log as kept ends before that repair, so
+the figure is counted from the stage's DEF, as are the net repair figures.
+The 1,741 taps and 3,884 end caps placed with the floorplan are not among the
+placed cells, and the flow's instance count (123,359 before fill) includes
+them and the macros. No logic was added to or removed from the design to move
+the count toward the plan.
 
 
 Clocks, resets and cycle convention
@@ -737,7 +832,7 @@ Fixed latencies and throughput
    * - last block issue to frame end
      - 8 x P + 96 cycles
 
-Within a strip a block issues every 8 x P cycles (40 at 32 lanes). A strip
+Within a strip a block issues every 8 x P cycles (160 at 8 lanes). A strip
 change stalls the lanes while the next strip's rows 1 to 7 arrive, because
 both buffers hold exactly one strip and both streams arrive in raster order:
 about 7 x NB cycles plus the pipeline (about 900 cycles at 1,024 pixels, 230
