@@ -33,6 +33,7 @@ RTL, constraint or layout script).
 | withdrawn fakeram_256x64 | none | none in netlist, DEF, LEF or GDS | flow run 14, check-handoff |
 | north pin order | pin-order file | matches flow/wpe.pins | flow run 14, check-handoff |
 | floorplan utilization | 63% target | 62.9% | flow run 14, check-floorplan |
+| die area | at most 51,300 um2 | 51,299.2 um2 (the goal joined the limits after this run) | sign-off run 14 |
 | DRC, LVS, routing, antennas | clean | pass; 0 router markers, 0 antenna | sign-off run 14, flow run 14 |
 | crossings | every crossing listed | 5 synchronizers, 2 bundles, 1 reset entry; pass | sign-off run 14 |
 | equivalence, routed netlist to RTL | proved | proved (exit 0), 39 s | CI dry run of 67a9e6e |
@@ -42,7 +43,7 @@ RTL, constraint or layout script).
 | workload frame | under 50,000 cycles | 37,195, equal to the model | bench workload |
 | coverage | 90% of lines and branches | 99.1%, 97.6% | sign-off run 14 |
 | mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off function checks after run 14 |
-| placed instances | about 80,000 planned | 117,689 cells (before fill) | sign-off run 14 |
+| placed instances | 80,000 first estimate, 119,700 corrected plan at 8 lanes | 117,689 cells (taps, end caps, macros and fill aside) | sign-off run 14 |
 
 ## Test command
 
