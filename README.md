@@ -27,9 +27,10 @@ RTL, constraint or layout script).
 | setup at SS, both modes | >= 0 at 690 ps | +19.4 ps (func, SS) | sign-off run 14 |
 | hold at SS, TT and FF, both modes | >= 0 | +6.3 ps (FF), +12.8 ps (SS) | sign-off run 14 |
 | setup and hold, final layout | >= 0 | +13.3 ps, +5.3 ps (flow's own report) | flow run 14 |
+| setup and hold at macro pins | >= 0 | +117.4 ps at SS, +7.1 ps at FF (estimate: typical macro view) | sign-off run 14 |
 | SLVT share of cells | at most 35% | 16.6% | flow run 14, check-handoff |
-| static IR drop | at most 3% a rail | VDD 1.57%, VSS 1.28% | sign-off run 14 |
-| power on the workload (TT) | none set | 145.0 mW | sign-off run 14 |
+| static IR drop | at most 3% a rail | VDD 1.57%, VSS 1.28% (estimate: macro power from the specification's figures) | sign-off run 14 |
+| power on the workload (TT) | none set | 145.0 mW (estimate: macro power from the specification's figures) | sign-off run 14 |
 | withdrawn fakeram_256x64 | none | none in netlist, DEF, LEF or GDS | flow run 14, check-handoff |
 | north pin order | pin-order file | matches flow/wpe.pins | flow run 14, check-handoff |
 | floorplan utilization | 63% target | 62.9% | flow run 14, check-floorplan |
@@ -44,6 +45,17 @@ RTL, constraint or layout script).
 | coverage | 90% of lines and branches | 99.1%, 97.6% | sign-off run 14 |
 | mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off function checks after run 14 |
 | placed instances | 80,000 first estimate, 119,700 corrected plan at 8 lanes | 117,689 cells (taps, end caps, macros and fill aside) | sign-off run 14 |
+
+The SRAM macros come with a typical timing view only, which the constraints
+derate by 10% at every corner, and their power is the kit's Liberty figures
+plus the specification's 1.8 mW for each 128x64 macro and 0.5 mW for the
+32x46. Figures that rest on them are estimates and are marked so. In sign-off
+run 14 these adders make 79.7 mW of the 88.7 mW of macro power, and the worst
+VDD drop lies at a macro (`u_stats/sum_bank[2]`). The worst setup path of that
+run (solver register to register) and its worst hold path (a scan path at FF)
+pass no macro pin, nor do flow run 14's own worst paths. The worst hold at a
+macro pin is only 0.8 ps above the block's worst, though, so a macro view
+that differs at FF can move the worst hold onto a macro input.
 
 ## Test command
 
@@ -107,6 +119,8 @@ Open:
   random runs (the equivalence check in CI proves the same netlist in full);
 - the worst hold slack is 6.3 ps at FF, on a scan path; the ECO stage is
   scripted but off;
+- power, IR drop and slack at macro pins are estimates, because the macros
+  have only a typical timing view and the specification's power figures;
 - known weaknesses: gyro samples taken before a core reset alone are lost,
   so a frame whose first gyro sample arrived just before such a reset is
   seeded from the next frame's samples; the seeder and the luma input take
