@@ -22,8 +22,10 @@ pattern that keeps synchronizers off the chains was widened.
 
 Hold repair adds about 13,000 buffers (10,837 at the tree, 2,308 after global
 route), most on the 3,212 macro inputs, which need about 50 ps of hold in the
-kit's model. The kit's hold-buffer delay cells are barred by the platform's
-don't-use pattern; freeing them was not tried.
+kit's model. That hold time comes from the macros' typical view, so the need
+at the macro inputs is an estimate. The kit's hold-buffer delay
+cells are barred by the platform's don't-use pattern; freeing them was not
+tried.
 
 Routing
 -------

@@ -58,11 +58,17 @@ configuration as committed in 01a3d6e. It is the block's first whole run.
    * - clock latency at SS, skew, port skew, clock slew
      - 274 ps, 19.3 ps, 7.0 ps, 30.6 ps
    * - static IR drop VDD / VSS
-     - 1.56% / 1.32%
+     - 1.56% / 1.32% (estimate: macro power from the specification's figures)
    * - power on the workload
-     - 147.4 mW
+     - 147.4 mW (estimate: macro power from the specification's figures)
    * - synthesized cells, core area, wire length
      - 96,370, 49,322 um2, 1.07 m
+
+The macros' power is the kit's Liberty figures plus the specification's
+1.8 mW for each 128x64 macro and 0.5 mW for the 32x46, so power and IR drop
+are estimates. Slack at macro pins rests on the macros' typical view and is
+an estimate as well. Whether the worst paths of this run passed a macro pin
+was not recorded.
 
 **Crossings.** The four crossing schemes that the run drafted (request,
 acknowledge and need synchronizers, the two held bundles, the reset

@@ -72,8 +72,10 @@ against the 63% target.
 
 Global route left no overflow (5 edges one track into the reserve); detailed
 routing left 0 router markers, 0 antenna violations and 0 unrouted nets. The
-worst setup path runs inside the solver's multiplier. The flow took 4.5
-minutes.
+worst setup path of the flow's report ends in the solver's conversion of the
+sums to binary32 (``u_solver/u_convert``), the next in its multiplier. Neither
+passes a macro pin, nor does the worst hold path (from ``scan_in[6]``). The
+flow took 4.5 minutes.
 
 The CI dry run of commit 67a9e6e (same RTL, constraints and scripts) on a
 clean clone with an empty home folder built a DEF, GDS and synthesized
@@ -163,16 +165,33 @@ and FF, signoff 1.6d; 82 minutes on six cores.
      - 261 ps, 22.9 ps, 7.5 ps, 28.4 ps
    * - worst slew (``u_solver/u_gate/u_icg/SE``, scan_en)
      - 311 ps against 320 ps
+   * - slack at macro pins, setup func SS / hold func FF
+     - +117.4 / +7.1 ps (estimate: typical macro view)
    * - static IR drop VDD / VSS
-     - 1.57% / 1.28%
+     - 1.57% / 1.28% (estimate: macro power from the specification's figures)
    * - power on the workload, TT
-     - 145.0 mW (macros 88.7 mW, leakage 6.2 mW)
+     - 145.0 mW, of which macros 88.7 mW and leakage 6.2 mW (estimate: macro
+       power from the specification's figures)
    * - synthesized cells, placed cells, core area, wire length
      - 95,628, 117,689, 49,322 um2, 1.06 m
    * - crossings by scheme
      - 5 synchronizers, 133 + 85 qualified bundle bits, 3 reset
    * - coverage, mutants all / control
      - 99.1% lines, 97.6% branches; 28 of 30, 16 of 20
+
+The worst setup path (``u_solver/template[0]`` to
+``u_solver/u_mul1/s1_part[59]``, SS) and the worst hold path
+(``u_front/u_sad/lanes[5].u_lane/row_sum[3]`` to the scan input of
+``u_front/u_sad/hold[3]``, FF) run between registers and pass no macro pin.
+Among the endpoints whose worst path starts or ends at a macro pin, in the
+run's endpoint table, the worst setup is +117.4 ps at SS (``win_bank[14]``
+read data to ``window_capture_data[486]``) and the worst hold +7.1 ps at FF
+(``bank_addr[11]`` to ``addr_in[4]`` of ``factor_bank[1]``). Both rest on the
+macros' typical view, whose delays the constraints derate by 10% at every
+corner, and are estimates. Power and IR drop are estimates too, because the macros'
+power is the kit's Liberty figures (9.0 mW here) plus the specification's
+1.8 mW for each 128x64 macro and 0.5 mW for the 32x46 (79.7 mW). The worst
+VDD drop lies at the macro of ``u_stats/sum_bank[2]``.
 
 What the run leaves open
 ------------------------
@@ -229,7 +248,10 @@ What the run leaves open
     2's h1 is -0) now catches it (see below).
 
 - The worst hold slack is 6.3 ps at FF, on a scan path; the ECO stage stays
-  off.
+  off. The worst hold at a macro pin is 0.8 ps above it and rests on the
+  macros' typical view.
+- Power, IR drop and slack at macro pins are estimates while the macros have
+  only a typical view and the specification's power figures.
 
 After the run
 -------------

@@ -3,7 +3,10 @@ Runs
 
 One row a run that decided something. Slack in ps from the flow's own
 reports: setup at SS; hold at the worse of SS and FF from the clock tree on,
-and on ideal clocks before it (marked i). Overflow is global-route overflow
+and on ideal clocks before it (marked i). Slack at a macro pin rests on the
+macros' typical timing view (delays derated by 10%) and is an estimate. The worst
+setup and hold paths of flow run 14 pass no macro pin, and those of earlier
+runs were not checked for it. Overflow is global-route overflow
 (edges with no free track; the router's reserve-track count is given after
 the slash). DRC is the router's own check after detailed routing. Area is the
 utilization of the core by cells, taps and macros, fill excluded. Records of
