@@ -46,8 +46,8 @@ RTL, constraint or layout script).
 | mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off function checks after run 14 |
 | placed instances | 80,000 first estimate, 119,700 corrected plan at 8 lanes | 117,689 cells (taps, end caps, macros and fill aside) | sign-off run 14 |
 
-The SRAM macros come with a typical timing view only, which the constraints
-derate by 10% at every corner, and their power is the kit's Liberty figures
+The SRAM macros come with a typical timing view only, whose delays the
+constraints derate by 10% at every corner, and their power is the kit's Liberty figures
 plus the specification's 1.8 mW for each 128x64 macro and 0.5 mW for the
 32x46. Figures that rest on them are estimates and are marked so. In sign-off
 run 14 these adders make 79.7 mW of the 88.7 mW of macro power, and the worst
