@@ -46,6 +46,13 @@ specification's port budgets, and the SoC's own flat timing should read the
 netlist and parasitics. The block is one level, with no hardened partition
 inside it, so its sign-off timing is its flat timing.
 
+The SRAM macros inside the block have a typical timing view only, whose
+delays the constraints derate by 10% at every corner, so slack at their pins
+is an estimate. Sign-off run 14 read +117.4 ps of setup at SS and +7.1 ps of
+hold at FF at the macro pins (estimate: typical macro view). The block's
+worst setup and hold paths in that run pass no macro pin. SoC timing with the
+same macro views carries the same estimate.
+
 
 Placement in the SoC
 --------------------
@@ -130,3 +137,9 @@ Static IR drop is held to 3% of the supply a rail inside the block, with
 1.8 mW added for each 128x64 macro and 0.5 mW for the 32x46 on top of Liberty
 power. The SoC's own grid drop adds to this, so the SoC must budget its share
 of the drop from the bumps to the block's M9 pins separately.
+
+Sign-off run 14 read 145.0 mW on the workload at TT and a static drop of
+1.57% on VDD and 1.28% on VSS (both estimates: macro power from the
+specification's figures). The macros' power is the kit's Liberty figures
+plus these adders, not a figure of the memories themselves. The adders make
+79.7 mW of the 88.7 mW of macro power, and the worst VDD drop lies at a macro.
