@@ -145,8 +145,8 @@ Scan adds no cells. The flow swaps 22,443 flops for their scan twins (7 are
 left out by name) and stitches them through their own pins, and the stitching
 removes the 16 tie cells that held ``scan_out`` low. Placement adds 380 port
 buffers (221 input, 159 output), 14 tie cells and 8,283 cells of repair, which
-is 9,067 buffers and 1,065 cells of rebuilt logic less 1,849 synthesized cells
-removed. The clock tree stage builds 1,228 clock buffers (1,205 on
+is 9,067 buffers and inverters and 1,065 cells of rebuilt logic less 1,849
+synthesized cells removed. The clock tree stage builds 1,228 clock buffers (1,205 on
 ``core_clk``, 23 on ``ring_clk``), inserts 8,667 hold buffers (62 and 8,605
 in its two hold repairs) and adds 821 cells net in setup repair. Global
 routing adds 2,684 hold buffers. Its log as kept ends before that repair, so
