@@ -68,8 +68,8 @@ lanes, about 31,000 expected at 8). The lane count in 8 to 40 nearest the
 planned size is therefore 8, although the block stays well above the first
 estimate even there. At 8 lanes P = ceil(153 / 8) = 20, a block takes
 8 x 20 = 160 cycles within a strip, and the workload frame takes 37,195
-cycles, under the specification's bar of 50,000 cycles. The bench measured both
-figures in sign-off run 14, equal to the reference model.
+cycles, under the specification's bar of 50,000 cycles. The bench measured
+both figures in sign-off run 14, equal to the reference model.
 
 **Size.** The first estimate was 70,000 synthesized and about 80,000 placed
 cells. The first synthesis measured three causes of the excess, none of which
@@ -146,15 +146,15 @@ left out by name) and stitches them through their own pins, and the stitching
 removes the 16 tie cells that held ``scan_out`` low. Placement adds 380 port
 buffers (221 input, 159 output), 14 tie cells and 8,283 cells of repair, which
 is 9,067 buffers and inverters and 1,065 cells of rebuilt logic less 1,849
-synthesized cells removed. The clock tree stage builds 1,228 clock buffers (1,205 on
-``core_clk``, 23 on ``ring_clk``), inserts 8,667 hold buffers (62 and 8,605
-in its two hold repairs) and adds 821 cells net in setup repair. Global
-routing adds 2,684 hold buffers. Its log as kept ends before that repair, so
-the figure is counted from the stage's DEF, as are the net repair figures.
-The 1,741 taps and 3,884 end caps placed with the floorplan are not among the
-placed cells, and the flow's instance count (123,359 before fill) includes
-them and the macros. No logic was added to or removed from the design to move
-the count toward the plan.
+synthesized cells removed. The clock tree stage builds 1,228 clock buffers
+(1,205 on ``core_clk``, 23 on ``ring_clk``), inserts 8,667 hold buffers (62
+and 8,605 in its two hold repairs) and adds 821 cells net in setup repair.
+Global routing adds 2,684 hold buffers. Its log as kept ends before that
+repair, so the figure is counted from the stage's DEF, as are the net repair
+figures. The 1,741 taps and 3,884 end caps placed with the floorplan are not
+among the placed cells, and the flow's instance count (123,359 before fill)
+includes them and the macros. No logic was added to or removed from the design
+to move the count toward the plan.
 
 
 Clocks, resets and cycle convention
@@ -895,12 +895,12 @@ the goal joined the limits after sign-off run 14, so no sign-off run has
 judged it yet.
 
 The 44 large macros stand in four columns of eleven with their pins facing a
-logic channel. The macros of a column are stacked 0.096 um apart (238.56 um a column), not abutted,
-because each macro's lowest read-data pin lies 0.048 um above its edge and
-M4 needs 0.072 um to the obstruction of the macro below; two tracks of gap
-route clean. The core is 33.6 um taller than the columns, and that strip
-along the north edge, under the wide interfaces, holds the port registers and
-the seed table above channel 2.
+logic channel. The macros of a column are stacked 0.096 um apart (238.56 um a
+column), not abutted, because each macro's lowest read-data pin lies 0.048 um
+above its edge and M4 needs 0.072 um to the obstruction of the macro below;
+two tracks of gap route clean. The core is 33.6 um taller than the columns,
+and that strip along the north edge, under the wide interfaces, holds the port
+registers and the seed table above channel 2.
 
 .. list-table::
    :header-rows: 1
