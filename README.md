@@ -47,15 +47,15 @@ RTL, constraint or layout script).
 | placed instances | 80,000 first estimate, 119,700 corrected plan at 8 lanes | 117,689 cells (taps, end caps, macros and fill aside) | sign-off run 14 |
 
 The SRAM macros come with a typical timing view only, whose delays the
-constraints derate by 10% at every corner, and their power is the kit's Liberty figures
-plus the specification's 1.8 mW for each 128x64 macro and 0.5 mW for the
-32x46. Figures that rest on them are estimates and are marked so. In sign-off
-run 14 these adders make 79.7 mW of the 88.7 mW of macro power, and the worst
-VDD drop lies at a macro (`u_stats/sum_bank[2]`). The worst setup path of that
-run (solver register to register) and its worst hold path (a scan path at FF)
-pass no macro pin, nor do flow run 14's own worst paths. The worst hold at a
-macro pin is only 0.8 ps above the block's worst, though, so a macro view
-that differs at FF can move the worst hold onto a macro input.
+constraints derate by 10% at every corner, and their power is the kit's
+Liberty figures plus the specification's 1.8 mW for each 128x64 macro and 0.5
+mW for the 32x46. Figures that rest on them are estimates and are marked so.
+In sign-off run 14 these adders make 79.7 mW of the 88.7 mW of macro power,
+and the worst VDD drop lies at a macro (`u_stats/sum_bank[2]`). The worst
+setup path of that run (solver register to register) and its worst hold path
+(a scan path at FF) pass no macro pin, nor do flow run 14's own worst paths.
+The worst hold at a macro pin is only 0.8 ps above the block's worst, though,
+so a macro view that differs at FF can move the worst hold onto a macro input.
 
 ## Test command
 
