@@ -1,10 +1,12 @@
 source flow/common.tcl
 open_stage 7_place -corners
 
-# trees for both clocks from their west pins
-# every macro hangs on the register tree behind its own clock gate, which the tree builder balances
-# like any other gated branch, so the macro clock pins stay connected (see the clock report)
-clock_tree_synthesis
+# trees for both clocks from their west pins, planned in the specification's clocking section
+# every macro hangs on the register tree behind its own clock gate, so the macro clock pins stay connected
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
+    -sink_clustering_buffer $clock_leaf_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew -useful_skew $clock_useful_skew -apply_ndr $clock_ndr
 
 # port budgets now count from the mean arrival of the tree
 estimate_parasitics -placement
