@@ -89,21 +89,21 @@ picture: $(BUILD)/7_place.png
 $(BUILD)/7_place.png: $(BUILD)/7_place.odb flow/picture.tcl
 	$(call run,PICTURE_STAGE=7_place $(PICTURE_RUN) flow/picture.tcl,7_picture)
 
-cts: $(BUILD)/8_cts.odb $(BUILD)/reports/8_cts_clocks.txt
+cts: $(BUILD)/8_cts.odb $(BUILD)/reports/8_cts_clocks.txt $(BUILD)/reports/8_cts_sinks_summary.txt
 $(STAMPS)/cts.sha: $(BUILD)/7_place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(PNR_RUN))
 $(BUILD)/8_cts.odb: $(STAMPS)/cts.sha
 	$(call run,$(PNR_RUN) flow/cts.tcl,8_cts)
 	@cat $(BUILD)/reports/8_cts.txt
 
-grt: $(BUILD)/9_grt.odb $(BUILD)/reports/9_grt_clocks.txt
+grt: $(BUILD)/9_grt.odb $(BUILD)/reports/9_grt_clocks.txt $(BUILD)/reports/9_grt_sinks_summary.txt
 $(STAMPS)/grt.sha: $(BUILD)/8_cts.odb flow/grt.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(PNR_RUN))
 $(BUILD)/9_grt.odb: $(STAMPS)/grt.sha
 	$(call run,$(PNR_RUN) flow/grt.tcl,9_grt)
 	@cat $(BUILD)/reports/9_grt.txt
 
-route: $(BUILD)/final.odb $(BUILD)/reports/final_clocks.txt
+route: $(BUILD)/final.odb $(BUILD)/reports/final_clocks.txt $(BUILD)/reports/final_sinks_summary.txt
 $(STAMPS)/route.sha: $(BUILD)/9_grt.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(PNR_RUN))
 $(BUILD)/final.odb: $(STAMPS)/route.sha
@@ -155,6 +155,13 @@ CLOCK_PARASITICS_9_grt := global_routing
 CLOCK_PARASITICS_final := extraction
 $(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/clock_report.tcl
 	$(call run,CLOCK_STAGE=$* CLOCK_PARASITICS=$(CLOCK_PARASITICS_$*) $(PNR_RUN) scripts/clock_report.tcl,$*_clocks)
+
+# clock arrival at every sink by kind, slow and fast corner
+$(BUILD)/reports/%_sinks.txt: $(BUILD)/%.odb scripts/clock_sinks.tcl
+	$(call run,CLOCK_STAGE=$* CLOCK_PARASITICS=$(CLOCK_PARASITICS_$*) $(PNR_RUN) scripts/clock_sinks.tcl,$*_sinks)
+$(BUILD)/reports/%_sinks_summary.txt: $(BUILD)/reports/%_sinks.txt scripts/clock_sinks.py
+	$(PYTHON) scripts/clock_sinks.py $< > $@.new && mv $@.new $@
+	@cat $@
 
 # floorplan and scan targets on the placed design, and the same check on a copy with two north pins swapped
 check-floorplan: $(BUILD)/7_place.odb
