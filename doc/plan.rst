@@ -939,6 +939,79 @@ and 420 ps (gyro) inside the block, and outputs 325 ps, so every port is
 registered next to its pin. The ring's 4 ns budgets leave about 6 ns at
 100 MHz.
 
+**Clock tree.** Both trees start at their west pins. ``core_clk`` has 22,332
+sinks, which are its scan flops and the 45 macro clock gates. The four unit
+clock gates sit inside the tree, and their flops are balanced with the rest.
+``ring_clk`` has 443 sinks. The tree is built by the flow's clock tree stage
+from these settings.
+
+.. list-table:: Clock tree settings
+   :header-rows: 1
+
+   * - Item
+     - Setting
+     - Value
+   * - root cell
+     - ``clock_root_buffer``
+     - BUFx24 (SLVT)
+   * - tree cells
+     - ``clock_tree_buffer``
+     - BUFx12f (SLVT)
+   * - cells driving the sink clusters
+     - ``clock_leaf_buffers``
+     - BUFx4f, BUFx6f, BUFx8 (SLVT)
+   * - sinks a cluster, at most
+     - ``clock_cluster_size``
+     - 24
+   * - cluster diameter, at most
+     - ``clock_cluster_diameter``
+     - 12 um
+   * - skew bound
+     - ``clock_max_skew``
+     - 25 ps
+   * - useful skew
+     - ``clock_useful_skew``
+     - none (0 ps)
+   * - double spacing
+     - ``clock_ndr``
+     - upper half of the tree's levels
+   * - wire layers
+     - ``min_clock_layer``, ``clock_wire_layer``
+     - M4 to M7, estimated with M5's resistance
+
+The clusters are sized from the register density of the placement of flow run
+14. Channel 1 holds 12,258 flops on 15,819 um2 (0.77 a um2), channel 2 holds
+7,857 on 11,458 um2 (0.69) and the north strip 2,615 on 6,089 um2 (0.43).
+Twenty-four sinks then cover 31 um2 in channel 1 and 56 um2 in the north
+strip, squares whose diagonals are 7.9 and 10.6 um, so a 12 um diameter lets
+every region fill its clusters. Twenty-four is also the fanout limit of the
+block, and it gives at least 931 leaf clusters.
+
+The expected insertion delay follows from the depth. About a thousand leaves
+under BUFx12f cells that fan out four to six need four to five levels, and
+the trunk from the west pin to the channels adds one or two, so a path holds
+seven cells. With about 33 ps a stage at SS, wire included, the insertion
+delay is about 240 ps at SS and, at the FF corner's 60% of that, 145 ps. The
+tree builder's own skew must stay under the 25 ps bound, and routing adds to
+it. SLVT cells are used for the tree because each of its seven stages is
+about 6 ps faster than in LVT, and the 5% derate acts on the unshared part of
+every clock path, so a shorter tree leaves more hold margin at FF. The tree's
+1,300 or so cells add about one point to the SLVT share.
+
+No useful skew is allowed. Setup is met after the tree without it, and skew
+spent on setup comes out of the hold margin at FF, where the scan paths are
+the tightest. Each macro's clock gate is a sink of the register tree, and its
+output drives only its macro's clock pin. The placer puts the gate by its
+enable logic, up to 70 um from the macro, so the tree builder buffers the
+branch behind the gate and balances the macro pin against the flops.
+
+About half of the hold buffers end at scan inputs. The chains are stitched
+by location before the tree is built, so neighbours in a chain can sit in
+different leaf clusters. The derate on the unshared part of their clock paths
+then outweighs the scan flop's clock-to-output at FF. Stitching the chains
+again by leaf cluster after the tree would remove most of these buffers, but
+it is not done.
+
 **Power.** Static IR drop is held to 3% a rail with 1.8 mW added for each
 128x64 macro and 0.5 mW for the 32x46, on top of Liberty power. Each macro's
 clock is gated to its access cycles, because the kit charges 1.345 pJ on every
