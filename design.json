@@ -61,6 +61,7 @@
     "files": [
       "tb/models/fakeram7_128x64.sv",
       "tb/models/fakeram_32x46.sv",
+      "tb/wpe_tb_gate_pkg.sv",
       "tb/models/icg_asap7.sv",
       "tb/models/aoi22_asap7.sv",
       "tb/wpe_tb_source.sv",
