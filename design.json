@@ -65,6 +65,7 @@
       "tb/models/icg_asap7.sv",
       "tb/models/aoi22_asap7.sv",
       "tb/wpe_tb_source.sv",
+      "tb/wpe_tb_gates.sv",
       "tb/wpe_tb.sv"
     ],
     "inc": [],

@@ -812,6 +812,24 @@ module wpe_tb;
     return cur_source.idle() && ref_source.idle() && gyro_source.idle();
   endfunction
 
+  // clock gate checks
+  // The queues are read at the falling edge, once every process of the rising edge has run.
+  bit gates_busy = 1'b1;
+
+  always @(negedge core_clk) begin
+    gates_busy = expected_address.size() != 0 || !streams_idle();
+  end
+
+  wpe_tb_gates gates (
+    .clk        (core_clk),
+    .cycle      (cycle),
+    .rst_n      (core_rst_n),
+    .busy       (gates_busy),
+    .out_tvalid (out_tvalid),
+    .out_tready (out_tready),
+    .out_tlast  (out_tlast)
+  );
+
   function automatic int frame_limit(input int f);
     return 30000 + 40 * cur_beats[f];
   endfunction
@@ -1799,6 +1817,7 @@ module wpe_tb;
     if (expected_address.size() > 0) begin
       fail($sformatf("%s still expected at the end", expected_label[0]));
     end
+    $display("%s", gates.summary());
     pass();
   end
 
