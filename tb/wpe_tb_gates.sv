@@ -18,7 +18,7 @@ module wpe_tb_gates import wpe_tb_gate_pkg::*; (
   localparam int SOLVER = 0;
   localparam int SEEDER = 1;
   localparam int OTHER = 2;
-  localparam int STOP [3] = '{1, 72, 0};
+  localparam int STOP [3] = '{1, 70, 0};
   localparam string GROUP_NAME [3] = '{"solver", "seeder", "others"};
 
   int known;
