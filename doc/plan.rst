@@ -703,11 +703,121 @@ Clock gating, scan and test
 ---------------------------
 
 The SAD array, the statistics, the solver and evaluator, and the seeder run on
-clocks gated by ASAP7's ICG cell, enabled while they have work and forced open
-in reset. Each macro has its own gate, enabled only in its access cycles. Each
-gate's test enable is ``scan_en``. The clock gates, synchronizers and macros
-sit behind wrappers (``wpe_clock_gate``, ``wpe_sync``, ``wpe_reset_sync``,
-``wpe_sram_128x64``, ``wpe_sram_32x46``).
+clocks gated by ASAP7's ICG cell, and each of the 45 macros has a gate of its
+own. A gate passes the clock edge that ends a cycle in which its enable is
+high, and every gate is forced open while the core reset is asserted (see
+Resets). Each gate's test enable is ``scan_en``. The clock gates,
+synchronizers and macros sit behind wrappers (``wpe_clock_gate``,
+``wpe_sync``, ``wpe_reset_sync``, ``wpe_sram_128x64``, ``wpe_sram_32x46``).
+
+A unit's gate is open in every cycle in which the unit has work, as listed
+below. The last column counts from the cycle of the unit's last event to the
+last edge that its gate passes.
+
+.. list-table:: Unit clock gates
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Open in a cycle with
+     - Last edge
+   * - SAD array
+     - ``u_front.u_sad.u_clock_gate``
+     - a block start, or a block in its passes or in the selection behind
+       them (any valid flag from ``sequence_valid`` to ``match_valid``)
+     - 8 x P + 18 cycles after the last block start
+   * - statistics
+     - ``u_stats.u_clock_gate``
+     - a match record, a matcher start, a solver read of a sum or of a
+       stored match, an update or a read in its pipelines, or an access of a
+       sum or match bank
+     - 37 cycles after the last match record, matcher start or solver read
+   * - solver and evaluator
+     - ``u_solver.u_gate``
+     - the frame end, or any later cycle up to results done, also while the
+       output waits for ``out_tready``
+     - 1 cycle after results done
+   * - seeder
+     - ``u_seeder.u_gate``
+     - a gyro sample at the head of its buffer (also one that waits for its
+       seed half), a seed write not yet stored, or a seed release
+     - 1 cycle after the last such cycle
+
+A macro's gate is enabled by the macro's chip enable, a register that is high
+only in the cycle before an access edge, so each macro's clock passes its
+read and write edges and no others, and stops with its last access. The
+factor banks' gates take the solver's gated clock, so they also stop whenever
+the solver's gate is shut.
+
+.. list-table:: Macro clock gates
+   :header-rows: 1
+
+   * - Macros
+     - Instances
+     - Accessed for
+   * - 8 strip banks
+     - ``u_front.strip_bank[i].u_ram``
+     - a block issue (all eight are read), or a current-stream write to the
+       bank
+   * - 16 window banks
+     - ``u_front.win_bank[i].u_ram``
+     - a block issue and the three cycles after it (all sixteen are read),
+       or a reference-stream write to the bank
+   * - 4 sum banks
+     - ``u_stats.sum_bank[i].u_ram``
+     - a read or write of the bank by a statistics update, or a solver read
+       of a sum that the frame has written
+   * - 8 match banks
+     - ``u_stats.match_bank[i].u_ram``
+     - a match store write to the bank, or an evaluator read of it
+   * - 8 factor banks
+     - ``u_solver.factor_bank[i].u_ram``
+     - a solver read or write of a factor or vector entry in the bank
+   * - seed table
+     - ``u_seeder.seed_table``
+     - a matcher seed read, or a seed write
+
+**Testbench checks.** The testbench's model of the ICG cell counts the edges
+that each gate passes, and every run checks them against the ports
+(``tb/wpe_tb_gates.sv``). The testbench does not see a unit's own events, so
+it checks the gates where the ports show the block, or the solver, idle. The
+block is idle in a cycle in which no beat is queued at any of the three
+inputs, no output beat is still expected, and ``core_rst_n`` has been high
+for 8 cycles. That margin covers the three edges for which the synchronizer
+holds the logic in reset after the pin rises. A run fails when either rule
+is broken:
+
+* Once the block is idle, no gate passes an edge later than its bound below,
+  counted from the edge that begins the first idle cycle.
+* After the edge that accepts a frame's last output beat, the solver's gate
+  and the factor banks' gates pass at most one more edge within 8 x P + 96
+  cycles, the shortest time to the next frame end.
+
+.. list-table:: Checked bounds
+   :header-rows: 1
+
+   * - Gates
+     - Last edge once the block is idle
+   * - solver and evaluator, factor banks
+     - 1 cycle
+   * - seeder, seed table
+     - 70 cycles
+   * - all others
+     - 0 cycles
+
+When the block becomes idle the seeder can still hold two gyro samples. Each
+takes at most 2 x 16 + 3 cycles, for a frame start that writes the bands the
+frame before left, switches halves and then writes all 16 bands of its own.
+With every frame finished a frame start does not wait for its seed half,
+because the matcher released that half at the start of the frame before.
+
+Each run prints the number of gates watched, the idle cycles and result gaps
+checked, and the latest edge seen in each row of the table. The plusarg
+``+gate_open=TEXT`` holds open every gate whose instance path contains
+``TEXT`` once it has passed ``+gate_open_at=N`` edges (0 by default), and the
+checks must then fail the run. Only gates built from ``ICGx1_ASAP7_75t_L``
+are watched, so in a routed netlist, where most gates are resized, only a
+few are checked.
 
 The block has full scan with 16 chains: chains 0 to 14 in the core domain and
 chain 15 in the ring domain, so no chain crosses a clock, and no chain ends on
