@@ -731,7 +731,8 @@ last edge that its gate passes.
      - a match record, a matcher start, a solver read of a sum or of a
        stored match, an update or a read in its pipelines, or an access of a
        sum or match bank
-     - 37 cycles after the last match record, matcher start or solver read
+     - at most 37 cycles after the last match record, matcher start or
+       solver read
    * - solver and evaluator
      - ``u_solver.u_gate``
      - the frame end, or any later cycle up to results done, also while the
@@ -777,6 +778,14 @@ the solver's gate is shut.
      - ``u_seeder.seed_table``
      - a matcher seed read, or a seed write
 
+The block has full scan with 16 chains: chains 0 to 14 in the core domain and
+chain 15 in the ring domain, so no chain crosses a clock, and no chain ends on
+a synchronizer's first stage. In ``shift`` mode ``scan_en`` and ``test_mode``
+are 1 and both clocks run at 100 MHz. ASAP7's scan flop has no asynchronous
+reset, so all state other than the synchronizers uses synchronous reset. The
+scan ports are declared in the RTL with ``scan_out`` tied low, and scan is
+inserted by the flow.
+
 **Testbench checks.** The testbench's model of the ICG cell counts the edges
 that each gate passes, and every run checks them against the ports
 (``tb/wpe_tb_gates.sv``). The testbench does not see a unit's own events, so
@@ -818,14 +827,6 @@ checked, and the latest edge seen in each row of the table. The plusarg
 checks must then fail the run. Only gates built from ``ICGx1_ASAP7_75t_L``
 are watched, so in a routed netlist, where most gates are resized, only a
 few are checked.
-
-The block has full scan with 16 chains: chains 0 to 14 in the core domain and
-chain 15 in the ring domain, so no chain crosses a clock, and no chain ends on
-a synchronizer's first stage. In ``shift`` mode ``scan_en`` and ``test_mode``
-are 1 and both clocks run at 100 MHz. ASAP7's scan flop has no asynchronous
-reset, so all state other than the synchronizers uses synchronous reset. The
-scan ports are declared in the RTL with ``scan_out`` tied low, and scan is
-inserted by the flow.
 
 
 Fixed latencies and throughput
