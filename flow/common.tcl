@@ -114,7 +114,20 @@ proc report_stage {name} {
     report_checks -path_delay max -group_path_count 5 -format end > $build_dir/reports/${name}_setup_ends.txt
     report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} > $build_dir/reports/${name}_setup.txt
     report_checks -path_delay min -group_path_count 3 > $build_dir/reports/${name}_hold.txt
+    set scan_enable [get_ports $::scan_enable_port]
+    unset_case_analysis $scan_enable
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${name}_electrical.txt
+    set_case_analysis 0 $scan_enable
+}
+
+# Electrical repair with the scan enable free. Held by case analysis, its nets get no slew from this
+# timer, while sign-off's timer computes one, so a weak driver on a long scan enable branch passed here
+# and failed sign-off's slew limit.
+proc repair_electrical {} {
+    set scan_enable [get_ports $::scan_enable_port]
+    unset_case_analysis $scan_enable
+    repair_design -case_ports -max_utilization $::repair_max_utilization
+    set_case_analysis 0 $scan_enable
 }
 
 # markers left by the router and antenna violations, added to a stage's report

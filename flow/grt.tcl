@@ -10,7 +10,7 @@ global_route -congestion_iterations $congestion_iterations \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-repair_design -case_ports -max_utilization $repair_max_utilization
+repair_electrical
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement

@@ -12,7 +12,7 @@ buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_design -case_ports -max_utilization $repair_max_utilization
+repair_electrical
 detailed_placement
 
 # setup repair on estimated wires and ideal clocks
