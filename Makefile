@@ -159,6 +159,7 @@ $(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/clock_report.tcl
 # clock arrival at every sink by kind, slow and fast corner
 $(BUILD)/reports/%_sinks.txt: $(BUILD)/%.odb scripts/clock_sinks.tcl
 	$(call run,CLOCK_STAGE=$* CLOCK_PARASITICS=$(CLOCK_PARASITICS_$*) $(PNR_RUN) scripts/clock_sinks.tcl,$*_sinks)
+.PRECIOUS: $(BUILD)/reports/%_sinks.txt
 $(BUILD)/reports/%_sinks_summary.txt: $(BUILD)/reports/%_sinks.txt scripts/clock_sinks.py
 	$(PYTHON) scripts/clock_sinks.py $< > $@.new && mv $@.new $@
 	@cat $@
