@@ -120,12 +120,7 @@ proc report_stage {name} {
 # markers left by the router and antenna violations, added to a stage's report
 proc report_routing {name antennas} {
     global build_dir
-    set violations 0
-    if {[file exists $build_dir/reports/${name}_drc.rpt]} {
-        set handle [open $build_dir/reports/${name}_drc.rpt]
-        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-        close $handle
-    }
+    set violations [router_violations $build_dir/reports/${name}_drc.rpt [detailed_route_num_drvs]]
     # signal nets with two or more pins and no wire
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
@@ -141,4 +136,36 @@ proc report_routing {name antennas} {
     puts "router_violations $violations"
     puts "antenna_violations $antennas"
     puts "unrouted_nets $unrouted"
+}
+
+# The router leaves its report empty after a clean route, so an empty report is taken only when the
+# router's own count is zero. A missing report, a line of it that does not parse, or a marker count
+# that disagrees with the router's stops the stage.
+proc router_violations {report count} {
+    if {![file exists $report]} { error "no router report $report" }
+    set handle [open $report]
+    set lines [split [read $handle] \n]
+    close $handle
+    set types 0
+    set sources 0
+    set boxes 0
+    foreach line $lines {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^\s*violation type: \S} $line]} {
+            incr types
+        } elseif {[regexp {^\s*srcs:} $line]} {
+            incr sources
+        } elseif {[regexp {^\s*bbox = \(\s*[-\d.]+,\s*[-\d.]+\s*\) - \(\s*[-\d.]+,\s*[-\d.]+\s*\) on Layer \S+$} $line]} {
+            incr boxes
+        } else {
+            error "router report $report: line not understood: $line"
+        }
+    }
+    if {$types != $sources || $types != $boxes} {
+        error "router report $report: $types markers, $sources source lines and $boxes boxes"
+    }
+    if {($count == 0) != ($types == 0) || $types > $count} {
+        error "router report $report lists $types markers, the router counted $count"
+    }
+    return $count
 }
