@@ -19,6 +19,9 @@ CONSTRAINTS := constraints/wpe.sdc constraints/wpe_func.sdc constraints/wpe_shif
 .PHONY: all platform synth floorplan pdn scan place picture cts grt route gds picture-final eco views check-floorplan check-floorplan-fault clean FORCE
 all: views
 
+# a recipe that fails takes its half-written target with it, so that the next run does not take it as made
+.DELETE_ON_ERROR:
+
 # a stage reruns when the content of its inputs or its command changes, never on dates alone
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -29,6 +32,19 @@ endef
 define run
 	@start=$$(date +%s); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
 	    echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+# fault tests: $(call expect_fail,case,command,log,pattern) passes only if the command fails and its log
+# holds the pattern, so that a check that stops for another reason does not count
+define expect_fail
+	@if $(2) > $(3) 2>&1; then tail -5 $(3); echo "$(1): the check passed, where it must fail"; exit 1; fi; \
+	if grep -E '$(4)' $(3) | head -3 | grep .; then echo "$(1): failed, as it must"; \
+	else tail -5 $(3); echo "$(1): failed, but not on the expected line"; exit 1; fi
+endef
+
+define expect_pass
+	@$(2) > $(3) 2>&1 || { tail -5 $(3); echo "$(1): the check failed on the unaltered input"; exit 1; }; \
+	echo "$(1): passed"
 endef
 
 # technology views
@@ -142,6 +158,7 @@ $(VIEWS)/$(DESIGN).pins: flow/wpe.pins
 	@mkdir -p $(VIEWS)
 	cp $< $@
 $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef
+	@test -s $@ || { echo "the layout view run left no netlist $@"; exit 1; }
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
 	$(call run,VIEW=layout $(PNR_RUN) flow/views.tcl,views_layout)
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/views.tcl $(CONSTRAINTS)
