@@ -126,6 +126,23 @@ $(BUILD)/final.odb: $(STAMPS)/route.sha
 	$(call run,$(PNR_RUN) flow/route.tcl,10_route)
 	@cat $(BUILD)/reports/10_route.txt
 
+# The route stage's reading of the router report, on the routed build's report with its count and on a
+# sample of four markers, then on a deleted report, an empty one where the router counted four markers and
+# the sample cut in its last line.
+ROUTER_REPORT_CHECK = $(PNR_RUN) scripts/check_router_report.tcl
+ROUTER_SAMPLE := tests/route/markers.rpt
+ROUTER_FAULTS := $(BUILD)/check/router
+route-report-fault: $(BUILD)/final.odb
+	@rm -rf $(ROUTER_FAULTS) && mkdir -p $(ROUTER_FAULTS)
+	@: > $(ROUTER_FAULTS)/empty_drc.rpt
+	@head -n -1 $(ROUTER_SAMPLE) > $(ROUTER_FAULTS)/cut_drc.rpt
+	$(call expect_pass,router report of the routed build,ROUTER_REPORT=$(BUILD)/reports/10_route_drc.rpt \
+	    ROUTER_COUNT=$$(awk '$$1 == "router_violations" { print $$2 }' $(BUILD)/reports/10_route.txt) $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/routed.log)
+	$(call expect_pass,router report sample,ROUTER_REPORT=$(ROUTER_SAMPLE) ROUTER_COUNT=4 $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/sample.log)
+	$(call expect_fail,deleted router report,ROUTER_REPORT=$(ROUTER_FAULTS)/deleted_drc.rpt ROUTER_COUNT=0 $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/deleted.log,no router report)
+	$(call expect_fail,empty router report of four markers,ROUTER_REPORT=$(ROUTER_FAULTS)/empty_drc.rpt ROUTER_COUNT=4 $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/empty.log,lists 0 markers)
+	$(call expect_fail,router report cut short,ROUTER_REPORT=$(ROUTER_FAULTS)/cut_drc.rpt ROUTER_COUNT=4 $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/cut.log,4 markers. 4 source lines and 3 boxes)
+
 # layout stream with the kit's cells, the macros as black boxes
 gds: $(BUILD)/final.gds
 $(BUILD)/%.gds: $(BUILD)/%.odb $(GDS_SCRIPT)
