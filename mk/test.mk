@@ -37,6 +37,26 @@ early: $(BUILD)/7_place.odb
 slack-check:
 	$(PYTHON) scripts/check_slack.py $(BUILD)/reports signoff/pending
 
+# the same check on copies of the route report, cut in its third line, without its router figure, and deleted
+SLACK_FAULTS := $(BUILD)/check/slack
+slack-check-fault: $(BUILD)/final.odb
+	@rm -rf $(SLACK_FAULTS)
+	@for case in cut unrouted deleted; do mkdir -p $(SLACK_FAULTS)/$$case/reports; \
+	    ln -s $(abspath $(BUILD)/final.odb) $(SLACK_FAULTS)/$$case/final.odb; done
+	@head -c 40 $(BUILD)/reports/10_route.txt > $(SLACK_FAULTS)/cut/reports/10_route.txt
+	@grep -v '^router_violations ' $(BUILD)/reports/10_route.txt > $(SLACK_FAULTS)/unrouted/reports/10_route.txt
+	$(call expect_fail,slack check on a route report cut short,$(PYTHON) scripts/check_slack.py $(SLACK_FAULTS)/cut/reports \
+	    signoff/pending,$(SLACK_FAULTS)/cut.log,line not understood)
+	$(call expect_fail,slack check on a route report without router figure,$(PYTHON) scripts/check_slack.py \
+	    $(SLACK_FAULTS)/unrouted/reports signoff/pending,$(SLACK_FAULTS)/unrouted.log,router_violations missing)
+	$(call expect_fail,slack check without route report,$(PYTHON) scripts/check_slack.py $(SLACK_FAULTS)/deleted/reports \
+	    signoff/pending,$(SLACK_FAULTS)/deleted.log,no report)
+
+# the step runner given no step
+run-steps-fault:
+	@mkdir -p $(BUILD)/check
+	$(call expect_fail,step runner without steps,$(PYTHON) scripts/run_steps.py,$(BUILD)/check/steps.log,no step given)
+
 # the continuous-integration set, each step run and counted even after a failure
 test:
 	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route gds check-floorplan check-floorplan-fault \

@@ -9,6 +9,10 @@ import subprocess
 import sys
 import time
 
+if len(sys.argv) < 2:
+    print("no step given")
+    sys.exit(1)
+
 listed = set()
 pending = pathlib.Path("signoff/pending")
 if pending.exists():
