@@ -15,15 +15,24 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
 	diff -r -q tests/cases $(BUILD)/cases
 
-# every bench run in the simulator, four-state
+# every bench run in the simulator, four-state; a run passes only on a pass line and a clean exit
+SIM_DIR ?= $(BUILD)/sim
 sim:
-	@mkdir -p $(BUILD)/sim $(LOGS)
-	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/sim/files.f
+	@test -n "$(BENCH_RUNS)" || { echo "no bench run: design.json lists none"; exit 1; }
+	@mkdir -p $(SIM_DIR) $(LOGS)
+	@printf '%s\n' $(BENCH_FILES) > $(SIM_DIR)/files.f
 	@fail=0; for run in $(BENCH_RUNS); do \
-	    $(SIM_RUN) -f $(BUILD)/sim/files.f --top wpe_tb +test=$$run +period_ns=0.69 > $(BUILD)/sim/$$run.log 2>&1; \
-	    if grep -q '^BENCH PASS' $(BUILD)/sim/$$run.log && ! grep -q 'BENCH FAIL' $(BUILD)/sim/$$run.log; then \
+	    $(SIM_RUN) -f $(SIM_DIR)/files.f --top wpe_tb +test=$$run +period_ns=0.69 > $(SIM_DIR)/$$run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$run.log; then \
 	        echo "pass  test=$$run"; else echo "FAIL  test=$$run"; fail=1; fi; \
 	done; exit $$fail
+
+# the same target with no run listed, and with a stand-in simulator that prints the pass line and exits 1
+sim-fault:
+	@mkdir -p $(BUILD)/check
+	$(call expect_fail,bench without runs,$(MAKE) --no-print-directory sim BENCH_RUNS=,$(BUILD)/check/sim_none.log,no bench run)
+	$(call expect_fail,bench whose simulator exits 1,$(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/check/sim \
+	    SIM_RUN='sh -c "echo BENCH PASS; exit 1"',$(BUILD)/check/sim_exit.log,^FAIL  test=)
 
 # sign-off's function checks on the RTL and the bench
 function:
