@@ -190,6 +190,15 @@ CLOCK_PARASITICS_final := extraction
 $(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/clock_report.tcl
 	$(call run,CLOCK_STAGE=$* CLOCK_PARASITICS=$(CLOCK_PARASITICS_$*) $(PNR_RUN) scripts/clock_report.tcl,$*_clocks)
 
+# the clock report of the placed stage, which has no tree yet, has to fail and leave no report
+CLOCK_FAULTS := $(BUILD)/check/clocks
+clock-report-fault: $(BUILD)/7_place.odb
+	@rm -rf $(CLOCK_FAULTS) && mkdir -p $(CLOCK_FAULTS)/reports
+	@ln -s $(abspath $(BUILD)/7_place.odb) $(abspath $(BUILD)/platform) $(CLOCK_FAULTS)/
+	$(call expect_fail,clock report before the tree,BUILD_DIR=$(CLOCK_FAULTS) CLOCK_STAGE=7_place CLOCK_PARASITICS=placement \
+	    $(PNR_RUN) scripts/clock_report.tcl,$(CLOCK_FAULTS)/clocks.log,has no tree)
+	@test ! -e $(CLOCK_FAULTS)/reports/7_place_clocks.txt || { echo "the failed clock report left a report"; exit 1; }
+
 # floorplan and scan targets on the placed design, and the same check on a copy with two north pins swapped
 check-floorplan: $(BUILD)/7_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl

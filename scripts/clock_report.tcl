@@ -26,21 +26,33 @@ proc tree_cells {net} {
     return $count
 }
 
-set report [open $build_dir/reports/${stage}_clocks.txt w]
+# The report is written only once every clock has a tree and every section a figure, so that a
+# report left by a failed run can't stand in for a complete one.
+file delete $build_dir/reports/${stage}_clocks.txt
+if {[llength $loaded_corners] == 0} { error "no analysis corner loaded" }
+set lines {}
 foreach clock [list $core_clock $ring_clock] {
-    set buffers [tree_cells [[$block findBTerm $clock] getNet]]
-    puts $report "clock $clock, $buffers tree buffers and inverters"
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL"} { error "no clock port $clock" }
+    set buffers [tree_cells [$port getNet]]
+    if {$buffers == 0} { error "clock $clock has no tree at $stage" }
+    lappend lines "clock $clock, $buffers tree buffers and inverters"
     foreach corner $loaded_corners {
-        puts $report "\n$clock at the $corner corner"
+        lappend lines "\n$clock at the $corner corner"
         foreach command [list \
             [list report_clock_latency -clock $clock -corner $corner -digits 1] \
             [list report_clock_skew -setup -clock $clock -corner $corner -digits 1] \
             [list report_clock_skew -hold -clock $clock -corner $corner -digits 1]] {
             with_output_to_variable text $command
-            puts $report $text
+            if {![regexp -line {^\s*-?\d+(\.\d+)?\s+((setup|hold) )?skew\s*$} $text]} {
+                error "no skew figure from [lrange $command 0 1] for $clock at the $corner corner"
+            }
+            lappend lines $text
         }
     }
-    puts $report ""
+    lappend lines ""
 }
-close $report
-puts [read [open $build_dir/reports/${stage}_clocks.txt]]
+set handle [open $build_dir/reports/${stage}_clocks.txt w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
