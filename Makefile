@@ -207,10 +207,10 @@ check-floorplan: $(BUILD)/7_place.odb
 check-floorplan-fault: $(BUILD)/7_place.odb
 	@mkdir -p $(BUILD)/check
 	$(PYTHON) scripts/swap_pins.py $(BUILD)/7_place.def $(BUILD)/check/swapped.def 'cur_tdata[0]' 'cur_tdata[1]'
-	@if CHECK_STAGE=placed CHECK_DEF=$(BUILD)/check/swapped.def $(CHECK_RUN) scripts/check_floorplan.tcl \
-	    > $(BUILD)/check/swapped.log 2>&1; then \
-	    echo "check_floorplan passed a layout with two north pins swapped"; exit 1; \
-	else grep '^FAIL' $(BUILD)/check/swapped.log; echo "check_floorplan failed the altered copy, as it must"; fi
+	$(call expect_fail,check_floorplan with two north pins swapped,CHECK_STAGE=placed CHECK_DEF=$(BUILD)/check/swapped.def \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl,$(BUILD)/check/swapped.log,^FAIL north pins)
+	$(call expect_fail,check_floorplan on an unknown stage name,CHECK_STAGE=place CHECK_DEF=$(BUILD)/7_place.def \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl,$(BUILD)/check/stage.log,neither floorplan nor placed)
 
 clean:
 	rm -rf $(BUILD)

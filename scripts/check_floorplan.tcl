@@ -4,6 +4,9 @@ source $platform_dir/views.tcl
 set stage $::env(CHECK_STAGE)
 set def_file $::env(CHECK_DEF)
 
+# another stage name would skip the utilization and scan checks without a word
+if {$stage ni {floorplan placed}} { error "FAIL stage $stage is neither floorplan nor placed" }
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $def_file
