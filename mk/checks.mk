@@ -29,23 +29,29 @@ $(CHECKS)/cells.v: scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELL_MODELS) --flavours L SL --out $@
 
 # hand-off: SLVT share, the withdrawn macro in every view, and the floorplan checks on the routed DEF
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --netlist $(CHECK_NETLIST) --gds $(CHECKS)/final.gds \
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --gds $(CHECKS)/final.gds \
     --lef $(CHECKS)/platform/lef/*.lef --withdrawn $(WITHDRAWN_MACRO) --slvt-limit $(SLVT_LIMIT)
 
 check-handoff: $(CHECK_NETLIST)
 	@start=$$(date +%s); status=0; \
-	$(HANDOFF_CHECK) --def $(CHECKS)/final.def || status=1; \
+	$(HANDOFF_CHECK) --netlist $(CHECK_NETLIST) --def $(CHECKS)/final.def || status=1; \
 	BUILD_DIR=$(CHECKS) CHECK_STAGE=placed CHECK_DEF=$(CHECKS)/final.def $(CHECK_RUN) scripts/check_floorplan.tcl \
 	    > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^FAIL|north pins|every pin|^check_floorplan' $(CHECKS)/check_floorplan.log; \
 	echo "check-handoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
-# the same check on a copy of the DEF in which one macro instance is of the withdrawn shape
+# the same check on a DEF in which one macro instance is of the withdrawn shape, on a DEF cut inside its
+# components and on a netlist cut in half
 check-handoff-fault: $(CHECK_NETLIST)
 	sed '0,/ fakeram7_128x64 /s// $(WITHDRAWN_MACRO) /' $(CHECKS)/final.def > $(CHECKS)/withdrawn.def
-	@if $(HANDOFF_CHECK) --def $(CHECKS)/withdrawn.def > $(CHECKS)/withdrawn.log 2>&1; then \
-	    cat $(CHECKS)/withdrawn.log; echo "check_handoff passed a DEF with a $(WITHDRAWN_MACRO) instance"; exit 1; \
-	else grep '^FAIL' $(CHECKS)/withdrawn.log; echo "check_handoff failed the altered copy, as it must"; fi
+	$(call expect_fail,check_handoff with a $(WITHDRAWN_MACRO) instance,$(HANDOFF_CHECK) --netlist $(CHECK_NETLIST) \
+	    --def $(CHECKS)/withdrawn.def,$(CHECKS)/withdrawn.log,^FAIL no $(WITHDRAWN_MACRO) in the DEF)
+	@end=$$(grep -n -m1 '^END COMPONENTS' $(CHECKS)/final.def | cut -d: -f1); head -n $$(( end / 2 )) $(CHECKS)/final.def > $(CHECKS)/cut.def
+	$(call expect_fail,check_handoff on a DEF cut in its components,$(HANDOFF_CHECK) --netlist $(CHECK_NETLIST) \
+	    --def $(CHECKS)/cut.def,$(CHECKS)/cut_def.log,^FAIL .* components in the DEF)
+	@head -n $$(( $$(wc -l < $(CHECK_NETLIST)) / 2 )) $(CHECK_NETLIST) > $(CHECKS)/cut.v
+	$(call expect_fail,check_handoff on a netlist cut in half,$(HANDOFF_CHECK) --netlist $(CHECKS)/cut.v \
+	    --def $(CHECKS)/final.def,$(CHECKS)/cut_netlist.log,^FAIL .* instances in the netlist)
 
 # scan shift through all 16 chains of the routed netlist, with lengths and inversions traced from it
 scan-sim: $(CHECK_NETLIST) $(CHECKS)/cells.v

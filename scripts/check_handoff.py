@@ -23,25 +23,34 @@ def check(ok, message):
         failures += 1
 
 
-# components of the routed layout
+# components of the routed layout, each line of the section understood and the count as declared
 masters = Counter()
 withdrawn_in_def = []
-section = False
+declared = None
+ended = False
+odd_lines = []
 with open(args.def_file) as handle:
     for line in handle:
-        if line.startswith("COMPONENTS"):
-            section = True
+        if declared is None:
+            match = re.match(r"COMPONENTS\s+(\d+)\s*;", line)
+            if match:
+                declared = int(match.group(1))
             continue
         if line.startswith("END COMPONENTS"):
+            ended = True
             break
-        if section:
-            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
-            if match:
-                name, master = match.groups()
-                masters[master] += 1
-                if args.withdrawn in name or args.withdrawn in master:
-                    withdrawn_in_def.append(name)
-check(sum(masters.values()) > 0, f"{sum(masters.values())} components in the DEF")
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+        if match:
+            name, master = match.groups()
+            masters[master] += 1
+            if args.withdrawn in name or args.withdrawn in master:
+                withdrawn_in_def.append(name)
+        elif not re.match(r"\s*\+", line):
+            odd_lines.append(line.strip()[:60])
+found = sum(masters.values())
+check(declared is not None and ended and not odd_lines and found == declared and found > 0,
+      f"{found} components in the DEF, {declared} declared, section {'ended' if ended else 'not ended'}, "
+      f"{len(odd_lines)} lines not understood {odd_lines[:2]}")
 
 # SLVT share of the standard cells, without fill, taps and decaps
 physical = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -53,35 +62,46 @@ check(total > 0 and share <= args.slvt_limit,
       f"SLVT share {100 * share:.1f}% ({slvt} of {total} standard cells), limit {100 * args.slvt_limit:.0f}%")
 check(not withdrawn_in_def, f"no {args.withdrawn} in the DEF, {len(withdrawn_in_def)} found {withdrawn_in_def[:4]}")
 
-# netlist instances and modules
+# netlist instances and modules; a netlist cut short does not end in endmodule
 netlist_hits = []
 instances = 0
+last_line = ""
 with open(args.netlist) as handle:
     for line in handle:
+        if line.strip():
+            last_line = line.strip()
+        if args.withdrawn in line:
+            netlist_hits.append(line.strip()[:80])
         match = re.match(r"\s*(module\s+)?([\w$]+)\s+(\\\S+|\w+)?", line)
         if not match or not match.group(3):
             continue
         if match.group(2) in ("input", "output", "wire", "assign", "inout"):
             continue
         instances += 0 if match.group(1) else 1
-        if args.withdrawn in line:
-            netlist_hits.append(line.strip()[:80])
-check(instances > 0, f"{instances} instances in the netlist")
+check(instances > 0 and last_line == "endmodule", f"{instances} instances in the netlist, last line {last_line[:40]!r}")
 check(not netlist_hits, f"no {args.withdrawn} in the netlist, {len(netlist_hits)} found {netlist_hits[:2]}")
 
-# abstracts that the layout was built from
+# abstracts that the layout was built from, each read to its END LIBRARY
 lef_macros = []
+unfinished = []
 for path in args.lef:
     with open(path) as handle:
-        lef_macros += [line.split()[1] for line in handle if line.startswith("MACRO ")]
+        lines = [line.strip() for line in handle if line.strip()]
+    lef_macros += [line.split()[1] for line in lines if line.startswith("MACRO ")]
+    if not lines or lines[-1] != "END LIBRARY":
+        unfinished.append(path)
 lef_hits = [name for name in lef_macros if args.withdrawn in name]
-check(len(lef_macros) > 0 and not lef_hits, f"no {args.withdrawn} among {len(lef_macros)} LEF macros, {len(lef_hits)} found")
+check(len(lef_macros) > 0 and not lef_hits and not unfinished,
+      f"no {args.withdrawn} among {len(lef_macros)} LEF macros, {len(lef_hits)} found, {len(unfinished)} LEF files cut short {unfinished[:2]}")
 
 # cells of the stream
 import klayout.db
 
 layout = klayout.db.Layout()
-layout.read(args.gds)
+try:
+    layout.read(args.gds)
+except RuntimeError as error:
+    check(False, f"GDS {args.gds} read: {str(error)[:120]}")
 cell_names = [cell.name for cell in layout.each_cell()]
 gds_hits = [name for name in cell_names if args.withdrawn in name]
 check(len(cell_names) > 0 and not gds_hits, f"no {args.withdrawn} among {len(cell_names)} GDS cells, {len(gds_hits)} found")
