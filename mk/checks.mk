@@ -7,7 +7,7 @@ MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
 CHECK_LAYOUT := final.odb final.def final.gds
 XCHECK_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/models/icg_asap7.sv tb/models/aoi22_asap7.sv tests/xcheck/xcheck_tb.sv
 
-.PHONY: checks-copy check-handoff check-handoff-fault scan-sim xcheck xcheck-netlist xcheck-fault
+.PHONY: checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck xcheck-netlist xcheck-fault
 
 # The checks work on their own copy of the routed layout and the synthesized netlist, and never
 # rebuild a stage, so that they can run beside the flow. checks-copy takes a fresh copy.
@@ -63,6 +63,21 @@ scan-sim: $(CHECK_NETLIST) $(CHECKS)/cells.v
 	grep -E '^(shifting|chain|SCAN)|SCAN FAIL' $(CHECKS)/scan/scan.log; \
 	echo "scan-sim: $$(( $$(date +%s) - start )) s"; \
 	grep -q '^SCAN PASS' $(CHECKS)/scan/scan.log && [ $$status -eq 0 ]
+
+# the chain trace on a netlist cut in half, which has to leave no plusargs, and the bench with chain 3
+# given a length of zero
+SCAN_FAULTS := $(CHECKS)/scan_fault
+scan-sim-fault: $(CHECK_NETLIST) $(CHECKS)/cells.v
+	@rm -rf $(SCAN_FAULTS) && mkdir -p $(SCAN_FAULTS)
+	@head -n $$(( $$(wc -l < $(CHECK_NETLIST)) / 2 )) $(CHECK_NETLIST) > $(SCAN_FAULTS)/cut.v
+	$(call expect_fail,chain trace on a netlist cut in half,$(PYTHON) scripts/scan_chains.py $(SCAN_FAULTS)/cut.v \
+	    --plusargs $(SCAN_FAULTS)/cut.f,$(SCAN_FAULTS)/cut.log,^FAIL .* endmodule)
+	@test ! -e $(SCAN_FAULTS)/cut.f || { echo "the trace of a cut netlist left plusargs"; exit 1; }
+	@$(PYTHON) scripts/scan_chains.py $(CHECK_NETLIST) --plusargs $(SCAN_FAULTS)/chains.f > $(SCAN_FAULTS)/trace.log
+	@sed 's/^+length3=.*/+length3=0/' $(SCAN_FAULTS)/chains.f > $(SCAN_FAULTS)/zero.f
+	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) tests/scan/scan_tb.sv > $(SCAN_FAULTS)/files.f
+	$(call expect_fail,scan bench with a chain of length zero,$(SIM_NETLIST_RUN) -f $(SCAN_FAULTS)/files.f \
+	    -f $(SCAN_FAULTS)/zero.f --top scan_tb,$(SCAN_FAULTS)/zero.log,SCAN FAIL: no length)
 
 # four-state run from power-up: every 1-bit output known once its reset has acted
 define xcheck_run

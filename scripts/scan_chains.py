@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import pathlib
 import re
 import sys
 from collections import defaultdict
@@ -10,7 +11,15 @@ parser.add_argument("--chains", type=int, default=16)
 parser.add_argument("--plusargs", required=True)
 args = parser.parse_args()
 
+# a stale list would let the bench run on the last good trace
+plusargs = pathlib.Path(args.plusargs)
+plusargs.unlink(missing_ok=True)
+
 text = open(args.netlist).read()
+if not text.rstrip().endswith("endmodule"):
+    print(f"FAIL {args.netlist} does not end in endmodule")
+    sys.exit(1)
+
 instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 connection = re.compile(r"\.(\w+)\(\s*(\\\S+|[\w\[\]]+)\s*\)")
 
@@ -61,31 +70,32 @@ for chain in range(args.chains):
     flops = 0
     inversions = 0
     seen = set()
+    problem = None
     while True:
         stops = next_stop(net, end)
         if len(stops) != 1:
-            print(f"FAIL chain {chain}: {len(stops)} scan inputs or outputs after {flops} flops")
-            failures += 1
+            problem = f"{len(stops)} scan inputs or outputs after {flops} flops"
             break
         kind, name, inverted = stops[0]
         inversions += inverted
         if kind == "port":
             break
         if name in seen:
-            print(f"FAIL chain {chain}: {name} twice")
-            failures += 1
+            problem = f"{name} twice"
             break
         seen.add(name)
         flops += 1
         inversions += 1
         net = outputs[(name, "QN")]
-    else:
-        continue
-    if kind != "port":
+    if problem is None and flops == 0:
+        problem = "no flop between the ports"
+    if problem:
+        print(f"FAIL chain {chain}: {problem}")
+        failures += 1
         continue
     print(f"chain {chain}: {flops} flops, {inversions} inversions")
     lines += [f"+length{chain}={flops}", f"+invert{chain}={inversions % 2}"]
 
-with open(args.plusargs, "w") as handle:
-    handle.write("\n".join(lines) + "\n")
-sys.exit(1 if failures else 0)
+if failures:
+    sys.exit(1)
+plusargs.write_text("\n".join(lines) + "\n")

@@ -92,11 +92,11 @@ module scan_tb;
     automatic int failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       int value;
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
-        $fatal(1, "no length given for chain %0d", chain);
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
+        $fatal(1, "SCAN FAIL: no length of one flop or more given for chain %0d", chain);
       end
-      if (!$value$plusargs($sformatf("invert%0d=%%d", chain), value)) begin
-        $fatal(1, "no inversion given for chain %0d", chain);
+      if (!$value$plusargs($sformatf("invert%0d=%%d", chain), value) || !(value inside {0, 1})) begin
+        $fatal(1, "SCAN FAIL: no inversion of 0 or 1 given for chain %0d", chain);
       end
       invert[chain] = value[0];
       longest = length[chain] > longest ? length[chain] : longest;
