@@ -97,16 +97,21 @@ xcheck-netlist: $(CHECKS)/final.odb $(CHECKS)/cells.v
 	$(call xcheck_run,netlist,$(CHECKS)/cells.v $(MACRO_MODELS) $(CHECKS)/$(DESIGN).v tests/xcheck/xcheck_tb.sv,$(SIM_NETLIST_RUN))
 
 # Unknown valids are driven into both domains after the release. The run has to fail on an output
-# that the unaltered run found known, because outputs unknown in both would prove nothing.
+# that the unaltered run found known, because outputs unknown in both would prove nothing. Both runs
+# must reach their closing count, and a fault name that the bench does not know must fail it.
 xcheck-fault:
 	-@$(MAKE) --no-print-directory xcheck
 	-@$(MAKE) --no-print-directory xcheck_fault_run
+	@for run in rtl fault; do grep -q ' ring cycles, .* samples' $(CHECKS)/xcheck/$$run.log || \
+	    { echo "xcheck $$run run ended before its closing count"; exit 1; }; done
 	@grep -h '^unknown output' $(CHECKS)/xcheck/rtl.log | cut -d' ' -f3 | sort > $(CHECKS)/xcheck/rtl.unknown
 	@grep -h '^unknown output' $(CHECKS)/xcheck/fault.log | cut -d' ' -f3 | sort > $(CHECKS)/xcheck/fault.unknown
 	@added=$$(comm -13 $(CHECKS)/xcheck/rtl.unknown $(CHECKS)/xcheck/fault.unknown | tr '\n' ' '); \
 	if [ -n "$$added" ] && ! grep -q '^XCHECK PASS' $(CHECKS)/xcheck/fault.log; then \
 	    echo "xcheck found unknown $$added in the run with unknown inputs, as it must"; \
 	else echo "xcheck found no new unknown output in the run with unknown inputs"; exit 1; fi
+	$(call expect_fail,xcheck with an unknown fault name,$(SIM_RUN) -f $(CHECKS)/xcheck/rtl.f --top xcheck_tb +fault=x_inptu,\
+	    $(CHECKS)/xcheck/unknown.log,XCHECK FAIL: unknown fault)
 
 .PHONY: xcheck_fault_run
 xcheck_fault_run:

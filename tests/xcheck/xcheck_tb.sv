@@ -105,6 +105,7 @@ module xcheck_tb;
   initial begin
     string fault;
     if (!$value$plusargs("fault=%s", fault)) fault = "";
+    if (fault != "" && fault != "x_input") $fatal(1, "XCHECK FAIL: unknown fault %s", fault);
     #(RING_PERIOD * (RESET_CYCLES + 2));
     core_rst_n = 1'b1;
     #(RING_PERIOD * 1.5);
