@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/wpe.toml
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: test cases cases-check sim function early slack-check
+.PHONY: test cases cases-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
 
 # generated test cases, and a check that the committed ones are current
 cases:
@@ -68,8 +68,9 @@ run-steps-fault:
 
 # the continuous-integration set, each step run and counted even after a failure
 test:
-	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route gds check-floorplan check-floorplan-fault \
-	    slack-check early equiv checks-copy check-handoff check-handoff-fault scan-sim
+	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route route-report-fault clock-report-fault \
+	    gds check-floorplan check-floorplan-fault slack-check slack-check-fault early equiv checks-copy check-handoff \
+	    check-handoff-fault scan-sim scan-sim-fault sim-fault run-steps-fault
 
 # a whole sign-off run on the routed block, then the project's own scripts
 .PHONY: signoff
