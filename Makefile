@@ -16,7 +16,8 @@ SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(BUILD)/platform/views.tcl
 CONSTRAINTS := constraints/wpe.sdc constraints/wpe_func.sdc constraints/wpe_shift.sdc
 
-.PHONY: all platform synth floorplan pdn scan place picture cts grt route gds picture-final eco views check-floorplan check-floorplan-fault clean FORCE
+.PHONY: all platform synth floorplan pdn scan place picture cts grt route gds picture-final eco views check-floorplan check-floorplan-fault \
+    route-report-fault clock-report-fault check-views check-views-fault clean FORCE
 all: views
 
 # a recipe that fails takes its half-written target with it, so that the next run does not take it as made
@@ -182,6 +183,43 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/views.tcl $(CONSTRAINTS)
 	$(call run,VIEW=sdc VIEW_MODE=$* $(PNR_RUN) flow/views.tcl,views_sdc_$*)
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc flow/views.tcl
 	$(call run,VIEW=liberty VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl,views_liberty_$*)
+
+# Each view is read by the tool that consumes it: the netlist with the SPEF and each mode's SDC in the
+# timer at SS, the abstract and each corner's Liberty linked under a wrapper as a level above links the
+# block, and the GDS in KLayout. The func session writes the port list that the others are held to.
+TOP_MODULE := wpe_top
+CORNERS := SS TT FF
+VIEW_CHECKS := $(BUILD)/check/views
+VIEW_CHECK_RUN = BUILD_DIR=$(BUILD) $(CHECK_RUN) scripts/check_views.tcl
+GDS_CHECK = $(PYTHON) scripts/check_gds.py --top $(TOP_MODULE) --withdrawn $(WITHDRAWN_MACRO) --lef $(VIEWS)/$(DESIGN).lef
+
+$(VIEW_CHECKS)/ports.txt: $(VIEW_FILES) scripts/check_views.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	@VIEWS_DIR=$(VIEWS) VIEW_CHECK=netlist VIEW_MODE=func VIEW_PORTS=$@ $(VIEW_CHECK_RUN) > $(VIEW_CHECKS)/func.log 2>&1; \
+	status=$$?; grep -E 'PASS|FAIL|^check_views' $(VIEW_CHECKS)/func.log; exit $$status
+
+check-views: $(VIEW_CHECKS)/ports.txt
+	@status=0; \
+	VIEWS_DIR=$(VIEWS) VIEW_CHECK=netlist VIEW_MODE=shift VIEW_PORTS= $(VIEW_CHECK_RUN) > $(VIEW_CHECKS)/shift.log 2>&1 || status=1; \
+	for corner in $(CORNERS); do \
+	    VIEWS_DIR=$(VIEWS) VIEW_CHECK=block VIEW_CORNER=$$corner VIEW_PORTS=$(VIEW_CHECKS)/ports.txt \
+	        VIEW_WRAPPER=$(VIEW_CHECKS)/wrapper_$$corner.v $(VIEW_CHECK_RUN) > $(VIEW_CHECKS)/block_$$corner.log 2>&1 || status=1; \
+	done; \
+	$(GDS_CHECK) $(VIEWS)/$(DESIGN).gds > $(VIEW_CHECKS)/gds.log 2>&1 || status=1; \
+	for log in func shift $(addprefix block_,$(CORNERS)) gds; do grep -E 'PASS|FAIL|^check_' $(VIEW_CHECKS)/$$log.log; done; \
+	exit $$status
+
+# the same check on a copy of the views with the SS Liberty cut in half and the GDS top cell renamed
+VIEW_FAULTS := $(BUILD)/check/views_fault
+check-views-fault: $(VIEW_CHECKS)/ports.txt
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)
+	@for file in $(VIEW_FILES); do ln -s $$(realpath $$file) $(VIEW_FAULTS)/; done
+	@rm $(VIEW_FAULTS)/$(DESIGN)_SS.lib $(VIEW_FAULTS)/$(DESIGN).gds
+	head -c $$(( $$(stat -c %s $(VIEWS)/$(DESIGN)_SS.lib) / 2 )) $(VIEWS)/$(DESIGN)_SS.lib > $(VIEW_FAULTS)/$(DESIGN)_SS.lib
+	$(PYTHON) scripts/rename_top.py $(VIEWS)/$(DESIGN).gds $(VIEW_FAULTS)/$(DESIGN).gds $(DESIGN)_block
+	$(call expect_fail,views check on an SS Liberty cut in half,VIEWS_DIR=$(VIEW_FAULTS) VIEW_CHECK=block VIEW_CORNER=SS \
+	    VIEW_PORTS=$(VIEW_CHECKS)/ports.txt VIEW_WRAPPER=$(VIEW_FAULTS)/wrapper_SS.v $(VIEW_CHECK_RUN),$(VIEW_FAULTS)/block_SS.log,FAIL read_liberty)
+	$(call expect_fail,views check on a GDS with another top cell,$(GDS_CHECK) $(VIEW_FAULTS)/$(DESIGN).gds,$(VIEW_FAULTS)/gds.log,^FAIL top cells)
 
 # skew and insertion delay by clock and corner
 CLOCK_PARASITICS_8_cts := placement

@@ -74,6 +74,6 @@ test:
 
 # a whole sign-off run on the routed block, then the project's own scripts
 .PHONY: signoff
-signoff: route gds
+signoff: route gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(BUILD) --out $(BUILD)/signoff/full -j 6
-	@$(PYTHON) scripts/run_steps.py checks-copy check-handoff scan-sim xcheck
+	@$(PYTHON) scripts/run_steps.py checks-copy check-handoff scan-sim xcheck check-views check-views-fault
