@@ -18,20 +18,20 @@ Hand-off views
      - File
      - Note
    * - layout
-     - ``wpe_top.gds``
-     - ASAP7 cells merged; the SRAM macros are the kit's abstracts
+     - ``wpe.gds``
+     - ASAP7 cells merged; the SRAM macros are empty cells, since the kit has no layout for them
    * - abstract
-     - ``wpe_top.lef``
+     - ``wpe.lef``
      - pins, obstructions on M1 to M7, supply pins on M9
    * - timing
-     - ``wpe_top_ss.lib``, ``wpe_top_tt.lib``, ``wpe_top_ff.lib``
+     - ``wpe_SS.lib``, ``wpe_TT.lib``, ``wpe_FF.lib``
      - each written in a session with only that corner loaded, from
        constraints without a driving cell
    * - netlist
-     - ``wpe_top.v``
+     - ``wpe.v``
      - final netlist with scan stitched
    * - parasitics
-     - ``wpe_top.spef``
+     - ``wpe.spef``
      - extracted from the routed layout
    * - constraints
      - ``wpe_func.sdc``, ``wpe_shift.sdc``
@@ -39,6 +39,15 @@ Hand-off views
    * - pin order
      - ``wpe.pins``
      - the committed order of the north and west pins
+
+``make check-views`` reads the views as an integrator's tools read them. The
+netlist is linked against the kit's SS Liberty with the SPEF and each mode's
+SDC, and every loaded net must have parasitics and both modes must time
+paths. The LEF and each corner's Liberty must define ``wpe_top`` with the
+netlist's ports and directions, and a wrapper that instantiates the block is
+linked against them. The pin order file must list every port once, and the
+GDS must have ``wpe_top`` as its only top cell, no ``fakeram_256x64`` cell
+and the outline of the LEF.
 
 The timing views leave out the clock tree inside the block only as far as
 the abstract model does; hold at the block's ports was repaired with the

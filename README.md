@@ -58,10 +58,24 @@ targets, slack and router violations against signoff/pending; runs the
 early sign-off on the placed DEF; proves the routed netlist equal to the
 RTL; and runs the hand-off and scan-shift checks. Each failing step that
 signoff/pending lists by name is reported and does not fail the run.
-`make signoff` (a whole sign-off run, about 80 minutes on six cores), `make sim` (every
-bench run in the four-state simulator), `make views` (GDS, LEF, Liberty a
-corner, netlist, SPEF, SDC, pin order) and each stage name (`make place`,
-`make route`) are the other entry points.
+
+The fault tests in the same run (`route-report-fault`, `clock-report-fault`,
+`check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`,
+`scan-sim-fault`, `xcheck-fault`, `sim-fault` and `run-steps-fault`) run each
+project check on an altered copy of its input, such as a deleted, emptied or
+truncated report, a netlist or DEF cut short, two swapped pins or a zero chain
+length. A fault test passes only if its check fails with the expected message,
+so that a check stopping for another reason does not count. The router leaves
+its report empty after a clean route, so the route stage accepts an empty
+report only when the router's own violation count is zero.
+
+`make signoff` (a whole sign-off run, about 80 minutes on six cores) builds
+the hand-off views first and then runs `make check-views` and its fault test.
+The views check reads every view with the tool that consumes it and fails on a
+missing or unreadable one. `make sim` (every bench run in the four-state
+simulator), `make views` (GDS, LEF, Liberty a corner, netlist, SPEF, SDC, pin
+order) and each stage name (`make place`, `make route`) are the other entry
+points.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator,
