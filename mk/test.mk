@@ -15,7 +15,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
 	diff -r -q tests/cases $(BUILD)/cases
 
-# every bench run in the simulator, four-state; a run passes only on a pass line and a clean exit
+# every bench run in the four-state simulator, each passing only on its pass line and a clean exit
 SIM_DIR ?= $(BUILD)/sim
 sim:
 	@test -n "$(BENCH_RUNS)" || { echo "no bench run: design.json lists none"; exit 1; }
@@ -50,14 +50,14 @@ slack-check:
 SLACK_FAULTS := $(BUILD)/check/slack
 slack-check-fault: $(BUILD)/final.odb
 	@rm -rf $(SLACK_FAULTS)
-	@for case in cut unrouted deleted; do mkdir -p $(SLACK_FAULTS)/$$case/reports; \
+	@for case in cut uncounted deleted; do mkdir -p $(SLACK_FAULTS)/$$case/reports; \
 	    ln -s $(abspath $(BUILD)/final.odb) $(SLACK_FAULTS)/$$case/final.odb; done
 	@head -c 40 $(BUILD)/reports/10_route.txt > $(SLACK_FAULTS)/cut/reports/10_route.txt
-	@grep -v '^router_violations ' $(BUILD)/reports/10_route.txt > $(SLACK_FAULTS)/unrouted/reports/10_route.txt
+	@grep -v '^router_violations ' $(BUILD)/reports/10_route.txt > $(SLACK_FAULTS)/uncounted/reports/10_route.txt
 	$(call expect_fail,slack check on a route report cut short,$(PYTHON) scripts/check_slack.py $(SLACK_FAULTS)/cut/reports \
 	    signoff/pending,$(SLACK_FAULTS)/cut.log,line not understood)
 	$(call expect_fail,slack check on a route report without router figure,$(PYTHON) scripts/check_slack.py \
-	    $(SLACK_FAULTS)/unrouted/reports signoff/pending,$(SLACK_FAULTS)/unrouted.log,router_violations missing)
+	    $(SLACK_FAULTS)/uncounted/reports signoff/pending,$(SLACK_FAULTS)/uncounted.log,router_violations missing)
 	$(call expect_fail,slack check without route report,$(PYTHON) scripts/check_slack.py $(SLACK_FAULTS)/deleted/reports \
 	    signoff/pending,$(SLACK_FAULTS)/deleted.log,no report)
 
