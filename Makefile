@@ -16,8 +16,12 @@ SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(BUILD)/platform/views.tcl
 CONSTRAINTS := constraints/wpe.sdc constraints/wpe_func.sdc constraints/wpe_shift.sdc
 
-.PHONY: all platform synth floorplan pdn scan place picture cts grt route gds picture-final eco views check-floorplan check-floorplan-fault clean FORCE
+.PHONY: all platform synth floorplan pdn scan place picture cts grt route gds picture-final eco views check-floorplan check-floorplan-fault \
+    route-report-fault clock-report-fault check-views check-views-fault clean FORCE
 all: views
+
+# a recipe that fails takes its half-written target with it, so that the next run does not take it as made
+.DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs or its command changes, never on dates alone
 define stamp
@@ -29,6 +33,19 @@ endef
 define run
 	@start=$$(date +%s); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
 	    echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+# fault tests: $(call expect_fail,case,command,log,pattern) passes only if the command fails and its log
+# holds the pattern, so that a check that stops for another reason does not count
+define expect_fail
+	@if $(2) > $(3) 2>&1; then tail -5 $(3); echo "$(1): the check passed, where it must fail"; exit 1; fi; \
+	if grep -E '$(4)' $(3) | head -3 | grep .; then echo "$(1): failed, as it must"; \
+	else tail -5 $(3); echo "$(1): failed, but not on the expected line"; exit 1; fi
+endef
+
+define expect_pass
+	@$(2) > $(3) 2>&1 || { tail -5 $(3); echo "$(1): the check failed on the unaltered input"; exit 1; }; \
+	echo "$(1): passed"
 endef
 
 # technology views
@@ -110,6 +127,23 @@ $(BUILD)/final.odb: $(STAMPS)/route.sha
 	$(call run,$(PNR_RUN) flow/route.tcl,10_route)
 	@cat $(BUILD)/reports/10_route.txt
 
+# The route stage's reading of the router report, on the routed build's report with its count and on a
+# sample of four markers, then on a deleted report, an empty one where the router counted four markers and
+# the sample cut in its last line.
+ROUTER_REPORT_CHECK = $(PNR_RUN) scripts/check_router_report.tcl
+ROUTER_SAMPLE := tests/route/markers.rpt
+ROUTER_FAULTS := $(BUILD)/check/router
+route-report-fault: $(BUILD)/final.odb
+	@rm -rf $(ROUTER_FAULTS) && mkdir -p $(ROUTER_FAULTS)
+	@: > $(ROUTER_FAULTS)/empty_drc.rpt
+	@head -n -1 $(ROUTER_SAMPLE) > $(ROUTER_FAULTS)/cut_drc.rpt
+	$(call expect_pass,router report of the routed build,ROUTER_REPORT=$(BUILD)/reports/10_route_drc.rpt \
+	    ROUTER_COUNT=$$(awk '$$1 == "router_violations" { print $$2 }' $(BUILD)/reports/10_route.txt) $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/routed.log)
+	$(call expect_pass,router report sample,ROUTER_REPORT=$(ROUTER_SAMPLE) ROUTER_COUNT=4 $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/sample.log)
+	$(call expect_fail,deleted router report,ROUTER_REPORT=$(ROUTER_FAULTS)/deleted_drc.rpt ROUTER_COUNT=0 $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/deleted.log,no router report)
+	$(call expect_fail,empty router report of four markers,ROUTER_REPORT=$(ROUTER_FAULTS)/empty_drc.rpt ROUTER_COUNT=4 $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/empty.log,lists 0 markers)
+	$(call expect_fail,router report cut short,ROUTER_REPORT=$(ROUTER_FAULTS)/cut_drc.rpt ROUTER_COUNT=4 $(ROUTER_REPORT_CHECK),$(ROUTER_FAULTS)/cut.log,4 markers. 4 source lines and 3 boxes)
+
 # layout stream with the kit's cells, the macros as black boxes
 gds: $(BUILD)/final.gds
 $(BUILD)/%.gds: $(BUILD)/%.odb $(GDS_SCRIPT)
@@ -142,12 +176,50 @@ $(VIEWS)/$(DESIGN).pins: flow/wpe.pins
 	@mkdir -p $(VIEWS)
 	cp $< $@
 $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef
+	@test -s $@ || { echo "the layout view run left no netlist $@"; exit 1; }
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
 	$(call run,VIEW=layout $(PNR_RUN) flow/views.tcl,views_layout)
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/views.tcl $(CONSTRAINTS)
 	$(call run,VIEW=sdc VIEW_MODE=$* $(PNR_RUN) flow/views.tcl,views_sdc_$*)
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc flow/views.tcl
 	$(call run,VIEW=liberty VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl,views_liberty_$*)
+
+# Each view is read by the tool that consumes it: the netlist with the SPEF and each mode's SDC in the
+# timer at SS, the abstract and each corner's Liberty linked under a wrapper as a level above links the
+# block, and the GDS in KLayout. The func session writes the port list that the others are held to.
+TOP_MODULE := wpe_top
+CORNERS := SS TT FF
+VIEW_CHECKS := $(BUILD)/check/views
+VIEW_CHECK_RUN = BUILD_DIR=$(BUILD) $(CHECK_RUN) scripts/check_views.tcl
+GDS_CHECK = $(PYTHON) scripts/check_gds.py --top $(TOP_MODULE) --withdrawn $(WITHDRAWN_MACRO) --lef $(VIEWS)/$(DESIGN).lef
+
+$(VIEW_CHECKS)/ports.txt: $(VIEW_FILES) scripts/check_views.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	@VIEWS_DIR=$(VIEWS) VIEW_CHECK=netlist VIEW_MODE=func VIEW_PORTS=$@ $(VIEW_CHECK_RUN) > $(VIEW_CHECKS)/func.log 2>&1; \
+	status=$$?; grep -E 'PASS|FAIL|^check_views' $(VIEW_CHECKS)/func.log; exit $$status
+
+check-views: $(VIEW_CHECKS)/ports.txt
+	@status=0; \
+	VIEWS_DIR=$(VIEWS) VIEW_CHECK=netlist VIEW_MODE=shift VIEW_PORTS= $(VIEW_CHECK_RUN) > $(VIEW_CHECKS)/shift.log 2>&1 || status=1; \
+	for corner in $(CORNERS); do \
+	    VIEWS_DIR=$(VIEWS) VIEW_CHECK=block VIEW_CORNER=$$corner VIEW_PORTS=$(VIEW_CHECKS)/ports.txt \
+	        VIEW_WRAPPER=$(VIEW_CHECKS)/wrapper_$$corner.v $(VIEW_CHECK_RUN) > $(VIEW_CHECKS)/block_$$corner.log 2>&1 || status=1; \
+	done; \
+	$(GDS_CHECK) $(VIEWS)/$(DESIGN).gds > $(VIEW_CHECKS)/gds.log 2>&1 || status=1; \
+	for log in func shift $(addprefix block_,$(CORNERS)) gds; do grep -E 'PASS|FAIL|^check_' $(VIEW_CHECKS)/$$log.log; done; \
+	exit $$status
+
+# the same check on a copy of the views with the SS Liberty cut in half and the GDS top cell renamed
+VIEW_FAULTS := $(BUILD)/check/views_fault
+check-views-fault: $(VIEW_CHECKS)/ports.txt
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)
+	@for file in $(VIEW_FILES); do ln -s $$(realpath $$file) $(VIEW_FAULTS)/; done
+	@rm $(VIEW_FAULTS)/$(DESIGN)_SS.lib $(VIEW_FAULTS)/$(DESIGN).gds
+	head -c $$(( $$(stat -c %s $(VIEWS)/$(DESIGN)_SS.lib) / 2 )) $(VIEWS)/$(DESIGN)_SS.lib > $(VIEW_FAULTS)/$(DESIGN)_SS.lib
+	$(PYTHON) scripts/rename_top.py $(VIEWS)/$(DESIGN).gds $(VIEW_FAULTS)/$(DESIGN).gds $(DESIGN)_block
+	$(call expect_fail,views check on an SS Liberty cut in half,VIEWS_DIR=$(VIEW_FAULTS) VIEW_CHECK=block VIEW_CORNER=SS \
+	    VIEW_PORTS=$(VIEW_CHECKS)/ports.txt VIEW_WRAPPER=$(VIEW_FAULTS)/wrapper_SS.v $(VIEW_CHECK_RUN),$(VIEW_FAULTS)/block_SS.log,FAIL read_liberty)
+	$(call expect_fail,views check on a GDS with another top cell,$(GDS_CHECK) $(VIEW_FAULTS)/$(DESIGN).gds,$(VIEW_FAULTS)/gds.log,^FAIL top cells)
 
 # skew and insertion delay by clock and corner
 CLOCK_PARASITICS_8_cts := placement
@@ -164,6 +236,15 @@ $(BUILD)/reports/%_sinks_summary.txt: $(BUILD)/reports/%_sinks.txt scripts/clock
 	$(PYTHON) scripts/clock_sinks.py $< > $@.new && mv $@.new $@
 	@cat $@
 
+# the clock report of the placed stage, which has no tree yet, has to fail and leave no report
+CLOCK_FAULTS := $(BUILD)/check/clocks
+clock-report-fault: $(BUILD)/7_place.odb
+	@rm -rf $(CLOCK_FAULTS) && mkdir -p $(CLOCK_FAULTS)/reports
+	@ln -s $(abspath $(BUILD)/7_place.odb) $(abspath $(BUILD)/platform) $(CLOCK_FAULTS)/
+	$(call expect_fail,clock report before the tree,BUILD_DIR=$(CLOCK_FAULTS) CLOCK_STAGE=7_place CLOCK_PARASITICS=placement \
+	    $(PNR_RUN) scripts/clock_report.tcl,$(CLOCK_FAULTS)/clocks.log,has no tree)
+	@test ! -e $(CLOCK_FAULTS)/reports/7_place_clocks.txt || { echo "the failed clock report left a report"; exit 1; }
+
 # floorplan and scan targets on the placed design, and the same check on a copy with two north pins swapped
 check-floorplan: $(BUILD)/7_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl
@@ -172,10 +253,10 @@ check-floorplan: $(BUILD)/7_place.odb
 check-floorplan-fault: $(BUILD)/7_place.odb
 	@mkdir -p $(BUILD)/check
 	$(PYTHON) scripts/swap_pins.py $(BUILD)/7_place.def $(BUILD)/check/swapped.def 'cur_tdata[0]' 'cur_tdata[1]'
-	@if CHECK_STAGE=placed CHECK_DEF=$(BUILD)/check/swapped.def $(CHECK_RUN) scripts/check_floorplan.tcl \
-	    > $(BUILD)/check/swapped.log 2>&1; then \
-	    echo "check_floorplan passed a layout with two north pins swapped"; exit 1; \
-	else grep '^FAIL' $(BUILD)/check/swapped.log; echo "check_floorplan failed the altered copy, as it must"; fi
+	$(call expect_fail,check_floorplan with two north pins swapped,CHECK_STAGE=placed CHECK_DEF=$(BUILD)/check/swapped.def \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl,$(BUILD)/check/swapped.log,^FAIL north pins)
+	$(call expect_fail,check_floorplan on an unknown stage name,CHECK_STAGE=place CHECK_DEF=$(BUILD)/7_place.def \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl,$(BUILD)/check/stage.log,neither floorplan nor placed)
 
 clean:
 	rm -rf $(BUILD)

@@ -7,7 +7,7 @@ MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
 CHECK_LAYOUT := final.odb final.def final.gds
 XCHECK_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/wpe_tb_gate_pkg.sv tb/models/icg_asap7.sv tb/models/aoi22_asap7.sv tests/xcheck/xcheck_tb.sv
 
-.PHONY: checks-copy check-handoff check-handoff-fault scan-sim xcheck xcheck-netlist xcheck-fault
+.PHONY: checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck xcheck-netlist xcheck-fault
 
 # The checks work on their own copy of the routed layout and the synthesized netlist, and never
 # rebuild a stage, so that they can run beside the flow. checks-copy takes a fresh copy.
@@ -29,23 +29,29 @@ $(CHECKS)/cells.v: scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELL_MODELS) --flavours L SL --out $@
 
 # hand-off: SLVT share, the withdrawn macro in every view, and the floorplan checks on the routed DEF
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --netlist $(CHECK_NETLIST) --gds $(CHECKS)/final.gds \
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --gds $(CHECKS)/final.gds \
     --lef $(CHECKS)/platform/lef/*.lef --withdrawn $(WITHDRAWN_MACRO) --slvt-limit $(SLVT_LIMIT)
 
 check-handoff: $(CHECK_NETLIST)
 	@start=$$(date +%s); status=0; \
-	$(HANDOFF_CHECK) --def $(CHECKS)/final.def || status=1; \
+	$(HANDOFF_CHECK) --netlist $(CHECK_NETLIST) --def $(CHECKS)/final.def || status=1; \
 	BUILD_DIR=$(CHECKS) CHECK_STAGE=placed CHECK_DEF=$(CHECKS)/final.def $(CHECK_RUN) scripts/check_floorplan.tcl \
 	    > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^FAIL|north pins|every pin|^check_floorplan' $(CHECKS)/check_floorplan.log; \
 	echo "check-handoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
-# the same check on a copy of the DEF in which one macro instance is of the withdrawn shape
+# the same check on a DEF in which one macro instance is of the withdrawn shape, on a DEF cut inside its
+# components and on a netlist cut in half
 check-handoff-fault: $(CHECK_NETLIST)
 	sed '0,/ fakeram7_128x64 /s// $(WITHDRAWN_MACRO) /' $(CHECKS)/final.def > $(CHECKS)/withdrawn.def
-	@if $(HANDOFF_CHECK) --def $(CHECKS)/withdrawn.def > $(CHECKS)/withdrawn.log 2>&1; then \
-	    cat $(CHECKS)/withdrawn.log; echo "check_handoff passed a DEF with a $(WITHDRAWN_MACRO) instance"; exit 1; \
-	else grep '^FAIL' $(CHECKS)/withdrawn.log; echo "check_handoff failed the altered copy, as it must"; fi
+	$(call expect_fail,check_handoff with a $(WITHDRAWN_MACRO) instance,$(HANDOFF_CHECK) --netlist $(CHECK_NETLIST) \
+	    --def $(CHECKS)/withdrawn.def,$(CHECKS)/withdrawn.log,^FAIL no $(WITHDRAWN_MACRO) in the DEF)
+	@end=$$(grep -n -m1 '^END COMPONENTS' $(CHECKS)/final.def | cut -d: -f1); head -n $$(( end / 2 )) $(CHECKS)/final.def > $(CHECKS)/cut.def
+	$(call expect_fail,check_handoff on a DEF cut in its components,$(HANDOFF_CHECK) --netlist $(CHECK_NETLIST) \
+	    --def $(CHECKS)/cut.def,$(CHECKS)/cut_def.log,^FAIL .* components in the DEF)
+	@head -n $$(( $$(wc -l < $(CHECK_NETLIST)) / 2 )) $(CHECK_NETLIST) > $(CHECKS)/cut.v
+	$(call expect_fail,check_handoff on a netlist cut in half,$(HANDOFF_CHECK) --netlist $(CHECKS)/cut.v \
+	    --def $(CHECKS)/final.def,$(CHECKS)/cut_netlist.log,^FAIL .* instances in the netlist)
 
 # scan shift through all 16 chains of the routed netlist, with lengths and inversions traced from it
 scan-sim: $(CHECK_NETLIST) $(CHECKS)/cells.v
@@ -57,6 +63,21 @@ scan-sim: $(CHECK_NETLIST) $(CHECKS)/cells.v
 	grep -E '^(shifting|chain|SCAN)|SCAN FAIL' $(CHECKS)/scan/scan.log; \
 	echo "scan-sim: $$(( $$(date +%s) - start )) s"; \
 	grep -q '^SCAN PASS' $(CHECKS)/scan/scan.log && [ $$status -eq 0 ]
+
+# the chain trace on a netlist cut in half, which has to leave no plusargs, and the bench with chain 3
+# given a length of zero
+SCAN_FAULTS := $(CHECKS)/scan_fault
+scan-sim-fault: $(CHECK_NETLIST) $(CHECKS)/cells.v
+	@rm -rf $(SCAN_FAULTS) && mkdir -p $(SCAN_FAULTS)
+	@head -n $$(( $$(wc -l < $(CHECK_NETLIST)) / 2 )) $(CHECK_NETLIST) > $(SCAN_FAULTS)/cut.v
+	$(call expect_fail,chain trace on a netlist cut in half,$(PYTHON) scripts/scan_chains.py $(SCAN_FAULTS)/cut.v \
+	    --plusargs $(SCAN_FAULTS)/cut.f,$(SCAN_FAULTS)/cut.log,^FAIL .* endmodule)
+	@test ! -e $(SCAN_FAULTS)/cut.f || { echo "the trace of a cut netlist left plusargs"; exit 1; }
+	@$(PYTHON) scripts/scan_chains.py $(CHECK_NETLIST) --plusargs $(SCAN_FAULTS)/chains.f > $(SCAN_FAULTS)/trace.log
+	@sed 's/^+length3=.*/+length3=0/' $(SCAN_FAULTS)/chains.f > $(SCAN_FAULTS)/zero.f
+	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) tests/scan/scan_tb.sv > $(SCAN_FAULTS)/files.f
+	$(call expect_fail,scan bench with a chain of length zero,$(SIM_NETLIST_RUN) -f $(SCAN_FAULTS)/files.f \
+	    -f $(SCAN_FAULTS)/zero.f --top scan_tb,$(SCAN_FAULTS)/zero.log,SCAN FAIL: no length)
 
 # four-state run from power-up: every 1-bit output known once its reset has acted
 define xcheck_run
@@ -76,16 +97,21 @@ xcheck-netlist: $(CHECKS)/final.odb $(CHECKS)/cells.v
 	$(call xcheck_run,netlist,$(CHECKS)/cells.v $(MACRO_MODELS) $(CHECKS)/$(DESIGN).v tests/xcheck/xcheck_tb.sv,$(SIM_NETLIST_RUN))
 
 # Unknown valids are driven into both domains after the release. The run has to fail on an output
-# that the unaltered run found known, because outputs unknown in both would prove nothing.
+# that the unaltered run found known, because outputs unknown in both would prove nothing. Both runs
+# must reach their closing count, and a fault name that the bench does not know must fail it.
 xcheck-fault:
 	-@$(MAKE) --no-print-directory xcheck
 	-@$(MAKE) --no-print-directory xcheck_fault_run
+	@for run in rtl fault; do grep -q ' ring cycles, .* samples' $(CHECKS)/xcheck/$$run.log || \
+	    { echo "xcheck $$run run ended before its closing count"; exit 1; }; done
 	@grep -h '^unknown output' $(CHECKS)/xcheck/rtl.log | cut -d' ' -f3 | sort > $(CHECKS)/xcheck/rtl.unknown
 	@grep -h '^unknown output' $(CHECKS)/xcheck/fault.log | cut -d' ' -f3 | sort > $(CHECKS)/xcheck/fault.unknown
 	@added=$$(comm -13 $(CHECKS)/xcheck/rtl.unknown $(CHECKS)/xcheck/fault.unknown | tr '\n' ' '); \
 	if [ -n "$$added" ] && ! grep -q '^XCHECK PASS' $(CHECKS)/xcheck/fault.log; then \
 	    echo "xcheck found unknown $$added in the run with unknown inputs, as it must"; \
 	else echo "xcheck found no new unknown output in the run with unknown inputs"; exit 1; fi
+	$(call expect_fail,xcheck with an unknown fault name,$(SIM_RUN) -f $(CHECKS)/xcheck/rtl.f --top xcheck_tb +fault=x_inptu,\
+	    $(CHECKS)/xcheck/unknown.log,XCHECK FAIL: unknown fault)
 
 .PHONY: xcheck_fault_run
 xcheck_fault_run:

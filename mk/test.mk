@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/wpe.toml
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: test cases cases-check sim function early slack-check
+.PHONY: test cases cases-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
 
 # generated test cases, and a check that the committed ones are current
 cases:
@@ -15,15 +15,24 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
 	diff -r -q tests/cases $(BUILD)/cases
 
-# every bench run in the simulator, four-state
+# every bench run in the four-state simulator, each passing only on its pass line and a clean exit
+SIM_DIR ?= $(BUILD)/sim
 sim:
-	@mkdir -p $(BUILD)/sim $(LOGS)
-	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/sim/files.f
+	@test -n "$(BENCH_RUNS)" || { echo "no bench run: design.json lists none"; exit 1; }
+	@mkdir -p $(SIM_DIR) $(LOGS)
+	@printf '%s\n' $(BENCH_FILES) > $(SIM_DIR)/files.f
 	@fail=0; for run in $(BENCH_RUNS); do \
-	    $(SIM_RUN) -f $(BUILD)/sim/files.f --top wpe_tb +test=$$run +period_ns=0.69 > $(BUILD)/sim/$$run.log 2>&1; \
-	    if grep -q '^BENCH PASS' $(BUILD)/sim/$$run.log && ! grep -q 'BENCH FAIL' $(BUILD)/sim/$$run.log; then \
+	    $(SIM_RUN) -f $(SIM_DIR)/files.f --top wpe_tb +test=$$run +period_ns=0.69 > $(SIM_DIR)/$$run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$run.log; then \
 	        echo "pass  test=$$run"; else echo "FAIL  test=$$run"; fail=1; fi; \
 	done; exit $$fail
+
+# the same target with no run listed, and with a stand-in simulator that prints the pass line and exits 1
+sim-fault:
+	@mkdir -p $(BUILD)/check
+	$(call expect_fail,bench without runs,$(MAKE) --no-print-directory sim BENCH_RUNS=,$(BUILD)/check/sim_none.log,no bench run)
+	$(call expect_fail,bench whose simulator exits 1,$(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/check/sim \
+	    SIM_RUN='sh -c "echo BENCH PASS; exit 1"',$(BUILD)/check/sim_exit.log,^FAIL  test=)
 
 # sign-off's function checks on the RTL and the bench
 function:
@@ -37,13 +46,34 @@ early: $(BUILD)/7_place.odb
 slack-check:
 	$(PYTHON) scripts/check_slack.py $(BUILD)/reports signoff/pending
 
+# the same check on copies of the route report, cut in its third line, without its router figure, and deleted
+SLACK_FAULTS := $(BUILD)/check/slack
+slack-check-fault: $(BUILD)/final.odb
+	@rm -rf $(SLACK_FAULTS)
+	@for case in cut uncounted deleted; do mkdir -p $(SLACK_FAULTS)/$$case/reports; \
+	    ln -s $(abspath $(BUILD)/final.odb) $(SLACK_FAULTS)/$$case/final.odb; done
+	@head -c 40 $(BUILD)/reports/10_route.txt > $(SLACK_FAULTS)/cut/reports/10_route.txt
+	@grep -v '^router_violations ' $(BUILD)/reports/10_route.txt > $(SLACK_FAULTS)/uncounted/reports/10_route.txt
+	$(call expect_fail,slack check on a route report cut short,$(PYTHON) scripts/check_slack.py $(SLACK_FAULTS)/cut/reports \
+	    signoff/pending,$(SLACK_FAULTS)/cut.log,line not understood)
+	$(call expect_fail,slack check on a route report without router figure,$(PYTHON) scripts/check_slack.py \
+	    $(SLACK_FAULTS)/uncounted/reports signoff/pending,$(SLACK_FAULTS)/uncounted.log,router_violations missing)
+	$(call expect_fail,slack check without route report,$(PYTHON) scripts/check_slack.py $(SLACK_FAULTS)/deleted/reports \
+	    signoff/pending,$(SLACK_FAULTS)/deleted.log,no report)
+
+# the step runner given no step
+run-steps-fault:
+	@mkdir -p $(BUILD)/check
+	$(call expect_fail,step runner without steps,$(PYTHON) scripts/run_steps.py,$(BUILD)/check/steps.log,no step given)
+
 # the continuous-integration set, each step run and counted even after a failure
 test:
-	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route gds check-floorplan check-floorplan-fault \
-	    slack-check early equiv checks-copy check-handoff check-handoff-fault scan-sim
+	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route route-report-fault clock-report-fault \
+	    gds check-floorplan check-floorplan-fault slack-check slack-check-fault early equiv checks-copy check-handoff \
+	    check-handoff-fault scan-sim scan-sim-fault sim-fault run-steps-fault
 
 # a whole sign-off run on the routed block, then the project's own scripts
 .PHONY: signoff
-signoff: route gds
+signoff: route gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(BUILD) --out $(BUILD)/signoff/full -j 6
-	@$(PYTHON) scripts/run_steps.py checks-copy check-handoff scan-sim xcheck
+	@$(PYTHON) scripts/run_steps.py checks-copy check-handoff scan-sim xcheck check-views check-views-fault
