@@ -72,8 +72,19 @@ test:
 	    gds check-floorplan check-floorplan-fault slack-check slack-check-fault early equiv checks-copy check-handoff \
 	    check-handoff-fault scan-sim scan-sim-fault sim-fault run-steps-fault
 
-# a whole sign-off run on the routed block, then the project's own scripts
-.PHONY: signoff
+# a whole sign-off run on the routed block, then the project's own scripts, each run even after a failure
+OWN_SCRIPTS := checks-copy check-handoff scan-sim xcheck check-views check-views-fault
+.PHONY: signoff signoff-run release signoff-release
 signoff: route gds views
+	@$(PYTHON) scripts/run_steps.py signoff-run $(OWN_SCRIPTS)
+
+signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(BUILD) --out $(BUILD)/signoff/full -j 6
-	@$(PYTHON) scripts/run_steps.py checks-copy check-handoff scan-sim xcheck check-views check-views-fault
+
+# release: the level rebuilt to GDS with its views, the sign-off's release bars and the own scripts,
+# with no open item excused
+release: route gds views
+	@$(PYTHON) scripts/run_steps.py --release signoff-release $(OWN_SCRIPTS)
+
+signoff-release:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -D layout=$(BUILD) --out $(BUILD)/signoff/release -j 6
