@@ -100,11 +100,16 @@ The core clock must be at least four times the ring clock, because the core
 samples a configuration bundle within three core cycles of its request.
 
 Both resets are active low and synchronized inside the block for assertion
-and release. At power-up both must be asserted together, overlapping for at
-least 8 core cycles, because only that empties the input port buffers. A
-core reset alone keeps the ring registers and the port buffers' beats; a
-ring reset alone keeps the core running. Minimum lengths are 8 cycles of
-each reset's own clock.
+and release. At power-up both must be asserted together, because only that
+empties the input port buffers, and the core reset must not be released
+before the ring reset. The ring logic is reset only once its reset has
+passed the synchronizer, three ``ring_clk`` edges after ``ring_rst_n``
+falls, and a core released earlier can take a configuration bundle from the
+unreset ring node and raise its ready outputs on it (seen in the four-state
+simulator on the synthesized netlist, see the specification's Resets
+section). A core reset alone keeps the ring registers and the port buffers'
+beats; a ring reset alone keeps the core running. Minimum lengths are 8
+cycles of each reset's own clock.
 
 
 Bring-up sequence

@@ -785,7 +785,21 @@ review R4).
    * - both
      - Both of the above, and the input port buffers are emptied. Both resets
        must be asserted together at power-up.
-     - both lengths, overlapping by 8 ``core_clk`` cycles
+     - both lengths, and at power-up the core reset released no earlier
+       than the ring reset
+
+At power-up the ring logic holds unknown state until its reset has passed the
+synchronizer, three ``ring_clk`` edges (up to 30 ns, about 43 core cycles)
+after ``ring_rst_n`` falls. A core released before that requests its
+configuration from an unreset ring node and can take whatever bundle the
+node offers, raising its stream ready outputs on it. The four-state
+simulator shows this on the synthesized netlist: the ``reset_both`` run,
+which holds both resets for 8 core cycles, sees ``cur_tready``,
+``ref_tready`` and ``gyro_ready`` unknown from core cycle 130. The RTL hides
+it, because an unknown synchronized request is taken as no request there.
+Held 40 ns, the core reset leaves no unknown. The design is not changed for
+this, so the core reset must be released no earlier than the ring reset at
+power-up, and software must write ``COMMIT`` before the first frame.
 
 While ``test_mode`` is high each reset passes straight from its port. The
 bypass is one ASAP7 AOI22 cell for each synchronizer output, instantiated in
