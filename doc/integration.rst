@@ -22,7 +22,8 @@ Hand-off views
      - ASAP7 cells merged; the SRAM macros are empty cells, since the kit has no layout for them
    * - abstract
      - ``wpe.lef``
-     - pins, obstructions on M1 to M7, supply pins on M9
+     - pins, obstructions on M1 to M9 and the threshold-voltage layers over
+       the whole block, supply pins on M9
    * - timing
      - ``wpe_SS.lib``, ``wpe_TT.lib``, ``wpe_FF.lib``
      - each written in a session with only that corner loaded, from
@@ -72,6 +73,70 @@ sideband and handshake signals. This is the order of the SoC's stream fabric,
 and wpe.pins records it. The clock, reset, ring and scan pins are on the west
 edge on M6, ``core_clk`` near mid-height. Signals use M1 to M7; M8 and M9 are
 reserved for power, and the block's VDD and VSS pins are straps on M9.
+
+The abstract blocks every metal layer over the whole block, so the SoC routes
+nothing across it, and its M9 supply straps are the only shapes there that
+the SoC may touch. The SoC grid joins them from its own M9 straps or bumps.
+No halo is needed beyond the block's edge, because the block's 2.16 um
+margin holds no cell, but the north and west edges need free tracks on M5
+and M6 to reach the pins.
+
+
+Port budgets
+------------
+
+Budgets are the external delays of the SDC, counted from the mean clock
+arrival at the block's registers, so the SoC's side of each path can take
+that much of the period. Minimum delays are 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` (690 ps)
+     - ``shift`` (10 ns)
+     - Edge, layer
+   * - ``cur_*`` inputs and outputs
+     - ``core_clk``
+     - 280 ps
+     - 4,000 ps
+     - north, M5
+   * - ``ref_*``
+     - ``core_clk``
+     - 310 ps
+     - 4,000 ps
+     - north, M5
+   * - ``gyro_*``
+     - ``core_clk``
+     - 250 ps
+     - 4,000 ps
+     - north, M5
+   * - ``out_*``
+     - ``core_clk``
+     - 345 ps
+     - 4,000 ps
+     - north, M5
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4,000 ps
+     - 4,000 ps
+     - west, M6
+   * - ``scan_in[0:14]``, ``scan_out[0:14]``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 276 ps (0.4 of the period)
+     - 4,000 ps
+     - west, M6
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 4,000 ps
+     - 4,000 ps
+     - west, M6
+
+Inputs are driven by a BUFx4 and outputs load 10 fF in the constraints. The
+reset ports are asynchronous; in ``func`` they are bounded to one core period
+up to the synchronizers' first stages, and in ``shift`` to the same bound on
+every path, since ``test_mode`` passes them straight through.
 
 Column A's macros lie along the west edge and block M1 to M4 there; routes
 to the west pins arrive on M6.
