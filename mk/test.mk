@@ -17,22 +17,35 @@ cases-check:
 
 # every bench run in the four-state simulator, each passing only on its pass line and a clean exit
 SIM_DIR ?= $(BUILD)/sim
+SIM_ARGS ?=
 sim:
 	@test -n "$(BENCH_RUNS)" || { echo "no bench run: design.json lists none"; exit 1; }
 	@mkdir -p $(SIM_DIR) $(LOGS)
 	@printf '%s\n' $(BENCH_FILES) > $(SIM_DIR)/files.f
 	@fail=0; for run in $(BENCH_RUNS); do \
-	    $(SIM_RUN) -f $(SIM_DIR)/files.f --top wpe_tb +test=$$run +period_ns=0.69 > $(SIM_DIR)/$$run.log 2>&1; status=$$?; \
+	    $(SIM_RUN) -f $(SIM_DIR)/files.f --top wpe_tb +test=$$run +period_ns=0.69 $(SIM_ARGS) > $(SIM_DIR)/$$run.log 2>&1; \
+	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$run.log; then \
-	        echo "pass  test=$$run"; else echo "FAIL  test=$$run"; fail=1; fi; \
+	        echo "pass  test=$$run"; else echo "FAIL  test=$$run"; grep -m 1 'BENCH FAIL' $(SIM_DIR)/$$run.log; fail=1; fi; \
 	done; exit $$fail
 
-# the same target with no run listed, and with a stand-in simulator that prints the pass line and exits 1
+# the same target with no run listed, with a stand-in simulator that prints the pass line and exits 1,
+# and the workload run on copies of its case with one output beat a cycle late and with the last beat cut
+SIM_FAULTS := $(BUILD)/check/sim_cycles
 sim-fault:
 	@mkdir -p $(BUILD)/check
 	$(call expect_fail,bench without runs,$(MAKE) --no-print-directory sim BENCH_RUNS=,$(BUILD)/check/sim_none.log,no bench run)
 	$(call expect_fail,bench whose simulator exits 1,$(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/check/sim \
 	    SIM_RUN='sh -c "echo BENCH PASS; exit 1"',$(BUILD)/check/sim_exit.log,^FAIL  test=)
+	@rm -rf $(SIM_FAULTS)
+	@for copy in late cut; do mkdir -p $(SIM_FAULTS)/$$copy && cp -r tests/cases/workload $(SIM_FAULTS)/$$copy/; done
+	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split(); lines[3] = f"{int(lines[3], 16) + 1:08x}"; \
+	    open(sys.argv[1], "w").write("".join(line + "\n" for line in lines))' $(SIM_FAULTS)/late/workload/out_cycles_0.hex
+	@sed -i '$$d' $(SIM_FAULTS)/cut/workload/out_cycles_0.hex
+	$(call expect_fail,workload with beat 3 a cycle late in the case,$(MAKE) --no-print-directory sim BENCH_RUNS=workload \
+	    SIM_DIR=$(SIM_FAULTS)/late SIM_ARGS=+cases=$(SIM_FAULTS)/late,$(SIM_FAULTS)/late.log,output beat 3: model cycle [0-9]+. design cycle [0-9]+)
+	$(call expect_fail,workload with the last beat cut from the case,$(MAKE) --no-print-directory sim BENCH_RUNS=workload \
+	    SIM_DIR=$(SIM_FAULTS)/cut SIM_ARGS=+cases=$(SIM_FAULTS)/cut,$(SIM_FAULTS)/cut.log,output beat 8: model cycle none)
 
 # sign-off's function checks on the RTL and the bench
 function:

@@ -512,6 +512,8 @@ def write_case(case, folder, lanes):
                  int(frame.result.refused), 0]
     if case.workload:
         meta += case.figures[lanes].figures()
+        cycles = case.figures[lanes].beat_cycles
+        write_lines(folder / "out_cycles_0.hex", [f"{cycle:08x}" for cycle in cycles])
     else:
         meta += [0] * 8
     write_lines(folder / "meta.hex", [f"{word:08x}" for word in meta])
@@ -568,6 +570,9 @@ def main(argv):
                       f"ST_END_CYCLES {timing.end_cycles}")
                 case.checks.append((f"frame_cycles under {FRAME_CYCLE_LIMIT} at {count} lanes",
                                     lambda t=timing: t.frame_cycles < FRAME_CYCLE_LIMIT))
+                case.checks.append((f"an accept cycle for each beat of frame 0, the last at frame_cycles, at {count} lanes",
+                                    lambda t=timing, f=case.frames[0]: len(t.beat_cycles) == len(f.result.beats)
+                                    and t.beat_cycles[-1] == t.frame_cycles))
         for text, check in case.checks:
             passed = check()
             failures += not passed

@@ -732,6 +732,8 @@ class Timing:
     frame_end: int
     done: int
     steps: tuple
+    # accept cycles of the output beats, counted from the first luma beat's accept as frame_cycles is
+    beat_cycles: list
 
     def figures(self):
         return [self.lanes, self.block_cycles, self.block_cycles_spec, self.strip_cycles,
@@ -899,7 +901,8 @@ def workload_timing(frame, lanes):
         strip_cycles=match_cycles // strips, frame_cycles=done - 1,
         match_cycles=match_cycles, end_cycles=done - frame_end, strips=strips,
         input_start=input_start, matcher_start=matcher_start, issues=issues,
-        frame_end=frame_end, done=done, steps=steps)
+        frame_end=frame_end, done=done, steps=steps,
+        beat_cycles=[edge - 1 for edge in accepted_edges])
 
 
 # consistency checks

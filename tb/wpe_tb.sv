@@ -272,6 +272,23 @@ module wpe_tb;
     return meta[1 + 8 * frames + index];
   endfunction
 
+  // every value of a hex file, so that a short or long file shows in the count
+  task automatic read_words(input string file, output int unsigned words[$]);
+    int handle;
+    logic [31:0] value;
+
+    need_file(file);
+    words.delete();
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      return;
+    end
+    while ($fscanf(handle, "%h", value) == 1) begin
+      words.push_back(value);
+    end
+    $fclose(handle);
+  endtask
+
   // reset tracking
   // In functional mode a reset reaches the port registers through a two-stage
   // synchronizer, so beats can still transfer on the first two edges after the
@@ -367,6 +384,8 @@ module wpe_tb;
   string expected_label[$];
   int out_accepted = 0;
   int unsigned last_out_cycle = 0;
+  bit record_out_cycles = 1'b0;
+  int unsigned out_cycle[$];
   int ready_mode = 0;
   int ready_percent = 50;
   bit held_valid = 1'b0;
@@ -435,6 +454,9 @@ module wpe_tb;
         end
         out_accepted++;
         last_out_cycle = cycle;
+        if (record_out_cycles) begin
+          out_cycle.push_back(cycle);
+        end
       end
 
       held_valid = !core_must_be_quiet() && out_tvalid === 1'b1 && out_tready !== 1'b1;
@@ -1018,7 +1040,11 @@ module wpe_tb;
     int block_spec;
     int strips;
     bit mismatch = 1'b0;
+    int unsigned model_cycle[$];
+    int beats;
+    int first_wrong;
 
+    read_words({case_dir, "/out_cycles_0.hex"}, model_cycle);
     first_reset();
     ready_mode = READY_HIGH;
     configure(0);
@@ -1034,11 +1060,14 @@ module wpe_tb;
 
     // both luma streams raised in one cycle, 50 cycles after the last gyro sample
     cur_source.accepted = 0;
+    out_cycle.delete();
+    record_out_cycles = 1'b1;
     cur_source.push(0, cur_beats[0]);
     ref_source.push(0, ref_beats[0]);
     expect_frame(0);
     wait_streams("frame 0", frame_limit(0));
     wait_outputs("frame 0", 2 * int'(figure(4)) + 20000);
+    record_out_cycles = 1'b0;
     frame_cycles = last_out_cycle - cur_source.first_accept_cycle;
     frame_finished();
     check_status(1);
@@ -1089,6 +1118,32 @@ module wpe_tb;
     if (mismatch) begin
       fail("workload figures differ from the model");
     end
+
+    // accept cycle of each output beat, from the first current beat's accept
+    beats = (out_cycle.size() > model_cycle.size()) ? out_cycle.size() : model_cycle.size();
+    first_wrong = -1;
+    for (int b = 0; b < beats; b++) begin
+      if (b >= model_cycle.size()) begin
+        $display("output beat %0d: model none, design cycle %0d", b, out_cycle[b] - cur_source.first_accept_cycle);
+      end else if (b >= out_cycle.size()) begin
+        $display("output beat %0d: model cycle %0d, design none", b, model_cycle[b]);
+      end else if (out_cycle[b] - cur_source.first_accept_cycle != model_cycle[b]) begin
+        $display("output beat %0d: model cycle %0d, design cycle %0d", b, model_cycle[b],
+                 out_cycle[b] - cur_source.first_accept_cycle);
+      end else begin
+        continue;
+      end
+      if (first_wrong < 0) begin
+        first_wrong = b;
+      end
+    end
+    if (first_wrong >= 0) begin
+      fail($sformatf("frame 0 output beat %0d: model cycle %0s, design cycle %0s", first_wrong,
+                     first_wrong < model_cycle.size() ? $sformatf("%0d", model_cycle[first_wrong]) : "none",
+                     first_wrong < out_cycle.size()
+                       ? $sformatf("%0d", out_cycle[first_wrong] - cur_source.first_accept_cycle) : "none"));
+    end
+    $display("FIGURE output_beats_matched %0d", beats);
 
     for (int f = 1; f < frames; f++) begin
       run_frame(f);
@@ -1777,7 +1832,10 @@ module wpe_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test given");
     end
-    case_dir = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    case_dir = {case_dir, "/", test_name};
     load_case();
 
     case (test_name)

@@ -42,6 +42,7 @@ RTL, constraint or layout script).
 | lanes | 8 to 40 | 8 | bench |
 | block interval within a strip | 8 x ceil(153/lanes) = 160 | 160 | bench workload |
 | workload frame | under 50,000 cycles | 37,195, equal to the model | bench workload |
+| output beats of the workload frame | each accepted in the model's cycle | 9 of 9 | bench workload |
 | coverage | 90% of lines and branches | 99.1%, 97.6% | sign-off run 14 |
 | mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off function checks after run 14 |
 | placed instances | 80,000 first estimate, 119,700 corrected plan at 8 lanes | 117,689 cells (taps, end caps, macros and fill aside) | sign-off run 14 |
@@ -76,9 +77,11 @@ The fault tests in the same run (`route-report-fault`, `clock-report-fault`,
 `check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`,
 `scan-sim-fault`, `xcheck-fault`, `sim-fault` and `run-steps-fault`) run each
 project check on an altered copy of its input, such as a deleted, emptied or
-truncated report, a netlist or DEF cut short, two swapped pins or a zero chain
-length. A fault test passes only if its check fails with the expected message,
-so that a check stopping for another reason does not count. The router leaves
+truncated report, a netlist or DEF cut short, two swapped pins, a zero chain
+length, or a workload case whose list of output beat cycles has one beat a
+cycle late or its last beat cut. A fault test passes only if its check fails
+with the expected message, so that a check stopping for another reason does
+not count. The router leaves
 its report empty after a clean route, so the route stage accepts an empty
 report only when the router's own violation count is zero.
 
