@@ -50,11 +50,24 @@ linked against them. The pin order file must list every port once, and the
 GDS must have ``wpe_top`` as its only top cell, no ``fakeram_256x64`` cell
 and the outline of the LEF.
 
-The timing views leave out the clock tree inside the block only as far as
-the abstract model does; hold at the block's ports was repaired with the
-specification's port budgets, and the SoC's own flat timing should read the
-netlist and parasitics. The block is one level, with no hardened partition
-inside it, so its sign-off timing is its flat timing.
+The views leave out the following:
+
+- The GDS holds the SRAM macros as empty cells, because the kit has no
+  layout for them. The SoC's GDS merge must supply the macro layouts.
+- The macros' own timing is the kit's typical view, derated by 10% at every
+  corner, in every view and in the SPEF-based flat timing.
+- The Liberty models hold port-to-register arcs with the block's clock tree
+  folded into them, for one corner each. Internal register-to-register
+  paths are not in them, and hold at the block's ports was repaired against
+  the specification's port budgets. The SoC's own flat timing should read
+  the netlist and parasitics.
+- The abstract has no internal shapes. It blocks every metal layer and the
+  threshold-voltage layers over the whole block, and shows only the signal
+  pins and the M9 supply straps.
+- There is no power intent file, since the block has one supply, and no SDF.
+
+The block is one level, with no hardened partition inside it, so its
+sign-off timing is its flat timing.
 
 The SRAM macros inside the block have a typical timing view only, whose
 delays the constraints derate by 10% at every corner, so slack at their pins
