@@ -23,7 +23,13 @@ e8d4ebf with the scripts of 0251a26 (port buffers, scan_en fanout held after
 the tree). Flow run 14 is commit 4dc9862: the one RTL change after the
 freeze, the reset bypass as a kit cell that sign-off run 7's crossings check
 called for, with the functional reset bound of the same commit; its scripts
-are those of run 13. Runs 13 and 14 use eight threads.
+are those of run 13. Flow run 15 is commit a6215f9, the planned clock tree
+(05_clock_tree.rst). Flow run 16 is commit b795ec5, which repairs and
+reports the scan enable nets with the enable free of its case analysis,
+because a quick sign-off run of slack and electrical checks on run 15 found a
+scan enable pin at 326.8 ps against the 320 ps slew limit. A clean clone of
+commit 1a92502 rebuilt run 16's DEF bit for bit. Runs 13 to 16 use eight
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +164,23 @@ are those of run 13. Runs 13 and 14 use eight threads.
      - 70.6%
      - 123,359
      - 04_signoff_run14.rst
+   * - 15
+     - route, GDS
+     - +21.2
+     - 0
+     - +5.9
+     - 0 / 7
+     - 0
+     - 70.3%
+     - 121,939
+     - 05_clock_tree.rst
+   * - 16
+     - route, GDS, views
+     - +10.9
+     - 0
+     - +5.6
+     - 0 / 8
+     - 0
+     - 70.3%
+     - 121,343
+     - 06_signoff_clean.rst

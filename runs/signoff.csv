@@ -3,18 +3,19 @@ wpe,bench_block_cycles,160
 wpe,bench_block_cycles_spec,160
 wpe,bench_frame_cycles,37195
 wpe,bench_lanes,8
+wpe,bench_output_beats_matched,9
 wpe,bench_strip_cycles,5159
 wpe,block_interval_excess,0
-wpe,cell_area_um2,18680.9
+wpe,cell_area_um2,18570.6
 wpe,core_area_um2,49321.9
 wpe,die_area_um2,51299.2
 wpe,excepted_endpoints,7162
 wpe,exceptions,11
-wpe,hold_slack_ns,0.006266
+wpe,hold_slack_ns,0.005744
 wpe,max_delays_ns,10.69
 wpe,period_ns,0.69
-wpe,power_mw,144.987
-wpe,setup_slack_ns,0.019426
+wpe,power_mw,144.446
+wpe,setup_slack_ns,0.02244
 wpe,synth_cells,95628
 wpe,timed_endpoints,97264
-wpe,wire_length_um,1.06108e+06
+wpe,wire_length_um,1.07174e+06
