@@ -111,6 +111,48 @@ pin (macro inputs among them). The chains are stitched by location before the
 tree exists, and most of these buffers would go if they were stitched again
 by leaf cluster afterwards. That is not done.
 
-Clock power comes from the sign-off's power report, so it is compared on the
-whole runs: 12.7 mW in sign-off run 14. The figure for the new tree is given
-with the sign-off run of the clean checkout (runs.rst).
+The flow keeps T3's settings. Flow run 16 adds the scan enable repair of
+06_signoff_clean.rst, which changes the placement, so its figures differ a
+little from T3's. The sign-off figures below are those of the sign-off's
+own runs on flow run 16 (the quick run of slack, electrical and clocks, and
+the record run of placement, routing, power and slack), against sign-off
+run 14.
+
+.. list-table:: Sign-off figures, before and after
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 16
+   * - setup slack, SS
+     - +19.4 ps
+     - +22.4 ps
+   * - hold slack, FF
+     - +6.3 ps
+     - +5.7 ps
+   * - clock latency, SS
+     - 261 ps
+     - 208 ps
+   * - clock skew
+     - 22.9 ps
+     - 18.5 ps
+   * - port skew
+     - 7.5 ps
+     - 6.8 ps
+   * - worst clock slew
+     - 28.4 ps
+     - 28.7 ps
+   * - hold buffers, clock tree and global route stages
+     - 11,351
+     - 9,386
+   * - clock power, TT workload (estimate)
+     - 12.75 mW
+     - 12.68 mW
+   * - total power, TT workload (estimate)
+     - 145.0 mW
+     - 144.4 mW
+
+Clock power barely moves. The SLVT tree cells leak more than LVT ones, and
+the core tree has 64 more cells (1,269), while the lower insertion delay and the 1,965
+fewer hold buffers save switching. The worst hold slack is 0.6 ps lower,
+still on a scan path at FF.
