@@ -71,7 +71,7 @@ sign-off timing is its flat timing.
 
 The SRAM macros inside the block have a typical timing view only, whose
 delays the constraints derate by 10% at every corner, so slack at their pins
-is an estimate. Sign-off run 14 read +117.4 ps of setup at SS and +7.1 ps of
+is an estimate. The release run read +107.8 ps of setup at SS and +6.2 ps of
 hold at FF at the macro pins (estimate: typical macro view). The block's
 worst setup and hold paths in that run pass no macro pin. SoC timing with the
 same macro views carries the same estimate.
@@ -174,6 +174,12 @@ Clocks and resets
      - 10 ns
      - scan shift
 
+Insertion delays, the mean clock arrival at the registers in the release
+run (the sign-off's clocks check), are 207.7 ps at SS, 158.5 ps at TT and
+132.3 ps at FF for ``core_clk``, and 129.0, 100.4 and 85.2 ps for
+``ring_clk``. The SoC balances its own trees to these. Skew inside the core
+tree is 18.5 ps, and the port registers lie within 6.8 ps of the mean.
+
 The core clock must be at least four times the ring clock, because the core
 samples a configuration bundle within three core cycles of its request.
 
@@ -193,7 +199,8 @@ cycles of each reset's own clock.
 Bring-up sequence
 -----------------
 
-1. Assert both resets with both clocks running, then release them.
+1. Assert both resets with both clocks running for at least 8 cycles of
+   each clock, then release the ring reset no later than the core reset.
 2. Write the geometry, thresholds, ``LAMBDA``, ``MU`` and ``STAT_SHIFT``
    over the ring and write ``COMMIT``. Poll ``COMMIT`` until it reads 0.
 3. Start the gyro stream with a frame-start sample, then the two luma
@@ -230,8 +237,10 @@ Static IR drop is held to 3% of the supply a rail inside the block, with
 power. The SoC's own grid drop adds to this, so the SoC must budget its share
 of the drop from the bumps to the block's M9 pins separately.
 
-Sign-off run 14 read 145.0 mW on the workload at TT and a static drop of
-1.57% on VDD and 1.28% on VSS (both estimates: macro power from the
-specification's figures). The macros' power is the kit's Liberty figures
-plus these adders, not a figure of the memories themselves. The adders make
-79.7 mW of the 88.7 mW of macro power, and the worst VDD drop lies at a macro.
+The release run read 144.4 mW on the workload at TT, 12.7 mW of it in the
+clock network, and a static drop of 1.80% on VDD and 1.65% on VSS inside the
+block, at a clock leaf buffer in channel 1 (all estimates: macro power from
+the specification's figures). The macros' power is the kit's Liberty figures
+plus these adders, which make 79.7 mW of the 88.7 mW of macro power. Since
+drops add across levels, a 3% budget from bump to cell leaves the SoC's grid
+1.2% of the supply at the block's M9 pins.

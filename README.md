@@ -13,6 +13,29 @@ runs/06_signoff_clean.rst); what stays open is listed under Status.
 
 <img src="doc/layout.png" width="200" alt="routed block: four macro columns, two logic channels, interfaces on the north edge">
 
+## Release 1.0
+
+Release 1.0 is commit 3f96cb3. Its release run (runs/07_release.rst) is
+`make release` in a fresh clone with an empty build folder: the level
+rebuilt to GDS, the sign-off's release bars, the own scripts and the views.
+It ended **SIGNOFF PASS** with 29 checks passed and nothing open, and every
+own script passed. The hand-off set (`make views`: GDS, LEF, netlist, SPEF,
+SDC for `func` and `shift`, Liberty at SS, TT and FF, pin order) and what
+each view leaves out are described in doc/integration.rst.
+
+| Exit criterion | Result | Run |
+|---|---|---|
+| sign-off passes with every target | SIGNOFF PASS, 29 passed, signoff/pending empty | release run |
+| sustained workload under 50,000 cycles, block rate at the built lane count | 37,195 cycles; block interval 160 = 8 x ceil(153/8) | release run (bench) |
+| fixed latencies and output beats equal the model's, cycle for cycle | 9 of 9 output beats in the model's cycles; strip, match and frame-end cycle counts equal | release run (bench) |
+| no withdrawn shape in netlist, DEF, LEF or GDS | none | release run (check-handoff, check-views) |
+| north pins in the fabric's order | matches flow/wpe.pins | release run (check-handoff) |
+
+The 3-cycle window and strip read and the 4-cycle statistics
+read-modify-write are internal, so the bench can't time them at the ports.
+The reference model is built on them, and a different latency would change
+the strip, match and frame-end cycle counts that the workload run compares.
+
 ## Targets and results
 
 Each figure names the run that made it; the records are in runs/. "Sign-off
