@@ -160,3 +160,168 @@ tb/pending or signoff/pending.
      - The status bundle's data registers have no reset and are loaded only
        while request and synchronized acknowledge are low.
      - ``test=crossing_resets``
+
+The rows below come from a review of the reset-order change against the
+specification's sections on resets, the register ring and its crossings, and
+clock gating, scan and test. The change makes the core take no configuration
+bundle while the ring reset, synchronized into the core domain, is asserted.
+Each case was worked through cycle by cycle at the built clock ratio of 14.5
+and at the smallest allowed ratio of 4. Cases that showed no fault have no
+row. These are the core-only reset, the ring-only reset outside a transfer,
+every release order within the limits below, and scan shift and capture. Runs
+named here that the bench does not have yet are added with the change.
+
+With the change the specification must state these limits:
+
+* Each reset is held low over at least 8 rising edges of its own clock, with
+  that clock running. The domain's logic takes its reset values at the fourth
+  edge, which is up to 40 ns after ``ring_rst_n`` falls.
+* At power-up both resets are low together for at least 8 ``core_clk``
+  cycles. They may then be released in either order.
+* The core clock is at least four times the ring clock, as the configuration
+  crossing already requires. The power-up status crossing and the lead of the
+  core's block over the ring's reset edge also rest on it.
+* ``test_mode`` changes only while both resets are asserted, and after scan
+  the block is reset as at power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - ``ring_clk`` is stopped while ``ring_rst_n`` is low and starts after
+       the release, or fewer than four edges before it. The core's copy of
+       the ring reset runs on ``core_clk`` and rises and falls anyway. The
+       core then takes the bundle of a ring that was never reset, or takes it
+       just as the late reset reaches the ring.
+     - serious
+     - None in the RTL, because the ring's flops are reset only at
+       ``ring_clk`` edges. The specification states that a reset is held over
+       at least 8 rising edges of its running clock.
+     - not covered (a four-state reset check with ``ring_clk`` started after
+       the release is expected to fail)
+   * - R19
+     - At power-up ``ring_rst_n`` falls after the release of ``core_rst_n``,
+       or less than a core cycle before it. The core leaves reset with its
+       copy of the ring reset still low and takes the unreset ring's bundle,
+       as before the change. The specification asks only that both resets
+       are asserted together.
+     - serious
+     - The Resets section and the integration notes require both resets low
+       together for 8 ``core_clk`` cycles at power-up, and drop the rule on
+       release order.
+     - every bench run (a reset alone before both were held together fails
+       it), four-state reset check, core first
+   * - R20
+     - The four-state reset check runs one order, with the core released
+       100 ns after power-up and the ring 15 ns later, at one ring phase and
+       the built clock ratio. It never releases the core at its 8-cycle
+       minimum, which is the failing case, nor the ring first or both
+       together. Its RTL run cannot show the fault, because an unknown
+       synchronized request reads as no request there.
+     - serious
+     - The check runs on the synthesized netlist in three orders: core first
+       at 8 ``core_clk`` cycles with the ring held 8 ``ring_clk`` cycles, ring
+       first, and together. Each order runs at several ring phases, and with
+       ``core_clk`` at 2.5 ns as well as 690 ps.
+     - four-state reset check, core first, ring first and together
+   * - R21
+     - ``test=reset_both`` releases the core first from a random start but
+       does not watch the ready outputs until the ring's first bundle has
+       arrived. The sources are quiet, so a take from the unreset ring and
+       ready outputs raised on it pass unseen.
+     - minor
+     - The run fails when ``cur_tready``, ``ref_tready`` or ``gyro_ready``
+       rises before the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
+       It is repeated with ``+period_ns=2.5``.
+     - ``test=reset_both``
+   * - R22
+     - A ring reset in each phase of a configuration transfer (request
+       rising, bundle being sampled, acknowledge rising, request falling,
+       acknowledge falling) leaves the core with the whole stable bundle taken
+       before its block, or with the request falling and the core idle. The
+       bench cannot show this. Its ring-reset sweep commits the settings that
+       the core already holds and steps by ring cycle, so it cannot tell a
+       landed, dropped or mixed bundle apart, and the block seldom meets the
+       take.
+     - minor
+     - The sweep commits the other settings, steps the ring reset by
+       ``core_clk`` cycle across the transfer, runs again with both resets
+       together, and accepts the old or the new settings whole.
+     - ``test=crossing_resets``
+   * - R23
+     - Both resets are asserted while a request is high, and the core reset
+       is released within two cycles after the ring's reset edge. Without the
+       change the core's stale synchronized request takes the bundle as the
+       ring's reset reloads it with the defaults, which gives a mix when the
+       two edges meet.
+     - minor
+     - None beyond the change. It blocks the take from the third
+       ``core_clk`` edge after ``ring_rst_n`` falls, which is ahead of the
+       ring's fourth edge for any core clock faster than 4/3 of the ring
+       clock. The crossing section states that no bundle is taken while the
+       synchronized ring reset is high.
+     - ``test=crossing_resets`` (both resets together)
+   * - R24
+     - The status crossing at power-up. ``st_bundle`` has no reset, and the
+       ring takes it under its synchronized ``st_req``. If ``core_clk`` is
+       stopped during the core reset, ``st_req``, ``cfg_ack`` and
+       ``cfg_need`` stay unknown, the ring's ``st_ack`` and ``cfg_req``
+       follow them, and the status registers can load the unreset bundle.
+     - minor
+     - None in the RTL. With the core reset held over 8 running edges and
+       the core clock at least four times the ring clock, the core's half is
+       known at its fourth edge, long before the ring leaves reset in any
+       release order.
+     - four-state reset check, ring first, with a status read over the ring
+   * - R25
+     - ``test_mode`` is lowered with the resets released. In each
+       synchronizer's AOI22 both product terms are low for the inverter's
+       delay, so every synchronizer output pulses high. A pulse across a
+       ``core_clk`` edge resets part of the core and, with the change, also
+       withholds the take's enable from part of ``cfg_next``. Raising
+       ``test_mode``, or lowering it with the resets held, gives no pulse.
+     - minor
+     - ``test_mode`` changes only while both resets are asserted. The
+       test-mode part of ``test=reset_both`` lowers it inside a reset.
+     - not covered (zero-delay simulation shows no pulse)
+   * - R26
+     - The change's argument counts the ring's reset from the third
+       ``ring_clk`` edge. ``ring_rst`` is high from the third edge and the
+       flops take their reset values at the fourth, so ``cfg_req`` is known
+       only up to 40 ns after ``ring_rst_n`` falls.
+     - minor
+     - The specification counts four edges (40 ns). The 8-cycle minimum
+       still leaves four edges of margin.
+     - four-state reset check, core first (``ring_out_valid`` is checked
+       from the fourth ring edge)
+   * - R27
+     - The sign-off's crossing check, the SDC and the clock gates.
+       ``ring_rst_at_core`` is the last stage of a ``core_clk`` synchronizer,
+       so in ``func`` it enters the ``cfg_next`` enable as core logic beside
+       ``cfg_ack``. The qualified entry still finds its listed synchronizer,
+       and ``ring_rst_n`` still reaches first stages only. The check does not
+       judge reset-domain crossings, so the new use rests on the bench. No
+       clock gate depends on the take.
+     - minor
+     - None: no crossing entry, constraint or gate changes, and the gates
+       stay forced open by the core reset alone. The crossing check is run
+       on the new netlist in both modes.
+     - sign-off crossing check, ``test=crossing_resets``
+   * - R28
+     - The new term adds one input to ``take``, which enables 136 flops
+       (``cfg_next``, ``cfg_ok``, ``cfg_need``, ``cfg_ack``). The synchronizer
+       now has loads in the north strip through ``port_clear`` and at the
+       configuration receiver, so placement can stretch this 690 ps path. In
+       ``shift`` the path from the pin through the bypass stays under the
+       10 ns reset bound.
+     - minor
+     - None unless the flow run shows it short. A register after the
+       synchronizer would then delay the block and its end by one cycle,
+       which keeps the block ahead of the ring's fourth edge.
+     - sign-off slack check, ``func``
