@@ -1,6 +1,7 @@
 module wpe_cfg_receive import wpe_pkg::*; (
   input  logic clk,
   input  logic rst,
+  input  logic ring_rst,
   input  logic cfg_req,
   input  cfg_t cfg_bundle,
   output logic cfg_ack,
@@ -18,8 +19,9 @@ module wpe_cfg_receive import wpe_pkg::*; (
     .sync_out (req_sync)
   );
 
-  // the bundle has been stable since the ring raised the request
-  assign take = req_sync & ~cfg_ack;
+  // The bundle has been stable since the ring raised the request. Nothing is taken while the ring reset
+  // is asserted, because until that reset has acted the ring's request and bundle are unknown.
+  assign take = req_sync & ~cfg_ack & ~ring_rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

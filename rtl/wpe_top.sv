@@ -53,8 +53,9 @@ module wpe_top import wpe_pkg::*; (
     .rst_logic (ring_rst)
   );
 
-  // both resets together empty the input port buffers; a core reset alone keeps
-  // their beats so that a frame start already taken from one stream is not lost
+  // Both resets together empty the input port buffers. A core reset alone keeps their beats so that a
+  // frame start already taken from one stream is not lost. The configuration receiver takes no bundle
+  // while the ring reset is asserted.
   logic ring_rst_at_core;
   logic port_clear;
 
@@ -234,6 +235,7 @@ module wpe_top import wpe_pkg::*; (
   wpe_cfg_receive u_core_cfg (
     .clk        (core_clk),
     .rst        (core_rst),
+    .ring_rst   (ring_rst_at_core),
     .cfg_req    (cfg_req),
     .cfg_bundle (cfg_bundle),
     .cfg_ack    (cfg_ack),
