@@ -1,4 +1,5 @@
-EQUIV_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,7_place)
+EQUIV_STAGE ?= $(HANDOFF)
+EQUIV_SYNTH ?= $(BUILD)/synth_current
 EQUIV_BUDGET_S ?= 1800
 EQUIV_WORK = $(BUILD)/equiv/$(EQUIV_STAGE)
 EQUIV_FAULT_WORK = $(BUILD)/equiv/fault
@@ -18,11 +19,11 @@ endef
 
 # the last layout netlist against the RTL, with scan held off
 equiv:
-	@$(MAKE) --no-print-directory $(BUILD)/$(EQUIV_STAGE).odb
-	@test -d $(BUILD)/synth/stages || { echo "synthesis left no stages in $(BUILD)/synth"; exit 1; }
+	@$(MAKE) --no-print-directory $(BUILD)/$(EQUIV_STAGE).odb $(EQUIV_SYNTH)/$(DESIGN).v
+	@test -d $(EQUIV_SYNTH)/stages || { echo "synthesis left no stages in $(EQUIV_SYNTH)"; exit 1; }
 	@rm -rf $(EQUIV_WORK)
 	$(call run,NETLIST_STAGE=$(EQUIV_STAGE) NETLIST_DIR=$(EQUIV_WORK)/inputs $(PNR_RUN) scripts/write_netlist.tcl,equiv_netlist)
-	$(call run,EQUIV_BUILD=$$(realpath $(BUILD)) EQUIV_WORK=$(EQUIV_WORK) EQUIV_NETLIST=$(EQUIV_STAGE)_functional.v EQUIV_HINTS=$(BUILD)/synth/stages \
+	$(call run,EQUIV_BUILD=$$(realpath $(BUILD)) EQUIV_WORK=$(EQUIV_WORK) EQUIV_NETLIST=$(EQUIV_STAGE)_functional.v EQUIV_HINTS=$(EQUIV_SYNTH)/stages \
 	    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) RTL_FILES="$(RTL_FILES)" $(SYNTH) tools/equiv.tcl,equiv_reference)
 	$(call equiv_run,$(EQUIV_WORK),equiv $(EQUIV_STAGE))
 	@test "$$(cat $(EQUIV_WORK)/status)" = 0
