@@ -12,11 +12,14 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# Release 1.0's layout is the start of the reset-order ECO, so its synthesis reads the released copies of
+# the files that the change touched
+RELEASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(wildcard release/1.0/$(file)),release/1.0/$(file),$(file)))
 SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(BUILD)/platform/views.tcl
 CONSTRAINTS := constraints/wpe.sdc constraints/wpe_func.sdc constraints/wpe_shift.sdc
 
-.PHONY: all platform synth floorplan pdn scan place picture cts grt route gds picture-final eco views check-floorplan check-floorplan-fault \
+.PHONY: all platform synth synth-current floorplan pdn scan place picture cts grt route gds picture-final eco reset-order views check-floorplan check-floorplan-fault \
     route-report-fault clock-report-fault check-views check-views-fault clean FORCE
 all: views
 
@@ -57,12 +60,19 @@ $(BUILD)/platform/views.tcl: $(STAMPS)/platform.sha
 
 # synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
-$(STAMPS)/synth.sha: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SETTINGS) $(BUILD)/platform/views.tcl FORCE
+$(STAMPS)/synth.sha: $(RELEASE_RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SETTINGS) $(BUILD)/platform/views.tcl FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
-	$(call stamp,$(SYNTH_RUN) $(RTL_FILES))
+	$(call stamp,$(SYNTH_RUN) $(RELEASE_RTL_FILES))
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
-	$(call run,SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/wpe_func.sdc $(SYNTH_RUN),1_synth)
+	$(call run,SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RELEASE_RTL_FILES)" SDC_FILE=constraints/wpe_func.sdc $(SYNTH_RUN),1_synth)
 	@cat $(BUILD)/synth/cells_by_unit.txt
+
+# the current RTL synthesized on its own, the reference of the reset-order ECO's equivalence check
+synth-current: $(BUILD)/synth_current/$(DESIGN).v
+$(STAMPS)/synth_current.sha: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SETTINGS) $(BUILD)/platform/views.tcl FORCE
+	$(call stamp,$(SYNTH_RUN) $(RTL_FILES))
+$(BUILD)/synth_current/$(DESIGN).v: $(STAMPS)/synth_current.sha
+	$(call run,SYNTH_DIR=$(BUILD)/synth_current RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/wpe_func.sdc $(SYNTH_RUN),1_synth_current)
 
 # layout stages, each from the checkpoint of the one before
 floorplan: $(BUILD)/2_floorplan.odb
@@ -162,27 +172,39 @@ $(BUILD)/11_eco.odb: $(STAMPS)/eco.sha
 	$(call run,$(ECO_ENV) $(PNR_RUN) flow/eco.tcl,11_eco)
 	@cat $(BUILD)/reports/11_eco.txt
 
-# hand-off views of the routed block
+# Release 1.1's reset-order change, made on release 1.0's routed block. The start DEF has to be the
+# released one, bit for bit.
+HANDOFF := 12_reset_order
+reset-order: $(BUILD)/12_reset_order.odb $(BUILD)/12_reset_order.gds
+$(STAMPS)/reset_order.sha: $(BUILD)/final.odb flow/eco_reset_order.tcl flow/release_1_0.md5 $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(call stamp,$(PNR_RUN))
+$(BUILD)/12_reset_order.odb: $(STAMPS)/reset_order.sha
+	@cd $(BUILD) && md5sum --check --quiet $(abspath flow/release_1_0.md5) || \
+	    { echo "the start layout $(BUILD)/final.def is not release 1.0's"; exit 1; }
+	$(call run,$(PNR_RUN) flow/eco_reset_order.tcl,12_reset_order)
+	@cat $(BUILD)/reports/12_reset_order.txt
+
+# hand-off views of the routed block, which is release 1.1's layout after the reset-order change
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib .pins)
 views: $(VIEW_FILES)
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/$(HANDOFF).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.odb
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/$(HANDOFF).odb
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final.spef $@
+	cp $(BUILD)/$(HANDOFF).spef $@
 $(VIEWS)/$(DESIGN).pins: flow/wpe.pins
 	@mkdir -p $(VIEWS)
 	cp $< $@
 $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef
 	@test -s $@ || { echo "the layout view run left no netlist $@"; exit 1; }
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views.tcl
-	$(call run,VIEW=layout $(PNR_RUN) flow/views.tcl,views_layout)
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/$(HANDOFF).odb flow/views.tcl
+	$(call run,VIEW=layout VIEW_STAGE=$(HANDOFF) $(PNR_RUN) flow/views.tcl,views_layout)
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/views.tcl $(CONSTRAINTS)
-	$(call run,VIEW=sdc VIEW_MODE=$* $(PNR_RUN) flow/views.tcl,views_sdc_$*)
+	$(call run,VIEW=sdc VIEW_MODE=$* VIEW_STAGE=$(HANDOFF) $(PNR_RUN) flow/views.tcl,views_sdc_$*)
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc flow/views.tcl
-	$(call run,VIEW=liberty VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl,views_liberty_$*)
+	$(call run,VIEW=liberty VIEW_CORNER=$* VIEW_STAGE=$(HANDOFF) $(PNR_RUN) flow/views.tcl,views_liberty_$*)
 
 # Each view is read by the tool that consumes it: the netlist with the SPEF and each mode's SDC in the
 # timer at SS, the abstract and each corner's Liberty linked under a wrapper as a level above links the

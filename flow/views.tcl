@@ -2,11 +2,12 @@ source flow/common.tcl
 set views_dir $build_dir/views
 file mkdir $views_dir
 set spef $views_dir/$design_name.spef
+set stage $::env(VIEW_STAGE)
 
 switch $::env(VIEW) {
     layout {
         # abstract, and the netlist without physical-only cells
-        open_stage final -no_sdc
+        open_stage $stage -no_sdc
         write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
         write_verilog -remove_cells [concat $fill_cells $tap_master] $views_dir/$design_name.v
     }
@@ -14,7 +15,7 @@ switch $::env(VIEW) {
         # constraints of one mode as the routed tree resolves them, port budgets included
         set mode $::env(VIEW_MODE)
         read_libraries
-        read_db $build_dir/final.odb
+        read_db $build_dir/$stage.odb
         read_spef $spef
         set ::clock_tree_built 1
         read_sdc constraints/wpe_$mode.sdc
@@ -27,7 +28,7 @@ switch $::env(VIEW) {
         # the input driver to every arc of the model
         set corner $::env(VIEW_CORNER)
         foreach lib [concat [set libs_$corner] $macro_libs] { read_liberty $lib }
-        read_db $build_dir/final.odb
+        read_db $build_dir/$stage.odb
         read_spef $spef
         set input [open $views_dir/${design_name}_func.sdc]
         set output [open $build_dir/model_$corner.sdc w]

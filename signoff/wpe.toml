@@ -4,10 +4,15 @@ design = "design.json"
 [vars]
 layout = "build/wpe"
 
+# release 1.1 is release 1.0's routed block with the reset-order change made on it
 [files]
-synth = "$layout/synth/wpe.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+synth = "$layout/synth_current/wpe.v"
+def = "$layout/12_reset_order.def"
+gds = "$layout/12_reset_order.gds"
+
+[frozen]
+start = "$layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 [[mode]]
 name = "func"
@@ -52,4 +57,4 @@ reason = "status bundle held stable by the core domain while its request is high
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
-reason = "each reset input enters two-stage synchronizers in the domains it resets"
+reason = "each reset input enters two-stage synchronizers in the domains it resets; ring_rst_n also enters one in the core domain, which empties the port buffers with the core reset and holds off the configuration receiver"
