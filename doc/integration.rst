@@ -184,28 +184,29 @@ The core clock must be at least four times the ring clock, because the core
 samples a configuration bundle within three core cycles of its request.
 
 Both resets are active low and synchronized inside the block for assertion
-and release. At power-up both must be asserted together, because only that
-empties the input port buffers, and the core reset must not be released
-before the ring reset. The ring logic is reset only once its reset has
-passed the synchronizer, three ``ring_clk`` edges after ``ring_rst_n``
-falls, and a core released earlier can take a configuration bundle from the
-unreset ring node and raise its ready outputs on it (seen in the four-state
-simulator on the synthesized netlist, see the specification's Resets
-section). A core reset alone keeps the ring registers and the port buffers'
-beats; a ring reset alone keeps the core running. Minimum lengths are 8
-cycles of each reset's own clock.
+and release. At power-up both must be low together, with both clocks
+running, for at least 8 cycles of each clock, because only that empties the
+input port buffers. They may then be released in any order: the core takes
+no configuration while the ring reset is asserted, so it never takes a
+bundle from an unreset ring node. Each reset must see at least 8 rising
+edges of its own running clock, and ``test_mode`` may change only while both
+resets are asserted (see the specification's Resets section). A core reset
+alone keeps the ring registers and the port buffers' beats; a ring reset
+alone keeps the core running and returns the registers to their defaults,
+so software writes ``COMMIT`` again after it.
 
 
 Bring-up sequence
 -----------------
 
 1. Assert both resets with both clocks running for at least 8 cycles of
-   each clock, then release the ring reset no later than the core reset.
+   each clock, then release them in any order.
 2. Write the geometry, thresholds, ``LAMBDA``, ``MU`` and ``STAT_SHIFT``
    over the ring and write ``COMMIT``. Poll ``COMMIT`` until it reads 0.
 3. Start the gyro stream with a frame-start sample, then the two luma
-   streams. The luma streams' ready outputs stay low until step 2 has
-   reached the core.
+   streams, once ``COMMIT`` reads 0. The ready outputs rise earlier, on the
+   register defaults that the core receives after the resets, so a source
+   started before step 2 is done runs on the defaults.
 4. Read ``ST_FRAME`` and the figures after each frame's results.
 
 A configuration that changes the band geometry should be committed with no

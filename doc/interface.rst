@@ -125,7 +125,9 @@ reference stream waits for the matcher. Beats are never dropped in normal
 operation.
 
 ``tready`` is low from a core reset until the configuration requested after
-that reset has arrived from the ring domain.
+that reset has arrived from the ring domain. The core takes no configuration
+while the ring reset is asserted, so after both resets ``tready`` rises on
+the register defaults, once the ring reset has been released.
 
 
 Gyro port

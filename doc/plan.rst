@@ -727,9 +727,10 @@ writing. The committed copy returns to the register defaults on a ring reset.
 stable and raises ``cfg_req``; the core samples the bundle in the cycle in
 which its two-stage synchronized ``cfg_req`` is first seen high and raises
 ``cfg_ack``; the ring drops ``cfg_req`` on seeing ``cfg_ack``; the core drops
-``cfg_ack`` on seeing ``cfg_req`` low. The core's level ``cfg_need`` is high
-from its reset until it has received a bundle, and the ring starts a transfer
-when it is idle and sees it. The ring changes the bundle only at its own
+``cfg_ack`` on seeing ``cfg_req`` low. The core takes no bundle while the ring
+reset, synchronized into the core domain, is high (see Resets). The core's
+level ``cfg_need`` is high from its reset until it has received a bundle, and
+the ring starts a transfer when it is idle and sees it. The ring changes the bundle only at its own
 edges while ``cfg_req`` is low, and the core samples it within three core
 cycles of seeing ``cfg_req``, so the core clock must be at least four times
 the ring clock (14.5 times as built).
@@ -785,21 +786,38 @@ review R4).
    * - both
      - Both of the above, and the input port buffers are emptied. Both resets
        must be asserted together at power-up.
-     - both lengths, and at power-up the core reset released no earlier
-       than the ring reset
+     - both lengths, released in any order
 
-At power-up the ring logic holds unknown state until its reset has passed the
-synchronizer, three ``ring_clk`` edges (up to 30 ns, about 43 core cycles)
-after ``ring_rst_n`` falls. A core released before that requests its
-configuration from an unreset ring node and can take whatever bundle the
-node offers, raising its stream ready outputs on it. The four-state
-simulator shows this on the synthesized netlist: the ``reset_both`` run,
-which holds both resets for 8 core cycles, sees ``cur_tready``,
-``ref_tready`` and ``gyro_ready`` unknown from core cycle 130. The RTL hides
-it, because an unknown synchronized request is taken as no request there.
-Held 40 ns, the core reset leaves no unknown. The design is not changed for
-this, so the core reset must be released no earlier than the ring reset at
-power-up, and software must write ``COMMIT`` before the first frame.
+Until its reset has acted, a domain's registers hold unknown state. The ring
+logic takes its reset values at the fourth ``ring_clk`` edge after
+``ring_rst_n`` falls (up to 40 ns), so a core released earlier could take a
+bundle from an unreset ring node. To avoid that, ``ring_rst_n`` is also
+synchronized into the core domain (``u_ring_reset_core_sync``, three stages),
+and the configuration receiver takes no bundle while that copy is high. The
+copy is high from the third ``core_clk`` edge after ``ring_rst_n`` falls until
+the third after it rises, so it covers the ring's reset in every release
+order without counting cycles of the other clock. After a ring reset the core
+receives the register defaults, and its stream ready outputs stay low until
+that bundle has arrived. The same copy, together with the core reset, empties
+the input port buffers.
+
+The guard rests on these limits, which the SoC must meet:
+
+* Each reset is held low over at least 8 rising edges of its own clock, with
+  that clock running. A ring reset released before ``ring_clk`` has run its
+  edges leaves the ring unreset, and no logic in the core can tell.
+* At power-up both resets are low together for at least 8 ``core_clk``
+  cycles and 8 ``ring_clk`` cycles. They may then be released in any order.
+* The core clock is at least four times the ring clock, as the configuration
+  crossing already requires.
+* ``test_mode`` changes only while both resets are asserted, and after scan
+  the block is reset as at power-up, because each bypass cell can pulse its
+  reset output when ``test_mode`` falls.
+
+A ring reset during a transfer leaves the core either with the whole bundle,
+taken before its guard rose, or with the request falling and nothing taken.
+A ``COMMIT`` under way is lost with the ring's registers, so software commits
+again after a ring reset.
 
 While ``test_mode`` is high each reset passes straight from its port. The
 bypass is one ASAP7 AOI22 cell for each synchronizer output, instantiated in
