@@ -34,3 +34,8 @@ include tools/equiv.mk
 
 # gate-level runs: the kit's cell models without their timing
 SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
+
+# $(call SIM_DEFINE,NAME) defines a macro, $(call SIM_RANDOM_START,SEED,MODULE) starts the registers of every
+# instance of a module from values drawn from the seed, the rest of the design four-state
+SIM_DEFINE = +define+$(1)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
