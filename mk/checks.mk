@@ -79,40 +79,78 @@ scan-sim-fault: $(CHECK_NETLIST) $(CHECKS)/cells.v
 	$(call expect_fail,scan bench with a chain of length zero,$(SIM_NETLIST_RUN) -f $(SCAN_FAULTS)/files.f \
 	    -f $(SCAN_FAULTS)/zero.f --top scan_tb,$(SCAN_FAULTS)/zero.log,SCAN FAIL: no length)
 
-# four-state run from power-up: every 1-bit output known once its reset has acted
-define xcheck_run
-	@mkdir -p $(CHECKS)/xcheck
-	@printf '%s\n' $(2) > $(CHECKS)/xcheck/$(1).f
-	@start=$$(date +%s); \
-	$(3) -f $(CHECKS)/xcheck/$(1).f --top xcheck_tb $(4) > $(CHECKS)/xcheck/$(1).log 2>&1; status=$$?; \
-	grep -E '^unknown output|cycles|XCHECK|^fault:' $(CHECKS)/xcheck/$(1).log; \
-	echo "xcheck $(1): $$(( $$(date +%s) - start )) s"; \
-	grep -q '^XCHECK PASS' $(CHECKS)/xcheck/$(1).log && [ $$status -eq 0 ]
+# Reset-order runs from power-up, both resets asserted at time 0 and released in each order, with the
+# ring clock's first edge at each phase (ps). On the RTL the ring node starts from unknown registers (x)
+# and from random ones drawn from each seed, and a netlist runs from unknown state.
+XCHECK := $(CHECKS)/xcheck
+XCHECK_ORDERS := core_first ring_first together
+XCHECK_PHASES := 100 2600 5300 7900
+XCHECK_SEEDS := 1 2 3
+XCHECK_TIMEOUT := 300
+XCHECK_NETLIST ?= $(CHECKS)/$(DESIGN).v
+XCHECK_RELEASE_FILES = $(subst rtl/wpe_cfg_receive.sv,release/1.0/rtl/wpe_cfg_receive.sv,\
+    $(subst rtl/wpe_top.sv,release/1.0/rtl/wpe_top.sv,$(XCHECK_RTL_FILES)))
+
+# $(call xcheck_one,name,file list,command,plusargs) prints one line and succeeds only on a run that
+# reached its closing count and passed
+define xcheck_one
+timeout $(XCHECK_TIMEOUT) $(3) -f $(2) --top xcheck_tb $(4) > $(XCHECK)/$(1).log 2>&1; status=$$?; \
+if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK)/$(1).log && grep -q ' ring cycles, .* samples' $(XCHECK)/$(1).log; \
+then echo "xcheck $(1): pass"; \
+else echo "xcheck $(1): $$(grep -m1 'XCHECK FAIL' $(XCHECK)/$(1).log || echo "exit $$status without a result")"; false; fi
 endef
 
 xcheck:
-	$(call xcheck_run,rtl,$(XCHECK_RTL_FILES),$(SIM_RUN))
+	@mkdir -p $(XCHECK)
+	@printf '%s\n' $(XCHECK_RTL_FILES) > $(XCHECK)/rtl.f
+	@begin=$$(date +%s); runs=0; failed=0; \
+	for order in $(XCHECK_ORDERS); do for phase in $(XCHECK_PHASES); do for start in x $(XCHECK_SEEDS); do \
+	    if [ $$start = x ]; then ring_start=; else ring_start="$(call SIM_RANDOM_START,$$start,wpe_ring_node)"; fi; \
+	    runs=$$((runs + 1)); \
+	    { $(call xcheck_one,rtl_$${order}_$${phase}_$${start},$(XCHECK)/rtl.f,$(SIM_RUN) $$ring_start,\
+	        $(call SIM_DEFINE,XCHECK_RTL) +order=$$order +phase_ps=$$phase); } || failed=$$((failed + 1)); \
+	done; done; done; \
+	echo "xcheck: $$failed of $$runs runs failed, $$(( $$(date +%s) - begin )) s"; [ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
-xcheck-netlist: $(CHECKS)/final.odb $(CHECKS)/cells.v
-	$(call xcheck_run,netlist,$(CHECKS)/cells.v $(MACRO_MODELS) $(CHECKS)/$(DESIGN).v tests/xcheck/xcheck_tb.sv,$(SIM_NETLIST_RUN))
+xcheck-netlist: $(CHECKS)/cells.v $(if $(filter $(CHECKS)/$(DESIGN).v,$(XCHECK_NETLIST)),$(CHECKS)/final.odb)
+	@test -s $(XCHECK_NETLIST) || { echo "XCHECK FAIL: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(XCHECK)
+	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv > $(XCHECK)/netlist.f
+	@echo "netlist $(XCHECK_NETLIST)"; begin=$$(date +%s); runs=0; failed=0; \
+	for order in $(XCHECK_ORDERS); do for phase in $(XCHECK_PHASES); do \
+	    runs=$$((runs + 1)); \
+	    { $(call xcheck_one,netlist_$${order}_$${phase}_x,$(XCHECK)/netlist.f,$(SIM_NETLIST_RUN),\
+	        +order=$$order +phase_ps=$$phase); } || failed=$$((failed + 1)); \
+	done; done; \
+	echo "xcheck-netlist: $$failed of $$runs runs failed, $$(( $$(date +%s) - begin )) s"; [ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
 # Unknown valids are driven into both domains after the release. The run has to fail on an output
 # that the unaltered run found known, because outputs unknown in both would prove nothing. Both runs
-# must reach their closing count, and a fault name that the bench does not know must fail it.
+# must reach their closing count, and an order or fault name that the bench does not know must fail it.
+# Release 1.0's top and configuration receiver, which take a bundle from the unreset ring when the core
+# is released first, must fail on the take.
+XCHECK_FAULT_ARGS := $(call SIM_DEFINE,XCHECK_RTL) +order=ring_first +phase_ps=2600
 xcheck-fault:
-	-@$(MAKE) --no-print-directory xcheck
-	-@$(MAKE) --no-print-directory xcheck_fault_run
-	@for run in rtl fault; do grep -q ' ring cycles, .* samples' $(CHECKS)/xcheck/$$run.log || \
+	@mkdir -p $(XCHECK)
+	@printf '%s\n' $(XCHECK_RTL_FILES) > $(XCHECK)/rtl.f
+	@printf '%s\n' $(XCHECK_RELEASE_FILES) > $(XCHECK)/release.f
+	@grep -q '^release/1.0/rtl/wpe_top.sv' $(XCHECK)/release.f && grep -q '^release/1.0/rtl/wpe_cfg_receive.sv' $(XCHECK)/release.f || \
+	    { echo "the release file list names neither release copy"; exit 1; }
+	-@$(call xcheck_one,x_base,$(XCHECK)/rtl.f,$(SIM_RUN),$(XCHECK_FAULT_ARGS))
+	-@$(call xcheck_one,x_input,$(XCHECK)/rtl.f,$(SIM_RUN),$(XCHECK_FAULT_ARGS) +fault=x_input)
+	@for run in x_base x_input; do grep -q ' ring cycles, .* samples' $(XCHECK)/$$run.log || \
 	    { echo "xcheck $$run run ended before its closing count"; exit 1; }; done
-	@grep -h '^unknown output' $(CHECKS)/xcheck/rtl.log | cut -d' ' -f3 | sort > $(CHECKS)/xcheck/rtl.unknown
-	@grep -h '^unknown output' $(CHECKS)/xcheck/fault.log | cut -d' ' -f3 | sort > $(CHECKS)/xcheck/fault.unknown
-	@added=$$(comm -13 $(CHECKS)/xcheck/rtl.unknown $(CHECKS)/xcheck/fault.unknown | tr '\n' ' '); \
-	if [ -n "$$added" ] && ! grep -q '^XCHECK PASS' $(CHECKS)/xcheck/fault.log; then \
+	@grep -h '^unknown output' $(XCHECK)/x_base.log | cut -d' ' -f3 | sort > $(XCHECK)/x_base.unknown
+	@grep -h '^unknown output' $(XCHECK)/x_input.log | cut -d' ' -f3 | sort > $(XCHECK)/x_input.unknown
+	@added=$$(comm -13 $(XCHECK)/x_base.unknown $(XCHECK)/x_input.unknown | tr '\n' ' '); \
+	if [ -n "$$added" ] && ! grep -q '^XCHECK PASS' $(XCHECK)/x_input.log; then \
 	    echo "xcheck found unknown $$added in the run with unknown inputs, as it must"; \
 	else echo "xcheck found no new unknown output in the run with unknown inputs"; exit 1; fi
-	$(call expect_fail,xcheck with an unknown fault name,$(SIM_RUN) -f $(CHECKS)/xcheck/rtl.f --top xcheck_tb +fault=x_inptu,\
-	    $(CHECKS)/xcheck/unknown.log,XCHECK FAIL: unknown fault)
-
-.PHONY: xcheck_fault_run
-xcheck_fault_run:
-	$(call xcheck_run,fault,$(XCHECK_RTL_FILES),$(SIM_RUN),+fault=x_input)
+	$(call expect_fail,xcheck with an unknown fault name,$(SIM_RUN) -f $(XCHECK)/rtl.f --top xcheck_tb \
+	    $(XCHECK_FAULT_ARGS) +fault=x_inptu,$(XCHECK)/unknown_fault.log,XCHECK FAIL: unknown fault)
+	$(call expect_fail,xcheck with an unknown order,$(SIM_RUN) -f $(XCHECK)/rtl.f --top xcheck_tb \
+	    $(call SIM_DEFINE,XCHECK_RTL) +order=core_frist,$(XCHECK)/unknown_order.log,XCHECK FAIL: unknown order)
+	$(call expect_fail,xcheck of release 1.0 with the core released first,timeout $(XCHECK_TIMEOUT) \
+	    $(SIM_RUN) $(call SIM_RANDOM_START,2,wpe_ring_node) -f $(XCHECK)/release.f --top xcheck_tb \
+	    $(call SIM_DEFINE,XCHECK_RTL) +order=core_first +phase_ps=2600,\
+	    $(XCHECK)/release_core_first.log,XCHECK FAIL: bundle taken .* before the ring reset took effect)

@@ -4,9 +4,14 @@ module xcheck_tb;
 
   localparam real CORE_PERIOD = 0.69;
   localparam real RING_PERIOD = 10.0;
-  localparam int RESET_CYCLES = 8;
-  localparam int SETTLE_EDGES = 4;
-  localparam int RING_CYCLES = 300;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int LATER_CORE_CYCLES = 8;
+  localparam int PORT_EDGE = 2;
+  localparam int LOGIC_EDGE = 4;
+  localparam int RING_CYCLES = 120;
+  localparam real TIME_LIMIT = 4000.0;
+  localparam int SHOWN = 4;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -57,59 +62,168 @@ module xcheck_tb;
     .scan_out       (scan_out)
   );
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // run options
+  string order;
+  string fault;
+  int phase_ps;
+
   initial begin
-    #(RING_PERIOD / 3);
-    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+    if (!$value$plusargs("order=%s", order)) order = "core_first";
+    if (!$value$plusargs("fault=%s", fault)) fault = "";
+    if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 3300;
   end
 
-  // each domain is checked from the edge at which its synchronized reset has reached the port registers
+  // clocks, the ring's first rising edge at the phase
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+
+  initial begin
+    #0;
+    #(phase_ps / 1000.0);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2);
+    end
+  end
+
+  // edge counts from power-up and from the ring release
   int core_edges = 0;
   int ring_edges = 0;
+  int ring_released_edges = 0;
+
+  always @(posedge core_clk) core_edges++;
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    if (ring_rst_n === 1'b1) ring_released_edges++;
+  end
+
+  // Both resets are asserted from time 0, so the ring registers hold their reset values from the
+  // fourth ring edge, and the ring logic runs again from the fourth edge after its release.
+  wire ring_reset_done = ring_edges >= LOGIC_EDGE;
+  wire ring_running = ring_released_edges >= LOGIC_EDGE;
+
+  // failures and samples
+  int failures = 0;
   int unknown = 0;
   int samples = 0;
+  int window_samples = 0;
+  int take_samples = 0;
   bit finished = 1'b0;
   int unknown_by_output [string];
 
-  task automatic report(string name, logic [15:0] value);
+  function automatic void fail(string message);
+    if (failures < SHOWN) begin
+      $display("XCHECK FAIL: %s at %0.2f ns (core cycle %0d, ring cycle %0d)", message, $realtime,
+               core_edges, ring_edges);
+    end
+    failures++;
+  endfunction
+
+  function automatic void known(string name, logic [15:0] value);
     samples++;
     if ($isunknown(value)) begin
-      if (unknown < 8) $display("%0.2f ns: %s is %b", $realtime, name, value);
+      if (!unknown_by_output.exists(name)) begin
+        fail($sformatf("%s unknown after its reset acted", name));
+        unknown_by_output[name] = 0;
+      end
       unknown++;
       unknown_by_output[name]++;
     end
-  endtask
+  endfunction
 
-  always @(negedge core_clk) begin
-    if (core_edges >= SETTLE_EDGES && !finished) begin
-      report("cur_tready", 16'(cur_tready));
-      report("ref_tready", 16'(ref_tready));
-      report("gyro_ready", 16'(gyro_ready));
-      report("out_tvalid", 16'(out_tvalid));
-      report("out_tlast", 16'(out_tlast));
-      report("out_tuser", 16'(out_tuser));
-      report("scan_out", scan_out);
+  function automatic void low_before_configuration(string name, logic value);
+    window_samples++;
+    if (value !== 1'b0) begin
+      fail($sformatf("%s is %b before the ring was out of reset and had sent its configuration", name, value));
     end
+  endfunction
+
+  // control outputs known once the port reset has acted, ready outputs low until the ring runs
+  always @(negedge core_clk) begin
+    if (core_edges >= PORT_EDGE && !finished) begin
+      if (!ring_running) begin
+        low_before_configuration("cur_tready", cur_tready);
+        low_before_configuration("ref_tready", ref_tready);
+        low_before_configuration("gyro_ready", gyro_ready);
+      end
+      known("cur_tready", 16'(cur_tready));
+      known("ref_tready", 16'(ref_tready));
+      known("gyro_ready", 16'(gyro_ready));
+      known("out_tvalid", 16'(out_tvalid));
+      known("out_tlast", 16'(out_tlast));
+      known("out_tuser", 16'(out_tuser));
+    end
+    if (core_edges >= LOGIC_EDGE && !finished) known("scan_out", scan_out);
   end
 
   always @(negedge ring_clk) begin
-    if (ring_edges >= SETTLE_EDGES && !finished) begin
-      report("ring_out_valid", 16'(ring_out_valid));
-    end
+    if (ring_edges >= PORT_EDGE && !finished) known("ring_out_valid", 16'(ring_out_valid));
   end
 
-  always @(posedge core_clk) core_edges++;
-  always @(posedge ring_clk) ring_edges++;
+  // On the RTL the configuration receiver is watched directly: an unknown take counts as a take,
+  // because a netlist turns the same unknown request into unknown state.
+`ifdef XCHECK_RTL
+  bit taken = 1'b0;
 
-  // both resets together at power-up, the core released first
-  initial begin
-    string fault;
-    if (!$value$plusargs("fault=%s", fault)) fault = "";
-    if (fault != "" && fault != "x_input") $fatal(1, "XCHECK FAIL: unknown fault %s", fault);
-    #(RING_PERIOD * (RESET_CYCLES + 2));
+  always @(posedge core_clk) begin
+    if (core_edges >= LOGIC_EDGE && !finished) begin
+      if (!ring_reset_done) take_samples++;
+      if (dut.u_core_cfg.rst !== 1'b1 && dut.u_core_cfg.take !== 1'b0) begin
+        if (!ring_reset_done) begin
+          fail($sformatf("bundle taken (take %b, cfg_req %b) before the ring reset took effect",
+                         dut.u_core_cfg.take, dut.cfg_req));
+        end else if (!taken && dut.u_core_cfg.cfg_bundle !== wpe_pkg::CFG_DEFAULT) begin
+          fail("first bundle taken is not the register defaults");
+        end
+        taken = 1'b1;
+      end
+    end
+  end
+`endif
+
+  // reset sequence
+  task automatic release_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n = 1'b1;
-    #(RING_PERIOD * 1.5);
+    $display("core reset released at core cycle %0d", core_edges);
+  endtask
+
+  task automatic release_ring(int cycles);
+    repeat (cycles) @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    $display("ring reset released at ring cycle %0d", ring_edges);
+  endtask
+
+  initial begin
+    #0;
+    if (fault != "" && fault != "x_input") $fatal(1, "XCHECK FAIL: unknown fault %s", fault);
+    if (phase_ps <= 0 || phase_ps >= 10000) $fatal(1, "XCHECK FAIL: phase %0d ps outside the ring period", phase_ps);
+    $display("order %s, ring phase %0.2f ns", order, phase_ps / 1000.0);
+
+    case (order)
+      "core_first": begin
+        fork
+          release_core(CORE_RESET_CYCLES);
+          release_ring(RING_RESET_CYCLES);
+        join
+      end
+      "ring_first": begin
+        release_ring(RING_RESET_CYCLES);
+        release_core(LATER_CORE_CYCLES);
+      end
+      "together": begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        @(negedge ring_clk);
+        core_rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        $display("both resets released at core cycle %0d, ring cycle %0d", core_edges, ring_edges);
+      end
+      default: $fatal(1, "XCHECK FAIL: unknown order %s", order);
+    endcase
 
     // the altered run drives unknown valids into both domains, which must show at the outputs
     if (fault == "x_input") begin
@@ -122,15 +236,26 @@ module xcheck_tb;
     finished = 1'b1;
     $display("%0d core and %0d ring cycles, %0d samples of the control outputs, %0d unknown",
              core_edges, ring_edges, samples, unknown);
+    $display("%0d samples of the ready outputs before the ring ran", window_samples);
+`ifdef XCHECK_RTL
+    $display("%0d core edges with the take watched before the ring reset took effect", take_samples);
+    if (take_samples == 0) fail("the take was never watched before the ring reset took effect");
+`endif
     foreach (unknown_by_output[name]) begin
       $display("unknown output: %s in %0d samples", name, unknown_by_output[name]);
     end
-    if (unknown != 0 || samples == 0) begin
-      $error("XCHECK FAIL");
+    if (samples == 0 || window_samples == 0) fail("a check window had no samples");
+    if (failures != 0) begin
+      $error("XCHECK FAIL: %0d failures", failures);
     end else begin
       $display("XCHECK PASS");
     end
     $finish;
+  end
+
+  initial begin
+    #(TIME_LIMIT);
+    $fatal(1, "XCHECK FAIL: time-out at %0.0f ns", TIME_LIMIT);
   end
 
 endmodule
