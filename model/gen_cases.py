@@ -209,6 +209,14 @@ def case_reset_both():
     return Case("reset_both", frames)
 
 
+def case_power_up():
+    rng = np.random.RandomState(113)
+    config = small_config()
+    frames = [normal_frame(rng, config, "sent without a commit, then committed and run")]
+    frames[0].full_registers = True
+    return Case("power_up", frames)
+
+
 def case_crossing_resets():
     rng = np.random.RandomState(105)
     first = small_config()
@@ -408,7 +416,7 @@ def case_stream_align():
     return case
 
 
-CASES = (case_workload, case_reset_core, case_reset_ring, case_reset_both, case_crossing_resets,
+CASES = (case_workload, case_reset_core, case_reset_ring, case_reset_both, case_power_up, case_crossing_resets,
          case_backpressure, case_selection, case_global_warp, case_bad_bands, case_edges,
          case_settings, case_stream_align)
 

@@ -10,6 +10,7 @@ module wpe_tb;
   localparam real RING_PERIOD = 10.0;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 8;
+  localparam int DEFAULTS_WAIT = 12000;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -837,9 +838,10 @@ module wpe_tb;
   // clock gate checks
   // The queues are read at the falling edge, once every process of the rising edge has run.
   bit gates_busy = 1'b1;
+  bit frame_open = 1'b0;
 
   always @(negedge core_clk) begin
-    gates_busy = expected_address.size() != 0 || !streams_idle();
+    gates_busy = expected_address.size() != 0 || !streams_idle() || frame_open;
   end
 
   wpe_tb_gates gates (
@@ -1327,6 +1329,107 @@ module wpe_tb;
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
     ready_mode = READY_HIGH;
+  endtask
+
+  // The stream ready outputs stay low from the third core edge of a reset of both domains up to the
+  // fourth ring edge after the ring release, because no configuration can arrive before the ring runs.
+  task automatic ready_low_until_ring_runs(input string what);
+    int samples = 0;
+    repeat (3) @(posedge core_clk);
+    while (ring_rst_n !== 1'b1 || ring_release_edges < 4) begin
+      if (cur_tready !== 1'b0 || ref_tready !== 1'b0 || gyro_ready !== 1'b0) begin
+        fail($sformatf("%s: cur_tready %b, ref_tready %b, gyro_ready %b before the ring was out of reset",
+                       what, cur_tready, ref_tready, gyro_ready));
+      end
+      samples++;
+      @(posedge core_clk);
+    end
+    note($sformatf("%s: ready outputs low in %0d cycles up to the ring's fourth edge after its release", what, samples));
+  endtask
+
+  // both resets low from time 0, the core released at its minimum, the ring later at its own
+  task automatic power_up_core_first();
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #(core_phase());
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #(RING_PERIOD * (0.1 + 0.8 * $urandom_range(1000, 0) / 1000.0));
+        ring_rst_n = 1'b1;
+      end
+      ready_low_until_ring_runs("power-up, core released first");
+    join
+  endtask
+
+  // The resets fall 1 ns after a ring edge. The ring, whose logic is reset at its fourth edge, then
+  // sees the core's renewed request at its third and offers the committed copy for one ring cycle,
+  // which the core must not take.
+  task automatic both_reset_core_first(input string what);
+    @(posedge ring_clk);
+    #(RING_HOLD);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(core_period * CORE_RESET_CYCLES);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(RING_PERIOD * RING_RESET_CYCLES);
+        ring_rst_n = 1'b1;
+      end
+      ready_low_until_ring_runs(what);
+    join
+    core_was_reset();
+  endtask
+
+  // With the default geometry of 1024 by 768 pixels, the beats of frame f fill part of one frame,
+  // so nothing may come out and no frame may finish. The frame stays open up to the next reset,
+  // and the clock gates are held to be busy until then.
+  task automatic expect_defaults_in_force(input int f, input string what);
+    logic [31:0] data;
+    wait_tready(2000);
+    check_defaults();
+    frame_open = 1'b1;
+    send_frame(f);
+    repeat (DEFAULTS_WAIT) @(posedge core_clk);
+    ring_read(REG_ST_FRAME, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("%s: ST_FRAME reads %h after frame %0d was sent without a commit, expected 0", what, data, f));
+    end
+    note($sformatf("%s: frame %0d sent without a commit left no output and no status", what, f));
+  endtask
+
+  task automatic both_reset_together();
+    fork
+      both_reset(RING_PERIOD * RING_RESET_CYCLES, RING_PERIOD * RING_RESET_CYCLES);
+      begin
+        wait (ring_rst_n === 1'b0);
+        flush_sources();
+      end
+    join
+    frame_open = 1'b0;
+    core_was_reset();
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic test_power_up();
+    power_up_core_first();
+    expect_defaults_in_force(0, "power-up");
+    both_reset_together();
+    configure_full(0);
+    send_frame(0);
+    expect_frame(0);
+    finish_frame(0, "frame 0 after power-up");
+
+    // the core leaves its reset while the ring still offers the committed settings of frame 0
+    note("both resets in operation, core released first");
+    both_reset_core_first("both resets in operation, core released first");
+    expect_defaults_in_force(0, "both resets in operation");
+    both_reset_together();
   endtask
 
   task automatic test_reset_both();
@@ -1855,6 +1958,7 @@ module wpe_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "power_up": test_power_up();
       "crossing_resets": test_crossing_resets();
       "backpressure": test_backpressure();
       "settings": test_settings();
