@@ -840,8 +840,10 @@ module wpe_tb;
   bit gates_busy = 1'b1;
   bit frame_open = 1'b0;
 
+  // noise breaks the stream rules, so the ports cannot show the block idle while it runs
   always @(negedge core_clk) begin
-    gates_busy = expected_address.size() != 0 || !streams_idle() || frame_open;
+    gates_busy = expected_address.size() != 0 || !streams_idle() || frame_open
+                 || cur_source.noise || ref_source.noise || gyro_source.noise;
   end
 
   wpe_tb_gates gates (
@@ -1957,7 +1959,14 @@ module wpe_tb;
       "workload": test_workload();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
+      "reset_both": begin
+        test_power_up();
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        #(RING_PERIOD * (RING_RESET_CYCLES + 2));
+        flush_sources();
+        test_reset_both();
+      end
       "power_up": test_power_up();
       "crossing_resets": test_crossing_resets();
       "backpressure": test_backpressure();
