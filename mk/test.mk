@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/wpe.toml
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: test cases cases-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
+.PHONY: test cases cases-check icg-models icg-models-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
 
 # generated test cases, and a check that the committed ones are current
 cases:
@@ -14,6 +14,17 @@ cases-check:
 	$(PYTHON) model/wpe_model.py check
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
 	diff -r -q tests/cases $(BUILD)/cases
+
+# the bench's clock gate models, one for each ICG cell of the kit's Liberty, and a check that the
+# committed file is current
+ICG_MODELS = $(PYTHON) scripts/icg_models.py --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --flavours L SL R
+icg-models:
+	$(ICG_MODELS) --out tb/models/icg_asap7.sv
+
+icg-models-check:
+	@mkdir -p $(BUILD)/check
+	$(ICG_MODELS) --out $(BUILD)/check/icg_asap7.sv
+	diff -q tb/models/icg_asap7.sv $(BUILD)/check/icg_asap7.sv
 
 # every bench run in the four-state simulator, each passing only on its pass line and a clean exit
 SIM_DIR ?= $(BUILD)/sim
@@ -81,9 +92,9 @@ run-steps-fault:
 
 # the continuous-integration set, each step run and counted even after a failure
 test:
-	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route route-report-fault clock-report-fault \
-	    gds check-floorplan check-floorplan-fault slack-check slack-check-fault early equiv checks-copy check-handoff \
-	    check-handoff-fault scan-sim scan-sim-fault sim-fault run-steps-fault
+	@$(PYTHON) scripts/run_steps.py cases-check icg-models-check function xcheck xcheck-fault route route-report-fault \
+	    clock-report-fault gds check-floorplan check-floorplan-fault slack-check slack-check-fault early equiv checks-copy \
+	    check-handoff check-handoff-fault scan-sim scan-sim-fault bench-netlist bench-netlist-fault sim-fault run-steps-fault
 
 # a whole sign-off run on the routed block, then the project's own scripts, each run even after a failure
 OWN_SCRIPTS := checks-copy check-handoff scan-sim xcheck check-views check-views-fault

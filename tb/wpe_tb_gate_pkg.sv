@@ -4,11 +4,13 @@ package wpe_tb_gate_pkg;
 
   // each clock gate model enrols once and counts the edges it lets through
   int gate_count = 0;
+  int gates_lost = 0;
   string gate_name [MOST_GATES];
   int unsigned gate_edges [MOST_GATES];
 
   function automatic int enrol(input string name);
     if (gate_count == MOST_GATES) begin
+      gates_lost++;
       return -1;
     end
     gate_name[gate_count] = name;

@@ -35,6 +35,9 @@ module wpe_tb_gates import wpe_tb_gate_pkg::*; (
   bit done_valid;
   bit failed;
 
+  int expected = -1;
+  bit count_checked;
+
   int idle_spans;
   int unsigned idle_cycles;
   int result_gaps;
@@ -58,6 +61,15 @@ module wpe_tb_gates import wpe_tb_gate_pkg::*; (
       counted[known] = gate_edges[known];
     end
   endtask
+
+  // A gate-level run gives the number of gates in its netlist, and a gate that the model does not
+  // stand for would otherwise go unwatched without a word.
+  initial begin
+    if ($value$plusargs("gates_expected=%d", expected) && expected <= 0) begin
+      $display("BENCH FAIL: +gates_expected=%0d, a netlist must hold gates", expected);
+      $finish;
+    end
+  end
 
   // edges passed at the clock edge half a cycle ago
   always @(negedge clk) begin
@@ -99,6 +111,18 @@ module wpe_tb_gates import wpe_tb_gate_pkg::*; (
     since_done = edges - 1 - done_edge;
 
     if (armed) begin
+      if (!count_checked) begin
+        count_checked = 1'b1;
+        sort_gates();
+        if (gates_lost > 0) begin
+          fail($sformatf("%0d gates beyond the %0d that the checks hold", gates_lost, MOST_GATES));
+        end
+        if (known == 0) begin
+          fail("no clock gate model enrolled");
+        end else if (expected > 0 && known != expected) begin
+          fail($sformatf("%0d gates watched, %0d in the netlist", known, expected));
+        end
+      end
       for (int gate = 0; gate < known; gate++) begin
         if (passed[gate] && idle > 0) begin
           if (idle - 1 > STOP[group[gate]]) begin
@@ -133,8 +157,8 @@ module wpe_tb_gates import wpe_tb_gate_pkg::*; (
 
   function automatic string summary();
     string text;
-    text = $sformatf("clock gates: %0d watched, %0d idle spans over %0d cycles, %0d result gaps; latest edge once idle:",
-                     known, idle_spans, idle_cycles, result_gaps);
+    text = $sformatf("clock gates: %0d watched%s, %0d idle spans over %0d cycles, %0d result gaps; latest edge once idle:",
+                     known, expected > 0 ? $sformatf(" of %0d", expected) : "", idle_spans, idle_cycles, result_gaps);
     for (int index = 0; index < 3; index++) begin
       text = {text, $sformatf(" %s %0d", GROUP_NAME[index], latest[index])};
     end
