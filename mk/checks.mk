@@ -7,7 +7,8 @@ MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
 CHECK_LAYOUT := final.odb final.def final.gds
 XCHECK_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/wpe_tb_gate_pkg.sv tb/models/icg_asap7.sv tb/models/aoi22_asap7.sv tests/xcheck/xcheck_tb.sv
 
-.PHONY: checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck xcheck-netlist xcheck-fault
+.PHONY: checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck xcheck-netlist xcheck-fault \
+    bench-netlist bench-netlist-fault
 
 # The checks work on their own copy of the routed layout and the synthesized netlist, and never
 # rebuild a stage, so that they can run beside the flow. checks-copy takes a fresh copy.
@@ -116,3 +117,51 @@ xcheck-fault:
 .PHONY: xcheck_fault_run
 xcheck_fault_run:
 	$(call xcheck_run,fault,$(XCHECK_RTL_FILES),$(SIM_RUN),+fault=x_input)
+
+# The bench's selection run on the routed netlist, the shortest run that takes a frame through every
+# unit and then leaves the block idle. The kit's ICG cells are left out of the cell models for the
+# bench's own, and the run must watch every gate that the netlist holds.
+BENCH_NETLIST := $(CHECKS)/bench
+BENCH_NETLIST_TEST := selection
+BENCH_NETLIST_TB := rtl/wpe_pkg.sv tb/wpe_tb_gate_pkg.sv tb/wpe_tb_source.sv tb/wpe_tb_gates.sv tb/wpe_tb.sv
+BENCH_NETLIST_CHECK = $(PYTHON) scripts/bench_netlist.py --sim '$(SIM_NETLIST_RUN)' --test $(BENCH_NETLIST_TEST)
+
+$(CHECKS)/cells_bench.v: scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELL_MODELS) --flavours L SL --without 'ICG\w+' --out $@
+
+bench-netlist: $(CHECK_NETLIST) $(CHECKS)/cells_bench.v
+	@mkdir -p $(BENCH_NETLIST)
+	@printf '%s\n' $(CHECKS)/cells_bench.v $(MACRO_MODELS) tb/models/icg_asap7.sv $(CHECK_NETLIST) $(BENCH_NETLIST_TB) \
+	    > $(BENCH_NETLIST)/files.f
+	@start=$$(date +%s); \
+	$(BENCH_NETLIST_CHECK) --netlist $(CHECK_NETLIST) --files $(BENCH_NETLIST)/files.f --log $(BENCH_NETLIST)/$(BENCH_NETLIST_TEST).log; \
+	status=$$?; echo "bench-netlist: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The same run with a resized gate of the statistics unit held open, with the model that knew only
+# ICGx1_ASAP7_75t_L, with the kit's own models of every gate, and on a netlist without gates.
+BENCH_FAULTS := $(CHECKS)/bench_fault
+BENCH_OPEN_GATE := u_stats/u_clock_gate
+bench-netlist-fault: $(CHECK_NETLIST) $(CHECKS)/cells_bench.v $(CHECKS)/cells.v
+	@rm -rf $(BENCH_FAULTS) && mkdir -p $(BENCH_FAULTS)
+	@grep -E '^\s*ICG\w+ .*$(BENCH_OPEN_GATE)' $(CHECK_NETLIST) | grep -vq ICGx1_ASAP7_75t_L || \
+	    { echo "$(BENCH_OPEN_GATE) is no resized gate in $(CHECK_NETLIST)"; exit 1; }
+	@printf '%s\n' $(CHECKS)/cells_bench.v $(MACRO_MODELS) tb/models/icg_asap7.sv $(CHECK_NETLIST) $(BENCH_NETLIST_TB) \
+	    > $(BENCH_FAULTS)/open.f
+	$(call expect_fail,netlist bench with $(BENCH_OPEN_GATE) held open,$(BENCH_NETLIST_CHECK) --netlist $(CHECK_NETLIST) \
+	    --files $(BENCH_FAULTS)/open.f --log $(BENCH_FAULTS)/open_sim.log +gate_open=$(BENCH_OPEN_GATE),\
+	    $(BENCH_FAULTS)/open.log,BENCH FAIL: \S*$(BENCH_OPEN_GATE)\S* passed a clock edge [0-9]+ cycles after the block became idle)
+	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELL_MODELS) --flavours L SL --without 'ICGx1_ASAP7_75t_R' \
+	    --out $(BENCH_FAULTS)/cells_x1.v
+	awk '/^module ICGx1_ASAP7_75t_L /, /^endmodule/' tb/models/icg_asap7.sv > $(BENCH_FAULTS)/icg_x1.sv
+	@printf '%s\n' $(BENCH_FAULTS)/cells_x1.v $(MACRO_MODELS) $(BENCH_FAULTS)/icg_x1.sv $(CHECK_NETLIST) $(BENCH_NETLIST_TB) \
+	    > $(BENCH_FAULTS)/x1.f
+	$(call expect_fail,netlist bench with a model of ICGx1_ASAP7_75t_L alone,$(BENCH_NETLIST_CHECK) --netlist $(CHECK_NETLIST) \
+	    --files $(BENCH_FAULTS)/x1.f --log $(BENCH_FAULTS)/x1_sim.log,$(BENCH_FAULTS)/x1.log,BENCH FAIL: [0-9]+ gates watched. [0-9]+ in the netlist)
+	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) $(BENCH_NETLIST_TB) > $(BENCH_FAULTS)/kit.f
+	$(call expect_fail,netlist bench with the kit's own clock gate models,$(BENCH_NETLIST_CHECK) --netlist $(CHECK_NETLIST) \
+	    --files $(BENCH_FAULTS)/kit.f --log $(BENCH_FAULTS)/kit_sim.log,$(BENCH_FAULTS)/kit.log,BENCH FAIL: no clock gate model enrolled)
+	@{ awk '/^ *ICG/ { exit } { print }' $(CHECK_NETLIST); echo endmodule; } > $(BENCH_FAULTS)/gateless.v
+	@printf '%s\n' $(CHECKS)/cells_bench.v $(MACRO_MODELS) tb/models/icg_asap7.sv $(BENCH_FAULTS)/gateless.v $(BENCH_NETLIST_TB) \
+	    > $(BENCH_FAULTS)/gateless.f
+	$(call expect_fail,netlist bench on a netlist without gates,$(BENCH_NETLIST_CHECK) --netlist $(BENCH_FAULTS)/gateless.v \
+	    --files $(BENCH_FAULTS)/gateless.f --log $(BENCH_FAULTS)/gateless_sim.log,$(BENCH_FAULTS)/gateless.log,^FAIL no clock gate cell)
