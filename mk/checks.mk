@@ -159,7 +159,7 @@ bench-netlist-fault: $(CHECK_NETLIST) $(CHECKS)/cells_bench.v $(CHECKS)/cells.v
 	    --files $(BENCH_FAULTS)/x1.f --log $(BENCH_FAULTS)/x1_sim.log,$(BENCH_FAULTS)/x1.log,BENCH FAIL: [0-9]+ gates watched. [0-9]+ in the netlist)
 	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST) $(BENCH_NETLIST_TB) > $(BENCH_FAULTS)/kit.f
 	$(call expect_fail,netlist bench with the kit's own clock gate models,$(BENCH_NETLIST_CHECK) --netlist $(CHECK_NETLIST) \
-	    --files $(BENCH_FAULTS)/kit.f --log $(BENCH_FAULTS)/kit_sim.log,$(BENCH_FAULTS)/kit.log,BENCH FAIL: no clock gate model enrolled)
+	    --files $(BENCH_FAULTS)/kit.f --log $(BENCH_FAULTS)/kit_sim.log,$(BENCH_FAULTS)/kit.log,BENCH FAIL: 0 gates watched. [0-9]+ in the netlist)
 	@{ awk '/^ *ICG/ { exit } { print }' $(CHECK_NETLIST); echo endmodule; } > $(BENCH_FAULTS)/gateless.v
 	@printf '%s\n' $(CHECKS)/cells_bench.v $(MACRO_MODELS) tb/models/icg_asap7.sv $(BENCH_FAULTS)/gateless.v $(BENCH_NETLIST_TB) \
 	    > $(BENCH_FAULTS)/gateless.f

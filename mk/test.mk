@@ -26,7 +26,8 @@ icg-models-check:
 	$(ICG_MODELS) --out $(BUILD)/check/icg_asap7.sv
 	diff -q tb/models/icg_asap7.sv $(BUILD)/check/icg_asap7.sv
 
-# every bench run in the four-state simulator, each passing only on its pass line and a clean exit
+# every bench run in the four-state simulator, each passing only on its pass line, a clean exit and a
+# clock gate summary that watched some gate
 SIM_DIR ?= $(BUILD)/sim
 SIM_ARGS ?=
 sim:
@@ -36,18 +37,21 @@ sim:
 	@fail=0; for run in $(BENCH_RUNS); do \
 	    $(SIM_RUN) -f $(SIM_DIR)/files.f --top wpe_tb +test=$$run +period_ns=0.69 $(SIM_ARGS) > $(SIM_DIR)/$$run.log 2>&1; \
 	    status=$$?; \
-	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$run.log; then \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$run.log \
+	        && grep -q '^clock gates: [1-9]' $(SIM_DIR)/$$run.log; then \
 	        echo "pass  test=$$run"; else echo "FAIL  test=$$run"; grep -m 1 'BENCH FAIL' $(SIM_DIR)/$$run.log; fail=1; fi; \
 	done; exit $$fail
 
 # the same target with no run listed, with a stand-in simulator that prints the pass line and exits 1,
-# and the workload run on copies of its case with one output beat a cycle late and with the last beat cut
+# with one that passes but watched no gate, and the workload run on copies of its case with one output beat a cycle late and with the last beat cut
 SIM_FAULTS := $(BUILD)/check/sim_cycles
 sim-fault:
 	@mkdir -p $(BUILD)/check
 	$(call expect_fail,bench without runs,$(MAKE) --no-print-directory sim BENCH_RUNS=,$(BUILD)/check/sim_none.log,no bench run)
 	$(call expect_fail,bench whose simulator exits 1,$(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/check/sim \
 	    SIM_RUN='sh -c "echo BENCH PASS; exit 1"',$(BUILD)/check/sim_exit.log,^FAIL  test=)
+	$(call expect_fail,bench that watched no clock gate,$(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/check/sim BENCH_RUNS=selection \
+	    SIM_RUN='sh -c "echo clock gates: 0 watched; echo BENCH PASS"',$(BUILD)/check/sim_gateless.log,^FAIL  test=selection)
 	@rm -rf $(SIM_FAULTS)
 	@for copy in late cut; do mkdir -p $(SIM_FAULTS)/$$copy && cp -r tests/cases/workload $(SIM_FAULTS)/$$copy/; done
 	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split(); lines[3] = f"{int(lines[3], 16) + 1:08x}"; \

@@ -63,7 +63,8 @@ module wpe_tb_gates import wpe_tb_gate_pkg::*; (
   endtask
 
   // A gate-level run gives the number of gates in its netlist, and a gate that the model does not
-  // stand for would otherwise go unwatched without a word.
+  // stand for would otherwise go unwatched without a word. Runs without it may watch none, because
+  // the sign-off's gate-level runs flatten every cell, clock gates included, into plain logic.
   initial begin
     if ($value$plusargs("gates_expected=%d", expected) && expected <= 0) begin
       $display("BENCH FAIL: +gates_expected=%0d, a netlist must hold gates", expected);
@@ -117,9 +118,7 @@ module wpe_tb_gates import wpe_tb_gate_pkg::*; (
         if (gates_lost > 0) begin
           fail($sformatf("%0d gates beyond the %0d that the checks hold", gates_lost, MOST_GATES));
         end
-        if (known == 0) begin
-          fail("no clock gate model enrolled");
-        end else if (expected > 0 && known != expected) begin
+        if (expected > 0 && known != expected) begin
           fail($sformatf("%0d gates watched, %0d in the netlist", known, expected));
         end
       end
