@@ -933,9 +933,16 @@ Each run prints the number of gates watched, the idle cycles and result gaps
 checked, and the latest edge seen in each row of the table. The plusarg
 ``+gate_open=TEXT`` holds open every gate whose instance path contains
 ``TEXT`` once it has passed ``+gate_open_at=N`` edges (0 by default), and the
-checks must then fail the run. Only gates built from ``ICGx1_ASAP7_75t_L``
-are watched, so in a routed netlist, where most gates are resized, only a
-few are checked.
+checks must then fail the run.
+
+The layout resizes most gates and changes their threshold flavour, so the
+testbench models every ICG cell of the kit, in each size and in the L, SL
+and R flavours, and a gate is watched whatever cell it was built from. A
+gate-level run in the simulator is given the number of ICG instances in its
+netlist (``+gates_expected=N``) and fails unless it watches that many gates.
+An RTL run in the simulator fails when it watches no gate. The sign-off's
+gate-level runs flatten every cell into logic, clock gates included, so they
+watch no gate and leave the checks to the simulator's runs.
 
 
 Fixed latencies and throughput

@@ -91,18 +91,22 @@ macro input.
 make test
 ```
 
-It regenerates the test cases from the reference model and compares them
-with the committed ones; runs the sign-off command's lock, design, bench,
+It regenerates the test cases from the reference model and the testbench's
+clock gate models from the kit's Liberty, and compares them with the
+committed ones; runs the sign-off command's lock, design, bench,
 coverage and mutants checks; the four-state reset check; takes the flow at
 full size through detailed routing; checks the floorplan, pin and scan
 targets, slack and router violations against signoff/pending; runs the
 early sign-off on the placed DEF; proves the routed netlist equal to the
-RTL; and runs the hand-off and scan-shift checks. Each failing step that
+RTL; and runs the hand-off and scan-shift checks and the testbench's
+`selection` run on the routed netlist, with every clock gate of the netlist
+watched. Each failing step that
 signoff/pending lists by name is reported and does not fail the run.
 
 The fault tests in the same run (`route-report-fault`, `clock-report-fault`,
 `check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`,
-`scan-sim-fault`, `xcheck-fault`, `sim-fault` and `run-steps-fault`) run each
+`scan-sim-fault`, `bench-netlist-fault`, `xcheck-fault`, `sim-fault` and
+`run-steps-fault`) run each
 project check on an altered copy of its input, such as a deleted, emptied or
 truncated report, a netlist or DEF cut short, two swapped pins, a zero chain
 length, or a workload case whose list of output beat cycles has one beat a
@@ -175,8 +179,10 @@ Open:
 - the worst hold slack is 5.7 ps at FF, on a scan path, and about half of
   the 9,386 hold buffers end at scan inputs, because the chains are stitched
   by location before the tree; the ECO stage is scripted but off;
-- the clock gate checks watch only ICGx1 cells, so in gate-level runs of the
-  routed netlist, where 47 of 49 gates were resized, they watch 2 gates;
+- the sign-off's gate-level runs flatten every cell into logic, so the clock
+  gate checks watch no gate there; at gate level the gates are checked by the
+  simulator's run on the routed netlist (`make bench-netlist`,
+  runs/09_gate_checks.rst);
 - power, IR drop and slack at macro pins are estimates, because the macros
   have only a typical timing view and the specification's power figures;
 - known weaknesses: at power-up a core reset released before the ring reset
@@ -202,7 +208,7 @@ review or a failing test.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module a file |
-| tb/ | top-level testbench; models of the macros, the clock gate and the reset bypass cell |
+| tb/ | top-level testbench; models of the macros, the clock gate cells (generated) and the reset bypass cell |
 | model/ | reference model and case generator |
 | tests/ | generated cases, scan and four-state check benches |
 | constraints/ | SDC for the `func` and `shift` modes |
