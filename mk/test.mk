@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/wpe.toml
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: test cases cases-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
+.PHONY: test cases cases-check icg-models icg-models-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
 
 # generated test cases, and a check that the committed ones are current
 cases:
@@ -15,7 +15,19 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
 	diff -r -q tests/cases $(BUILD)/cases
 
-# every bench run in the four-state simulator, each passing only on its pass line and a clean exit
+# the bench's clock gate models, one for each ICG cell of the kit's Liberty, and a check that the
+# committed file is current
+ICG_MODELS = $(PYTHON) scripts/icg_models.py --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --flavours L SL R
+icg-models:
+	$(ICG_MODELS) --out tb/models/icg_asap7.sv
+
+icg-models-check:
+	@mkdir -p $(BUILD)/check
+	$(ICG_MODELS) --out $(BUILD)/check/icg_asap7.sv
+	diff -q tb/models/icg_asap7.sv $(BUILD)/check/icg_asap7.sv
+
+# every bench run in the four-state simulator, each passing only on its pass line, a clean exit and a
+# clock gate summary that watched some gate
 SIM_DIR ?= $(BUILD)/sim
 SIM_ARGS ?=
 sim:
@@ -25,18 +37,21 @@ sim:
 	@fail=0; for run in $(BENCH_RUNS); do \
 	    $(SIM_RUN) -f $(SIM_DIR)/files.f --top wpe_tb +test=$$run +period_ns=0.69 $(SIM_ARGS) > $(SIM_DIR)/$$run.log 2>&1; \
 	    status=$$?; \
-	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$run.log; then \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$run.log \
+	        && grep -q '^clock gates: [1-9]' $(SIM_DIR)/$$run.log; then \
 	        echo "pass  test=$$run"; else echo "FAIL  test=$$run"; grep -m 1 'BENCH FAIL' $(SIM_DIR)/$$run.log; fail=1; fi; \
 	done; exit $$fail
 
 # the same target with no run listed, with a stand-in simulator that prints the pass line and exits 1,
-# and the workload run on copies of its case with one output beat a cycle late and with the last beat cut
+# with one that passes but watched no gate, and the workload run on copies of its case with one output beat a cycle late and with the last beat cut
 SIM_FAULTS := $(BUILD)/check/sim_cycles
 sim-fault:
 	@mkdir -p $(BUILD)/check
 	$(call expect_fail,bench without runs,$(MAKE) --no-print-directory sim BENCH_RUNS=,$(BUILD)/check/sim_none.log,no bench run)
 	$(call expect_fail,bench whose simulator exits 1,$(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/check/sim \
 	    SIM_RUN='sh -c "echo BENCH PASS; exit 1"',$(BUILD)/check/sim_exit.log,^FAIL  test=)
+	$(call expect_fail,bench that watched no clock gate,$(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/check/sim BENCH_RUNS=selection \
+	    SIM_RUN='sh -c "echo clock gates: 0 watched; echo BENCH PASS"',$(BUILD)/check/sim_gateless.log,^FAIL  test=selection)
 	@rm -rf $(SIM_FAULTS)
 	@for copy in late cut; do mkdir -p $(SIM_FAULTS)/$$copy && cp -r tests/cases/workload $(SIM_FAULTS)/$$copy/; done
 	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split(); lines[3] = f"{int(lines[3], 16) + 1:08x}"; \
@@ -81,12 +96,13 @@ run-steps-fault:
 
 # the continuous-integration set, each step run and counted even after a failure
 test:
-	@$(PYTHON) scripts/run_steps.py cases-check function xcheck xcheck-fault route route-report-fault clock-report-fault \
-	    gds reset-order synth-current check-floorplan check-floorplan-fault slack-check slack-check-fault early equiv checks-copy check-handoff \
-	    check-handoff-fault scan-sim scan-sim-fault sim-fault run-steps-fault
+	@$(PYTHON) scripts/run_steps.py cases-check icg-models-check function xcheck xcheck-fault route route-report-fault \
+	    clock-report-fault gds reset-order synth-current check-floorplan check-floorplan-fault slack-check slack-check-fault \
+	    early equiv checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck-netlist bench-netlist \
+	    bench-netlist-fault sim-fault run-steps-fault
 
 # a whole sign-off run on the routed block, then the project's own scripts, each run even after a failure
-OWN_SCRIPTS := checks-copy check-handoff scan-sim xcheck check-views check-views-fault
+OWN_SCRIPTS := checks-copy check-handoff scan-sim xcheck xcheck-netlist bench-netlist check-views check-views-fault
 .PHONY: signoff signoff-run release signoff-release
 signoff: route gds reset-order synth-current views
 	@$(PYTHON) scripts/run_steps.py signoff-run $(OWN_SCRIPTS)
