@@ -155,7 +155,10 @@ module xcheck_tb;
       known("out_tlast", 16'(out_tlast));
       known("out_tuser", 16'(out_tuser));
     end
+`ifdef XCHECK_RTL
+    // a routed netlist's scan outputs are the chains' last flops, which hold data without a reset
     if (core_edges >= LOGIC_EDGE && !finished) known("scan_out", scan_out);
+`endif
   end
 
   always @(negedge ring_clk) begin
