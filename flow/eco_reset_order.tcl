@@ -7,9 +7,11 @@ set before [dict create setup [worst_slack -max] hold [worst_slack -min]]
 
 # The configuration receiver takes a bundle on req_sync & ~cfg_ack (the AND _186_, fed by the inverted
 # second stage of the request synchronizer). Release 1.1 adds & ~ring_rst_at_core, the ring reset as the
-# core sees it (the AOI bypass cell of u_ring_reset_core_sync), by gating the request leg. The nets are
-# found by name and checked against the drivers and loads that release 1.0's netlist has, so a start
-# database other than release 1.0's stops the stage.
+# core sees it (the AOI bypass cell of u_ring_reset_core_sync), by gating the request leg. Synthesis made
+# cfg_ack's next state ~rst & req_sync, which was the same while every request was taken; it becomes
+# ~rst & req_sync & (cfg_ack | ~ring_rst_at_core), so the NOR _282_ gets ~req_sync | (~cfg_ack &
+# ring_rst_at_core) from a new AO21. The nets are found by name and checked against the drivers and loads
+# that release 1.0's netlist has, so a start database other than release 1.0's stops the stage.
 proc expect_net {name driver loads} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} { error "eco: no net $name in the start database" }
@@ -26,10 +28,19 @@ proc expect_net {name driver loads} {
 }
 set request [expect_net u_core_cfg/_002_ u_core_cfg/_185_/Y {u_core_cfg/_186_/A}]
 set ring_reset [expect_net _1855_ u_ring_reset_core_sync/u_bypass_logic/Y {_2509_/B}]
+set request_low [expect_net u_core_cfg/_001_ {u_core_cfg/u_req_sync/stage2$_DFF_P_/QN} \
+    {u_core_cfg/_282_/A u_core_cfg/_185_/A hold27569/A}]
+set ack_low [expect_net _1369_ {u_core_cfg/cfg_ack$_SDFFE_PP0P_/QN} \
+    {u_core_cfg/_186_/B u_ring/u_cfg_send/u_ack_sync/_05_/A {u_core_status/st_bundle[31]$_DFFE_PP_/SI}}]
 set take_gate [$block findInst {u_core_cfg\/_186_}]
 if {$take_gate eq "NULL"} { set take_gate [$block findInst u_core_cfg/_186_] }
 if {$take_gate eq "NULL"} { error "eco: no instance u_core_cfg/_186_" }
 if {[[$take_gate getMaster] getName] ne "AND2x2_ASAP7_75t_L"} { error "eco: u_core_cfg/_186_ is not the take gate" }
+set ack_gate NULL
+foreach iterm [$request_low getITerms] {
+    if {[plain_name [$iterm getInst]] eq "u_core_cfg/_282_"} { set ack_gate [$iterm getInst] }
+}
+if {$ack_gate eq "NULL" || [[$ack_gate getMaster] getName] ne "NOR2x1_ASAP7_75t_L"} { error "eco: u_core_cfg/_282_ is not the acknowledge gate" }
 
 # cells and connections before the edit
 proc net_pins {net} {
@@ -55,6 +66,8 @@ set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] eco_r
 set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] eco_request_gate]
 set ring_run [odb::dbNet_create $block eco_ring_run]
 set request_run [odb::dbNet_create $block eco_request_run]
+set hold [odb::dbInst_create $block [$db findMaster AO21x1_ASAP7_75t_L] eco_ack_hold_gate]
+set ack_block [odb::dbNet_create $block eco_ack_block]
 [$inverter findITerm A] connect $ring_reset
 [$inverter findITerm Y] connect $ring_run
 [$gate findITerm A] connect $request
@@ -62,16 +75,22 @@ set request_run [odb::dbNet_create $block eco_request_run]
 [$take_gate findITerm A] disconnect
 [$take_gate findITerm A] connect $request_run
 [$gate findITerm Y] connect $request_run
+[$hold findITerm A1] connect $ack_low
+[$hold findITerm A2] connect $ring_reset
+[$hold findITerm B] connect $request_low
+[$hold findITerm Y] connect $ack_block
+[$ack_gate findITerm A] disconnect
+[$ack_gate findITerm A] connect $ack_block
 
 # new cells go beside the take gate, and only they may move in legalization
 set origin [$take_gate getLocation]
-foreach inst [list $inverter $gate] {
+foreach inst [list $inverter $gate $hold] {
     $inst setLocation {*}$origin
     $inst setPlacementStatus PLACED
 }
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst in [list $inverter $gate] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {$inst in [list $inverter $gate $hold] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
