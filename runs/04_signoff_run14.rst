@@ -79,7 +79,9 @@ flow took 4.5 minutes.
 
 The CI dry run of commit 67a9e6e (same RTL, constraints and scripts) on a
 clean clone with an empty home folder built a DEF, GDS and synthesized
-netlist bit for bit equal to flow run 14's (same MD5 sums), so the figures
+netlist bit for bit equal to flow run 14's (same MD5 sums: DEF
+126655f4042cd0c9d0c010f05a85a5ba, GDS b4c98cfd518f7262659336cf7b09516f,
+netlist 6bbc86cf403ee61e1ab8e6ba49f78987), so the figures
 below hold for that commit's build. Its 15 test steps all passed in 22.4
 minutes: cases, sign-off function checks (452 s), the four-state reset check
 and its fault test, the flow through detailed routing (247 s), GDS, floorplan

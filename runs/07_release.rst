@@ -3,7 +3,8 @@ Release run 1.0
 
 The release run is `make release` in a fresh clone of commit 3f96cb3, with
 build/ linked to an empty folder and an empty HOME. It rebuilt synthesis,
-flow run 16 to GDS (the same DEF, bit for bit, as sign-off run 16) and the
+flow run 16 to GDS (the same DEF, bit for bit, as sign-off run 16, MD5
+3a1faa81defdfe03cd6fb40b068995bb) and the
 hand-off views, ran the installed sign-off command with ``--release``, so
 that any open item fails, and then the project's own scripts with no item of
 signoff/pending excused. The clone stood beside the working checkout, so the

@@ -6,7 +6,8 @@ kit's clock gate cell. Each instance of the model enrols its path and counts
 the edges it passes. The model stood for ``ICGx1_ASAP7_75t_L`` alone, which
 is the cell that every gate of the RTL is built from. The layout resizes
 most gates, and a resized gate in a gate-level run took the kit's own model
-and went unwatched. Flow run 16 resized 47 of the 49 gates.
+and went unwatched. Flow run 16 resized 35 of the 49 gates, so a gate-level
+run watched 14.
 
 The model is now written out once for each ICG cell of the kit: ten sizes
 (x1 to x8DC) in the L, SL and R flavours, 30 modules. The file
@@ -58,7 +59,8 @@ Results
 -------
 
 The routed layout was built for this record from commit 2069aad with four
-threads. It differs from flow run 16 and resized 35 of its 49 gates:
+threads. Its DEF equals flow run 16's (MD5 3a1faa81defdfe03cd6fb40b068995bb),
+and 35 of its 49 gates are resized:
 
 .. list-table:: Gates of the routed netlist
    :header-rows: 1
@@ -131,10 +133,10 @@ Open
   cells, and it was not tried.
 * The sign-off's RTL bench does not compare the count with the design, and
   only the RTL runs in the simulator fail on a summary of no gate.
-* Flow run 16's layout, with 47 resized gates, was not run. The SL
-  ``ICGx6p67DC`` and ``ICGx8DC`` models and the L ``ICGx2`` model were run.
-  The other models of the 30 were compiled but met no instance.
+* The SL ``ICGx6p67DC`` and ``ICGx8DC`` models and the L ``ICGx2`` model
+  were run. The other models of the 30 were compiled but met no instance.
 * All twelve runs were also made once on the routed netlist. Eleven passed
   with 49 of 49 gates watched (``crossing_resets`` took 171 s). ``reset_both``
-  failed on unknown stream ready outputs at core cycle 131, the known
-  power-up weakness that the README lists, and not a gate check.
+  failed on unknown stream ready outputs at core cycle 131. That is release
+  1.0's power-up weakness, which the reset-order change removes, and not a
+  gate check.

@@ -28,8 +28,12 @@ are those of run 13. Flow run 15 is commit a6215f9, the planned clock tree
 reports the scan enable nets with the enable free of its case analysis,
 because a quick sign-off run of slack and electrical checks on run 15 found a
 scan enable pin at 326.8 ps against the 320 ps slew limit. A clean clone of
-commit 1a92502 rebuilt run 16's DEF bit for bit. Runs 13 to 16 use eight
-threads.
+commit 1a92502 rebuilt run 16's DEF bit for bit (MD5
+3a1faa81defdfe03cd6fb40b068995bb), as did the clean clones of sign-off run 16
+(commit 3f5e38a), of the release run (3f96cb3) and of c89bd87. Runs 13 to 16
+use eight threads. The thread count is part of each stage's command, so a
+change of it reruns the stages; a build of the same commit at four threads
+gave the same DEF (same MD5).
 
 .. list-table::
    :header-rows: 1
