@@ -169,7 +169,7 @@ Each case was worked through cycle by cycle at the built clock ratio of 14.5
 and at the smallest allowed ratio of 4. Cases that showed no fault have no
 row. These are the core-only reset, the ring-only reset outside a transfer,
 every release order within the limits below, and scan shift and capture. Runs
-named here that the bench does not have yet are added with the change.
+named here that the bench does not have are marked not covered.
 
 With the change the specification must state these limits:
 
@@ -229,7 +229,8 @@ With the change the specification must state these limits:
        at 8 ``core_clk`` cycles with the ring held 8 ``ring_clk`` cycles, ring
        first, and together. Each order runs at several ring phases, and with
        ``core_clk`` at 2.5 ns as well as 690 ps.
-     - four-state reset check, core first, ring first and together
+     - four-state reset check, core first, ring first and together, each at
+       four ring phases (``core_clk`` at 690 ps only; 2.5 ns not covered)
    * - R21
      - ``test=reset_both`` releases the core first from a random start but
        does not watch the ready outputs until the ring's first bundle has
@@ -239,7 +240,8 @@ With the change the specification must state these limits:
      - The run fails when ``cur_tready``, ``ref_tready`` or ``gyro_ready``
        rises before the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
        It is repeated with ``+period_ns=2.5``.
-     - ``test=reset_both``
+     - ``test=reset_both`` (its power-up part; the repeat at
+       ``+period_ns=2.5`` is not covered)
    * - R22
      - A ring reset in each phase of a configuration transfer (request
        rising, bundle being sampled, acknowledge rising, request falling,
@@ -253,7 +255,7 @@ With the change the specification must state these limits:
      - The sweep commits the other settings, steps the ring reset by
        ``core_clk`` cycle across the transfer, runs again with both resets
        together, and accepts the old or the new settings whole.
-     - ``test=crossing_resets``
+     - not covered (the sweep is unchanged)
    * - R23
      - Both resets are asserted while a request is high, and the core reset
        is released within two cycles after the ring's reset edge. Without the
@@ -266,7 +268,8 @@ With the change the specification must state these limits:
        ring's fourth edge for any core clock faster than 4/3 of the ring
        clock. The crossing section states that no bundle is taken while the
        synchronized ring reset is high.
-     - ``test=crossing_resets`` (both resets together)
+     - ``test=reset_both`` (both resets in operation, core released
+       first); the sweep in ``test=crossing_resets`` is not covered
    * - R24
      - The status crossing at power-up. ``st_bundle`` has no reset, and the
        ring takes it under its synchronized ``st_req``. If ``core_clk`` is
@@ -278,7 +281,8 @@ With the change the specification must state these limits:
        the core clock at least four times the ring clock, the core's half is
        known at its fourth edge, long before the ring leaves reset in any
        release order.
-     - four-state reset check, ring first, with a status read over the ring
+     - four-state reset check, ring first (``ring_out_valid`` known); a
+       status read over the ring is not covered
    * - R25
      - ``test_mode`` is lowered with the resets released. In each
        synchronizer's AOI22 both product terms are low for the inverter's

@@ -1,5 +1,5 @@
-Reset order at power-up on release 1.0
-======================================
+Reset order at power-up, release 1.0 and release 1.1
+====================================================
 
 Both resets are asserted together at time 0 with both clocks running and are
 released in three orders: the core first at its minimum of 8 core cycles with
@@ -103,7 +103,7 @@ registers to the defaults.
 Bench run
 ---------
 
-The bench test ``power_up`` releases the core first at power-up, checks the
+The bench sequence ``power_up`` releases the core first at power-up, checks the
 ready outputs up to the fourth ring edge after the ring release, checks the
 register defaults and sends frame 0 of its case without a commit. Under the
 default geometry (1024 by 768 pixels) the frame's 256 beats fill part of one
@@ -127,20 +127,35 @@ known start in any simulator.
    * - Verilator, the proposed guard on trial copies of the two files, seeds 1 to 3
      - passes, 0.22 to 0.28 s each
 
-The run is not in the bench list of ``design.json``. The list has twelve
-runs, the most that sign-off takes (a thirteenth failed the design check with
-"13 runs (at most 12)"), and the run fails on release 1.0. The twelve listed
-runs passed with the changed testbench in 60 s, 16.2 s of it simulation.
+The sign-off takes at most twelve bench runs (a thirteenth failed the design
+check with "13 runs (at most 12)"), so the sequence opens the listed run
+``reset_both``, which then asserts both resets again and goes on as before.
+Noise traffic in that run breaks the stream rules, so the clock gate checks
+now count it as busy. ``+test=power_up`` still runs the sequence alone.
 
 
-With the proposed guard
------------------------
+Release 1.1
+-----------
 
-With the guard of the reset-order change applied to trial copies of
-``wpe_top.sv`` and ``wpe_cfg_receive.sv`` (not committed), the RTL passed all
-48 runs of ``xcheck``, and its synthesized netlist passed all 12 runs of
-``xcheck-netlist`` from unknown state. The check therefore finds no unknown
-output in the guarded netlist in any order.
+Release 1.1 guards the take with the ring reset synchronized into the core
+domain (see the specification's Resets section) and was laid out as an ECO on
+release 1.0's routed block (10_reset_order_eco.rst). Its RTL passed all 48
+RTL runs of ``xcheck`` and the ECO's routed netlist all 12 runs of
+``xcheck-netlist``. Release 1.0's routed netlist (flow run 16), run the same
+way, fails every core-first run:
+
+.. code-block:: text
+
+   xcheck: 0 of 48 runs failed, 6 s                                    (release 1.1 RTL)
+   xcheck-netlist: 0 of 12 runs failed, 20 s                           (release 1.1, ECO routed netlist)
+   xcheck netlist_core_first_100_x: XCHECK FAIL: cur_tready is x before the ring was out of reset and had sent its configuration at 8.97 ns (core cycle 13, ring cycle 1)
+   xcheck-netlist: 4 of 12 runs failed, 21 s                           (release 1.0, flow run 16 routed netlist)
+   xcheck of release 1.0 with the core released first: failed, as it must   (xcheck-fault)
+
+A routed netlist's ``scan_out`` is the last flop of each chain, which holds
+data without a reset, so the check judges ``scan_out`` on the RTL only. The
+four-state simulator passed ``reset_both`` on the release 1.1 RTL with the
+power-up sequence in front (49 gates watched).
 
 
 Commands
@@ -165,11 +180,8 @@ release 1.0's core-first run (seed 2, 2.6 ns) failed on the take.
 Not checked
 -----------
 
-* The routed netlist, because no routed layout was built. ``xcheck-netlist``
-  takes it as ``XCHECK_NETLIST``. The routed ``scan_out`` comes from scan
-  flops, and its check from the core logic reset has not been tried there.
-* Gate-level bench runs of ``power_up``, since the run is not listed.
+* ``core_clk`` at 2.5 ns: every run uses the built 690 ps.
 * Random starts of the core registers on the RTL. Only the ring node starts
   from random values, and its reset synchronizer starts unknown.
 * A ring clock that is stopped while the ring reset is asserted, which the
-  proposal leaves open.
+  specification excludes: each reset must see 8 edges of its running clock.

@@ -31,7 +31,9 @@ scan enable pin at 326.8 ps against the 320 ps slew limit. A clean clone of
 commit 1a92502 rebuilt run 16's DEF bit for bit (MD5
 3a1faa81defdfe03cd6fb40b068995bb), as did the clean clones of sign-off run 16
 (commit 3f5e38a), of the release run (3f96cb3) and of c89bd87. Runs 13 to 16
-use eight threads. The thread count is part of each stage's command, so a
+use eight threads. Release 1.1 is run 16 with the reset-order ECO (three
+cells added, seven nets routed again) made on its routed database by a
+scripted stage, whose start is checked against run 16's MD5. The thread count is part of each stage's command, so a
 change of it reruns the stages; a build of the same commit at four threads
 gave the same DEF (same MD5).
 
@@ -188,3 +190,13 @@ gave the same DEF (same MD5).
      - 70.3%
      - 121,343
      - 06_signoff_clean.rst
+   * - 16 + ECO
+     - reset-order ECO on run 16, GDS, views
+     - +10.9
+     - 0
+     - +5.6
+     - (incremental)
+     - 0
+     - 70.3%
+     - 121,346
+     - 10_reset_order_eco.rst
