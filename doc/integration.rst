@@ -10,6 +10,9 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from a clean checkout into build/wpe/views/.
+The views are those of release 1.1, which is release 1.0's routed block with
+the reset-order ECO (three cells added, none moved), so their pins, outline
+and timing equal release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +74,7 @@ sign-off timing is its flat timing.
 
 The SRAM macros inside the block have a typical timing view only, whose
 delays the constraints derate by 10% at every corner, so slack at their pins
-is an estimate. The release run read +107.8 ps of setup at SS and +6.2 ps of
+is an estimate. Release 1.0's release run read +107.8 ps of setup at SS and +6.2 ps of
 hold at FF at the macro pins (estimate: typical macro view). The block's
 worst setup and hold paths in that run pass no macro pin. SoC timing with the
 same macro views carries the same estimate.
@@ -174,8 +177,8 @@ Clocks and resets
      - 10 ns
      - scan shift
 
-Insertion delays, the mean clock arrival at the registers in the release
-run (the sign-off's clocks check), are 207.7 ps at SS, 158.5 ps at TT and
+Insertion delays, the mean clock arrival at the registers in release 1.1's
+sign-off run 17 (the sign-off's clocks check, equal to release 1.0's), are 207.7 ps at SS, 158.5 ps at TT and
 132.3 ps at FF for ``core_clk``, and 129.0, 100.4 and 85.2 ps for
 ``ring_clk``. The SoC balances its own trees to these. Skew inside the core
 tree is 18.5 ps, and the port registers lie within 6.8 ps of the mean.
@@ -238,7 +241,7 @@ Static IR drop is held to 3% of the supply a rail inside the block, with
 power. The SoC's own grid drop adds to this, so the SoC must budget its share
 of the drop from the bumps to the block's M9 pins separately.
 
-The release run read 144.4 mW on the workload at TT, 12.7 mW of it in the
+Release 1.1's sign-off run 17 read 144.4 mW on the workload at TT, as release 1.0 did, 12.7 mW of it in the
 clock network, and a static drop of 1.80% on VDD and 1.65% on VSS inside the
 block, at a clock leaf buffer in channel 1 (all estimates: macro power from
 the specification's figures). The macros' power is the kit's Liberty figures
