@@ -48,15 +48,20 @@ tree and stops unless its DEF has release 1.0's MD5.
 
 | Exit criterion | Result | Run |
 |---|---|---|
-| sign-off passes with every target, `frozen` and the die area goal included | SIGNOFF PASS, 30 passed, lock compared, signoff/pending empty | sign-off run 17 |
+| sign-off passes with every target, `frozen` and the die area goal included | SIGNOFF PASS, 30 passed, lock compared, signoff/pending empty; with `--release` as well | sign-off run 17; release run 1.1 |
 | release 1.0's layout kept | ports, pins, pin order, outline and placement unchanged | sign-off run 17 (frozen) |
 | ECO netlist equal to the 1.1 RTL | equiv 6 of 6 against its synthesis, rtl 7 of 7; proved (exit 0, 39 s) | sign-off run 17; `make equiv` |
 | every release order at power-up, every ring phase | 48 of 48 RTL runs, 12 of 12 on the ECO's routed netlist; release 1.0 fails its core-first runs | sign-off run 17 (xcheck, xcheck-netlist); runs/08_reset_order.rst |
 | every clock gate watched at gate level | 49 of 49 on the routed netlist; a resized gate held open fails | sign-off run 17 (bench-netlist); `make bench-netlist-fault` |
 | the mutant draw on the changed logic | mutant 19 on the changed line of the take, caught | sign-off run 17 (mutants) |
 
-Release 1.1's release run (`make release` in a fresh clone beside the
-working checkout) is recorded in runs/12_release_1_1.rst once it has ended.
+Release 1.1 is commit 2d880d2. Its release run (runs/12_release_1_1.rst) is
+`make release` in a fresh clone beside the working checkout, with an empty
+build folder and an empty HOME: release 1.0's layout rebuilt bit for bit,
+the ECO, the views, the sign-off's release bars and the own scripts. It
+ended **SIGNOFF PASS** with 30 checks passed, lock compared and nothing
+open, and every own script passed (9 of 9). Later commits add only records
+and runs/signoff.csv's re-recorded figures.
 
 ## Release 1.0
 
