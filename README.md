@@ -228,11 +228,10 @@ Closed:
   four-state reset on the RTL and the routed netlist, gate-level clock
   gates, views and the views fault test); signoff/pending is empty;
 - every own check fails on a missing, empty or cut report, each with a fault
-  test that `make test` runs.
+  test that `make test` runs; `.ci/run` in a clean clone of commit 4118da3
+  with an empty HOME passed all 27 steps of `make test` in 20 minutes.
 
 Open:
-- `make test` was not run in one piece on the final commit; its steps ran
-  in sign-off run 17 and in the working checkout, and CI decides;
 - the mutant draw put one mutant on the changed line of the take (the
   `req_sync & ~cfg_ack` term, caught), but none on the new `~ring_rst`
   term; its removal is release 1.0's RTL, which the four-state check's fault
