@@ -117,7 +117,7 @@ $(BUILD)/7_place.png: $(BUILD)/7_place.odb flow/picture.tcl
 	$(call run,PICTURE_STAGE=7_place $(PICTURE_RUN) flow/picture.tcl,7_picture)
 
 cts: $(BUILD)/8_cts.odb $(BUILD)/reports/8_cts_clocks.txt $(BUILD)/reports/8_cts_sinks_summary.txt
-$(STAMPS)/cts.sha: $(BUILD)/7_place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+$(STAMPS)/cts.sha: $(BUILD)/7_place.odb flow/cts.tcl flow/scan_restitch.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(PNR_RUN))
 $(BUILD)/8_cts.odb: $(STAMPS)/cts.sha
 	$(call run,$(PNR_RUN) flow/cts.tcl,8_cts)

@@ -80,6 +80,33 @@ proc dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMi
 # instance names without the escapes of the divider and brackets
 proc plain_name {object} { string map {\\ ""} [$object getName] }
 
+# the flops that an output reaches through at most two buffers or inverters, by their D pins
+proc data_loads {net {depth 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "D"} {
+            lappend found $inst
+        } elseif {$depth < 2 && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend found {*}[data_loads $out [expr {$depth + 1}]] }
+        }
+    }
+    return $found
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
 # slack by corner, area and paths of a stage, in reports/
 proc report_stage {name} {
     global build_dir

@@ -8,6 +8,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_max_skew -useful_skew $clock_useful_skew -apply_ndr $clock_ndr
 
+source flow/scan_restitch.tcl
+
 # port budgets now count from the mean arrival of the tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

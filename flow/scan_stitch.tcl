@@ -27,33 +27,6 @@ proc clock_root {iterm} {
     return $root
 }
 
-# the flops that an output reaches through at most two buffers or inverters, by their D pins
-proc data_loads {net {depth 0}} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "D"} {
-            lappend found $inst
-        } elseif {$depth < 2 && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-            set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL"} { lappend found {*}[data_loads $out [expr {$depth + 1}]] }
-        }
-    }
-    return $found
-}
-
-proc output_net {inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-        $iterm connect $net
-    }
-    return $net
-}
-
 # scan flops by clock domain, synchronizer first stages kept in front of their second stage
 set domains {}
 set leaders {}
