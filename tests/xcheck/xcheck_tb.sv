@@ -2,7 +2,8 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD = 0.69;
+  localparam int CORE_PERIOD_PS = 690;
+  localparam int CORE_PERIOD_LIMIT_PS = 2500;
   localparam real RING_PERIOD = 10.0;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 8;
@@ -12,6 +13,9 @@ module xcheck_tb;
   localparam int RING_CYCLES = 120;
   localparam real TIME_LIMIT = 4000.0;
   localparam int SHOWN = 4;
+  localparam logic [1:0] READ_REQUEST = 2'b01;
+  localparam logic [1:0] READ_DATA = 2'b11;
+  localparam int PACKET_BYTES = 6;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -19,6 +23,8 @@ module xcheck_tb;
   logic ring_rst_n = 1'b0;
   logic cur_tvalid = 1'b0;
   logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = 8'd0;
+  logic test_mode = 1'b0;
 
   logic cur_tready;
   logic ref_tready;
@@ -27,6 +33,7 @@ module xcheck_tb;
   logic out_tlast;
   logic out_tuser;
   logic ring_out_valid;
+  logic [7:0] ring_out_data;
   logic [15:0] scan_out;
 
   wpe_top dut (
@@ -52,12 +59,12 @@ module xcheck_tb;
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (8'd0),
+    .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
-    .ring_out_data  (),
+    .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (16'd0),
     .scan_out       (scan_out)
   );
@@ -66,25 +73,17 @@ module xcheck_tb;
   string order;
   string fault;
   int phase_ps;
+  int core_period_ps;
+  bit test_mode_pulse;
+  bit status_read;
 
   initial begin
     if (!$value$plusargs("order=%s", order)) order = "core_first";
     if (!$value$plusargs("fault=%s", fault)) fault = "";
     if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 3300;
-  end
-
-  // clocks, the ring's first rising edge at the phase
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
-
-  initial begin
-    #0;
-    #(phase_ps / 1000.0);
-    forever begin
-      ring_clk = 1'b1;
-      #(RING_PERIOD / 2);
-      ring_clk = 1'b0;
-      #(RING_PERIOD / 2);
-    end
+    if (!$value$plusargs("core_period_ps=%d", core_period_ps)) core_period_ps = CORE_PERIOD_PS;
+    test_mode_pulse = $test$plusargs("test_mode_pulse");
+    status_read = $test$plusargs("status_read");
   end
 
   // edge counts from power-up and from the ring release
@@ -103,6 +102,29 @@ module xcheck_tb;
   // fourth ring edge, and the ring logic runs again from the fourth edge after its release.
   wire ring_reset_done = ring_edges >= LOGIC_EDGE;
   wire ring_running = ring_released_edges >= LOGIC_EDGE;
+
+  // clocks, the ring's first rising edge at the phase
+  initial begin
+    #0;
+    // The altered run keeps the core clock stopped until the ring runs, so the core's half of the
+    // status crossing is never reset before the ring samples it.
+    if (fault == "core_clock_late") begin
+      wait (ring_running);
+      $display("fault: core clock started at ring cycle %0d", ring_edges);
+    end
+    forever #(core_period_ps / 2000.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0;
+    #(phase_ps / 1000.0);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2);
+    end
+  end
 
   // failures and samples
   int failures = 0;
@@ -186,6 +208,61 @@ module xcheck_tb;
   end
 `endif
 
+  // The test_mode pulse is raised once the core's port reset has acted and lowered one cycle of the
+  // first released clock before that release, so both resets are asserted throughout. The altered run
+  // leaves test_mode high.
+  initial begin
+    #0;
+    if (test_mode_pulse) begin
+      repeat (PORT_EDGE) @(posedge core_clk);
+      @(negedge core_clk);
+      test_mode = 1'b1;
+      $display("test_mode raised at core cycle %0d, ring cycle %0d", core_edges, ring_edges);
+      if (order == "core_first") begin
+        wait (core_edges == CORE_RESET_CYCLES - 1);
+        @(negedge core_clk);
+      end else begin
+        wait (ring_edges == RING_RESET_CYCLES - 1);
+        @(negedge ring_clk);
+      end
+      if (fault == "test_mode_high") begin
+        $display("fault: test_mode left high");
+      end else begin
+        test_mode = 1'b0;
+        $display("test_mode lowered at core cycle %0d, ring cycle %0d, core_rst_n %b, ring_rst_n %b",
+                 core_edges, ring_edges, core_rst_n, ring_rst_n);
+      end
+    end
+  end
+
+  // status read over the ring
+  int reads = 0;
+
+  task automatic ring_read(logic [7:0] address, logic [31:0] expected);
+    logic [47:0] request;
+    logic [47:0] reply;
+    int length;
+
+    request = {32'd0, address, READ_REQUEST, 6'd0};
+    reply = '0;
+    length = 0;
+    for (int i = 0; i < PACKET_BYTES + 3; i++) begin
+      @(negedge ring_clk);
+      if (ring_out_valid === 1'b1) begin
+        if (length < PACKET_BYTES) reply[8 * length +: 8] = ring_out_data;
+        length++;
+      end
+      ring_in_valid = i < PACKET_BYTES;
+      ring_in_data = (i < PACKET_BYTES) ? request[8 * i +: 8] : 8'd0;
+    end
+
+    reads++;
+    if (length != PACKET_BYTES || reply !== {expected, address, READ_DATA, 6'd0}) begin
+      fail($sformatf("register %h reads %h over the ring (%0d bytes, header %h, address %h), expected %h",
+                     address, reply[47:16], length, reply[7:0], reply[15:8], expected));
+    end
+  endtask
+
   // reset sequence
   task automatic release_core(int cycles);
     repeat (cycles) @(posedge core_clk);
@@ -203,9 +280,14 @@ module xcheck_tb;
 
   initial begin
     #0;
-    if (fault != "" && fault != "x_input") $fatal(1, "XCHECK FAIL: unknown fault %s", fault);
+    if (!(fault inside {"", "x_input", "test_mode_high", "core_clock_late"})) begin
+      $fatal(1, "XCHECK FAIL: unknown fault %s", fault);
+    end
     if (phase_ps <= 0 || phase_ps >= 10000) $fatal(1, "XCHECK FAIL: phase %0d ps outside the ring period", phase_ps);
-    $display("order %s, ring phase %0.2f ns", order, phase_ps / 1000.0);
+    if (core_period_ps <= 0 || core_period_ps > CORE_PERIOD_LIMIT_PS) begin
+      $fatal(1, "XCHECK FAIL: core period %0d ps outside the four-to-one limit", core_period_ps);
+    end
+    $display("order %s, ring phase %0.2f ns, core period %0.2f ns", order, phase_ps / 1000.0, core_period_ps / 1000.0);
 
     case (order)
       "core_first": begin
@@ -235,11 +317,19 @@ module xcheck_tb;
       ring_in_valid = 1'bx;
     end
 
+    // identity first, so that a ring that answers zeros cannot pass the status registers
+    if (status_read) begin
+      wait (ring_running);
+      ring_read(8'h00, 32'h5750_4531);
+      for (int address = 8'h10; address <= 8'h13; address++) ring_read(8'(address), 32'd0);
+    end
+
     repeat (RING_CYCLES) @(posedge ring_clk);
     finished = 1'b1;
     $display("%0d core and %0d ring cycles, %0d samples of the control outputs, %0d unknown",
              core_edges, ring_edges, samples, unknown);
     $display("%0d samples of the ready outputs before the ring ran", window_samples);
+    if (status_read) $display("%0d register reads over the ring", reads);
 `ifdef XCHECK_RTL
     $display("%0d core edges with the take watched before the ring reset took effect", take_samples);
     if (take_samples == 0) fail("the take was never watched before the ring reset took effect");
