@@ -84,12 +84,15 @@ scan-sim-fault: $(CHECK_NETLIST) $(CHECKS)/cells.v
 
 # Reset-order runs from power-up, both resets asserted at time 0 and released in each order, with the
 # ring clock's first edge at each phase (ps). On the RTL the ring node starts from unknown registers (x)
-# and from random ones drawn from each seed, and a netlist runs from unknown state.
+# and from random ones drawn from each seed, and a netlist runs from unknown state. Beside the built
+# clocks the same orders run with the core clock at the four-to-one limit and with a test_mode pulse
+# inside both resets, and a ring-first power-up is followed by a read of the status registers.
 XCHECK := $(CHECKS)/xcheck
 XCHECK_ORDERS := core_first ring_first together
 XCHECK_PHASES := 100 2600 5300 7900
 XCHECK_SEEDS := 1 2 3
 XCHECK_TIMEOUT := 300
+XCHECK_LIMIT_CORE_PS := 2500
 XCHECK_NETLIST ?= $(CHECK_NETLIST)
 XCHECK_RELEASE_FILES = $(subst rtl/wpe_cfg_receive.sv,release/1.0/rtl/wpe_cfg_receive.sv,\
     $(subst rtl/wpe_top.sv,release/1.0/rtl/wpe_top.sv,$(XCHECK_RTL_FILES)))
@@ -103,16 +106,33 @@ then echo "xcheck $(1): pass"; \
 else echo "xcheck $(1): $$(grep -m1 'XCHECK FAIL' $(XCHECK)/$(1).log || echo "exit $$status without a result")"; false; fi
 endef
 
+# $(call xcheck_rtl_set,prefix,orders,plusargs) and $(call xcheck_netlist_set,...) run each order at every
+# phase, counting runs and failures in the shell variables runs and failed
+define xcheck_rtl_set
+for order in $(2); do for phase in $(XCHECK_PHASES); do for start in x $(XCHECK_SEEDS); do \
+    if [ $$start = x ]; then ring_start=; else ring_start="$(call SIM_RANDOM_START,$$start,wpe_ring_node)"; fi; \
+    runs=$$((runs + 1)); \
+    { $(call xcheck_one,$(1)_$${order}_$${phase}_$${start},$(XCHECK)/rtl.f,$(SIM_RUN) $$ring_start,\
+        $(call SIM_DEFINE,XCHECK_RTL) +order=$$order +phase_ps=$$phase $(3)); } || failed=$$((failed + 1)); \
+done; done; done;
+endef
+
+define xcheck_netlist_set
+for order in $(2); do for phase in $(XCHECK_PHASES); do \
+    runs=$$((runs + 1)); \
+    { $(call xcheck_one,$(1)_$${order}_$${phase}_x,$(XCHECK)/netlist.f,$(SIM_NETLIST_RUN),\
+        +order=$$order +phase_ps=$$phase $(3)); } || failed=$$((failed + 1)); \
+done; done;
+endef
+
 xcheck:
 	@mkdir -p $(XCHECK)
 	@printf '%s\n' $(XCHECK_RTL_FILES) > $(XCHECK)/rtl.f
 	@begin=$$(date +%s); runs=0; failed=0; \
-	for order in $(XCHECK_ORDERS); do for phase in $(XCHECK_PHASES); do for start in x $(XCHECK_SEEDS); do \
-	    if [ $$start = x ]; then ring_start=; else ring_start="$(call SIM_RANDOM_START,$$start,wpe_ring_node)"; fi; \
-	    runs=$$((runs + 1)); \
-	    { $(call xcheck_one,rtl_$${order}_$${phase}_$${start},$(XCHECK)/rtl.f,$(SIM_RUN) $$ring_start,\
-	        $(call SIM_DEFINE,XCHECK_RTL) +order=$$order +phase_ps=$$phase); } || failed=$$((failed + 1)); \
-	done; done; done; \
+	$(call xcheck_rtl_set,rtl,$(XCHECK_ORDERS),) \
+	$(call xcheck_rtl_set,rtl_core$(XCHECK_LIMIT_CORE_PS),$(XCHECK_ORDERS),+core_period_ps=$(XCHECK_LIMIT_CORE_PS)) \
+	$(call xcheck_rtl_set,rtl_test_mode,$(XCHECK_ORDERS),+test_mode_pulse) \
+	$(call xcheck_rtl_set,rtl_status,ring_first,+status_read) \
 	echo "xcheck: $$failed of $$runs runs failed, $$(( $$(date +%s) - begin )) s"; [ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
 xcheck-netlist: $(CHECKS)/cells.v $(filter $(CHECK_NETLIST),$(XCHECK_NETLIST))
@@ -120,18 +140,20 @@ xcheck-netlist: $(CHECKS)/cells.v $(filter $(CHECK_NETLIST),$(XCHECK_NETLIST))
 	@mkdir -p $(XCHECK)
 	@printf '%s\n' $(CHECKS)/cells.v $(MACRO_MODELS) $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv > $(XCHECK)/netlist.f
 	@echo "netlist $(XCHECK_NETLIST)"; begin=$$(date +%s); runs=0; failed=0; \
-	for order in $(XCHECK_ORDERS); do for phase in $(XCHECK_PHASES); do \
-	    runs=$$((runs + 1)); \
-	    { $(call xcheck_one,netlist_$${order}_$${phase}_x,$(XCHECK)/netlist.f,$(SIM_NETLIST_RUN),\
-	        +order=$$order +phase_ps=$$phase); } || failed=$$((failed + 1)); \
-	done; done; \
+	$(call xcheck_netlist_set,netlist,$(XCHECK_ORDERS),) \
+	$(call xcheck_netlist_set,netlist_core$(XCHECK_LIMIT_CORE_PS),$(XCHECK_ORDERS),+core_period_ps=$(XCHECK_LIMIT_CORE_PS)) \
+	$(call xcheck_netlist_set,netlist_test_mode,$(XCHECK_ORDERS),+test_mode_pulse) \
+	$(call xcheck_netlist_set,netlist_status,ring_first,+status_read) \
 	echo "xcheck-netlist: $$failed of $$runs runs failed, $$(( $$(date +%s) - begin )) s"; [ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
 # Unknown valids are driven into both domains after the release. The run has to fail on an output
 # that the unaltered run found known, because outputs unknown in both would prove nothing. Both runs
 # must reach their closing count, and an order or fault name that the bench does not know must fail it.
 # Release 1.0's top and configuration receiver, which take a bundle from the unreset ring when the core
-# is released first, must fail on the take.
+# is released first, must fail on the take, also with the core clock at the limit, and a core clock
+# beyond the limit is refused. A test_mode pulse that leaves test_mode high must fail on the ready
+# outputs. The status read must fail when the core clock is stopped until the ring runs, because the
+# status sender then keeps its start state, drawn so that its request is high.
 XCHECK_FAULT_ARGS := $(call SIM_DEFINE,XCHECK_RTL) +order=ring_first +phase_ps=2600
 xcheck-fault:
 	@mkdir -p $(XCHECK)
@@ -157,6 +179,19 @@ xcheck-fault:
 	    $(SIM_RUN) $(call SIM_RANDOM_START,2,wpe_ring_node) -f $(XCHECK)/release.f --top xcheck_tb \
 	    $(call SIM_DEFINE,XCHECK_RTL) +order=core_first +phase_ps=2600,\
 	    $(XCHECK)/release_core_first.log,XCHECK FAIL: bundle taken .* before the ring reset took effect)
+	$(call expect_fail,xcheck of release 1.0 with the core at $(XCHECK_LIMIT_CORE_PS) ps released first,timeout $(XCHECK_TIMEOUT) \
+	    $(SIM_RUN) $(call SIM_RANDOM_START,2,wpe_ring_node) -f $(XCHECK)/release.f --top xcheck_tb \
+	    $(call SIM_DEFINE,XCHECK_RTL) +order=core_first +phase_ps=2600 +core_period_ps=$(XCHECK_LIMIT_CORE_PS),\
+	    $(XCHECK)/release_core$(XCHECK_LIMIT_CORE_PS).log,XCHECK FAIL: bundle taken .* before the ring reset took effect)
+	$(call expect_fail,xcheck with the core clock beyond the limit,$(SIM_RUN) -f $(XCHECK)/rtl.f --top xcheck_tb \
+	    $(XCHECK_FAULT_ARGS) +core_period_ps=2600,$(XCHECK)/slow_core.log,XCHECK FAIL: core period 2600 ps outside the four-to-one limit)
+	$(call expect_fail,xcheck with test_mode left high after its pulse,timeout $(XCHECK_TIMEOUT) $(SIM_RUN) -f $(XCHECK)/rtl.f \
+	    --top xcheck_tb $(XCHECK_FAULT_ARGS) +test_mode_pulse +fault=test_mode_high,\
+	    $(XCHECK)/test_mode_high.log,XCHECK FAIL: cur_tready is 1 before the ring was out of reset)
+	$(call expect_fail,xcheck status read with the core clock stopped until the ring runs,timeout $(XCHECK_TIMEOUT) \
+	    $(SIM_RUN) $(call SIM_RANDOM_START,1,wpe_status_send) -f $(XCHECK)/rtl.f --top xcheck_tb \
+	    $(XCHECK_FAULT_ARGS) +status_read +fault=core_clock_late,\
+	    $(XCHECK)/core_clock_late.log,XCHECK FAIL: register 10 reads [0-9a-f]+ over the ring)
 
 # The bench's selection run on the routed netlist, the shortest run that takes a frame through every
 # unit and then leaves the block idle. The kit's ICG cells are left out of the cell models for the
