@@ -12,14 +12,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-# Release 1.0's layout is the start of the reset-order ECO, so its synthesis reads the released copies of
-# the files that the change touched
-RELEASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(wildcard release/1.0/$(file)),release/1.0/$(file),$(file)))
 SETTINGS := flow/settings.tcl
 FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(BUILD)/platform/views.tcl
 CONSTRAINTS := constraints/wpe.sdc constraints/wpe_func.sdc constraints/wpe_shift.sdc
 
-.PHONY: all platform synth synth-current floorplan pdn scan place picture cts grt route gds picture-final eco reset-order views check-floorplan check-floorplan-fault \
+.PHONY: all platform synth floorplan pdn scan place picture cts grt route gds picture-final eco slot-check slot-reference slot-reference-fault views check-floorplan check-floorplan-fault \
     route-report-fault clock-report-fault check-views check-views-fault clean FORCE
 all: views
 
@@ -60,19 +57,12 @@ $(BUILD)/platform/views.tcl: $(STAMPS)/platform.sha
 
 # synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
-$(STAMPS)/synth.sha: $(RELEASE_RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SETTINGS) $(BUILD)/platform/views.tcl FORCE
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SETTINGS) $(BUILD)/platform/views.tcl FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
-	$(call stamp,$(SYNTH_RUN) $(RELEASE_RTL_FILES))
-$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
-	$(call run,SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RELEASE_RTL_FILES)" SDC_FILE=constraints/wpe_func.sdc $(SYNTH_RUN),1_synth)
-	@cat $(BUILD)/synth/cells_by_unit.txt
-
-# the current RTL synthesized on its own, the reference of the reset-order ECO's equivalence check
-synth-current: $(BUILD)/synth_current/$(DESIGN).v
-$(STAMPS)/synth_current.sha: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SETTINGS) $(BUILD)/platform/views.tcl FORCE
 	$(call stamp,$(SYNTH_RUN) $(RTL_FILES))
-$(BUILD)/synth_current/$(DESIGN).v: $(STAMPS)/synth_current.sha
-	$(call run,SYNTH_DIR=$(BUILD)/synth_current RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/wpe_func.sdc $(SYNTH_RUN),1_synth_current)
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
+	$(call run,SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/wpe_func.sdc $(SYNTH_RUN),1_synth)
+	@cat $(BUILD)/synth/cells_by_unit.txt
 
 # layout stages, each from the checkpoint of the one before
 floorplan: $(BUILD)/2_floorplan.odb
@@ -172,19 +162,31 @@ $(BUILD)/11_eco.odb: $(STAMPS)/eco.sha
 	$(call run,$(ECO_ENV) $(PNR_RUN) flow/eco.tcl,11_eco)
 	@cat $(BUILD)/reports/11_eco.txt
 
-# Release 1.1's reset-order change, made on release 1.0's routed block. The start DEF has to be the
-# released one, bit for bit.
-HANDOFF := 12_reset_order
-reset-order: $(BUILD)/12_reset_order.odb $(BUILD)/12_reset_order.gds
-$(STAMPS)/reset_order.sha: $(BUILD)/final.odb flow/eco_reset_order.tcl flow/release_1_0.md5 $(FLOW_COMMON) $(CONSTRAINTS) FORCE
-	$(call stamp,$(PNR_RUN))
-$(BUILD)/12_reset_order.odb: $(STAMPS)/reset_order.sha
-	@cd $(BUILD) && md5sum --check --quiet $(abspath flow/release_1_0.md5) || \
-	    { echo "the start layout $(BUILD)/final.def is not release 1.0's"; exit 1; }
-	$(call run,$(PNR_RUN) flow/eco_reset_order.tcl,12_reset_order)
-	@cat $(BUILD)/reports/12_reset_order.txt
+# Release 1.2 stands in release 1.1's slot: the same outline, rows, macro places and pins. The slot is
+# a cut of release 1.1's routed DEF, committed with its checksum, and the sign-off holds the layout to it.
+HANDOFF := final
+SLOT := flow/release_1_1_slot.def
+RELEASE_1_1_DEF_MD5 := 9927269e46aeeb7d3bb4696ece4e2162
+slot-check:
+	@md5sum --check --quiet $(SLOT:.def=.md5) && echo "slot-check: $(SLOT) has its checksum"
 
-# hand-off views of the routed block, which is release 1.1's layout after the reset-order change
+# the cut made again from release 1.1's routed DEF, built from commit 2d880d2
+slot-reference:
+	@test -n "$(RELEASE_1_1_DEF)" || { echo "give RELEASE_1_1_DEF, release 1.1's routed DEF"; exit 1; }
+	$(PYTHON) scripts/cut_reference.py $(RELEASE_1_1_DEF) --md5 $(RELEASE_1_1_DEF_MD5) --out $(SLOT)
+	md5sum $(SLOT) > $(SLOT:.def=.md5)
+
+# the cut taken from a DEF that is not release 1.1's, and from one cut short
+SLOT_FAULTS := $(BUILD)/check/slot
+slot-reference-fault:
+	@rm -rf $(SLOT_FAULTS) && mkdir -p $(SLOT_FAULTS)
+	@head -n -2 $(SLOT) > $(SLOT_FAULTS)/cut.def
+	$(call expect_fail,slot cut from another DEF,$(PYTHON) scripts/cut_reference.py $(SLOT) --md5 $(RELEASE_1_1_DEF_MD5) \
+	    --out $(SLOT_FAULTS)/other.def,$(SLOT_FAULTS)/other.log,^FAIL .* has MD5)
+	$(call expect_fail,slot cut from a DEF cut short,$(PYTHON) scripts/cut_reference.py $(SLOT_FAULTS)/cut.def \
+	    --md5 $$(md5sum < $(SLOT_FAULTS)/cut.def | cut -d' ' -f1) --out $(SLOT_FAULTS)/short.def,$(SLOT_FAULTS)/short.log,^FAIL .* ends inside)
+
+# hand-off views of the routed block
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib .pins)
 views: $(VIEW_FILES)

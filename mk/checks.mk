@@ -12,13 +12,12 @@ XCHECK_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/wpe_tb_gate_pkg.sv tb/models/
 
 # The checks work on their own copy of the routed layout and the synthesized netlist, and never
 # rebuild a stage, so that they can run beside the flow. checks-copy takes a fresh copy.
-# The hand-off stage is copied under the name final, and the current RTL's synthesized netlist with it.
 checks-copy:
-	@for file in $(subst final.,$(HANDOFF).,$(CHECK_LAYOUT)) scan_chains.txt synth_current/$(DESIGN).v; do \
+	@for file in $(subst final.,$(HANDOFF).,$(CHECK_LAYOUT)) scan_chains.txt synth/$(DESIGN).v; do \
 	    test -f $(BUILD)/$$file || { echo "no $(BUILD)/$$file: run the flow first"; exit 1; }; done
 	@mkdir -p $(CHECKS)
 	for file in $(CHECK_LAYOUT); do cp $(BUILD)/$(HANDOFF).$${file#final.} $(CHECKS)/$$file; done
-	cp $(addprefix $(BUILD)/,scan_chains.txt synth_current/$(DESIGN).v) $(CHECKS)/
+	cp $(addprefix $(BUILD)/,scan_chains.txt synth/$(DESIGN).v) $(CHECKS)/
 	ln -sfn $(abspath $(BUILD)/platform) $(CHECKS)/platform
 	rm -f $(CHECK_NETLIST)
 

@@ -9,8 +9,7 @@ import pathlib
 import sys
 
 CHECKPOINTS = {"7_place": "7_place.odb", "8_cts": "8_cts.odb", "9_grt": "9_grt.odb",
-               "10_route": "final.odb", "11_eco": "11_eco.odb",
-               "12_reset_order": "12_reset_order.odb"}
+               "10_route": "final.odb", "11_eco": "11_eco.odb"}
 STAGES = list(CHECKPOINTS)
 JUDGE_HOLD_FROM = "8_cts"
 JUDGE_ROUTING_FROM = "10_route"

@@ -4,15 +4,16 @@ design = "design.json"
 [vars]
 layout = "build/wpe"
 
-# release 1.1 is release 1.0's routed block with the reset-order change made on it
 [files]
-synth = "$layout/synth_current/wpe.v"
-def = "$layout/12_reset_order.def"
-gds = "$layout/12_reset_order.gds"
+synth = "$layout/synth/wpe.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
+# release 1.2 is a new layout in release 1.1's slot
 [frozen]
-start = "$layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+start = "flow/release_1_1_slot.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the block replaces release 1.1 in the same place of the SoC, so its outline, ports and pins stay"
 
 [[mode]]
 name = "func"
