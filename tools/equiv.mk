@@ -1,5 +1,5 @@
 EQUIV_STAGE ?= $(HANDOFF)
-EQUIV_SYNTH ?= $(BUILD)/synth_current
+EQUIV_SYNTH ?= $(BUILD)/synth
 EQUIV_BUDGET_S ?= 1800
 EQUIV_WORK = $(BUILD)/equiv/$(EQUIV_STAGE)
 EQUIV_FAULT_WORK = $(BUILD)/equiv/fault
