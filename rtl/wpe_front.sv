@@ -82,6 +82,8 @@ module wpe_front import wpe_pkg::*; (
   logic [3:0]  window_write_bank;
   logic [6:0]  window_write_word;
   logic [3:0]  rotate;
+  logic        strip_capture;
+  logic        window_capture;
   logic        block_load;
   logic [3:0]  region_load;
   logic        blk_start;
@@ -128,6 +130,8 @@ module wpe_front import wpe_pkg::*; (
     .window_write_bank (window_write_bank),
     .window_write_word (window_write_word),
     .rotate            (rotate),
+    .strip_capture     (strip_capture),
+    .window_capture    (window_capture),
     .block_load        (block_load),
     .region_load       (region_load),
     .blk_start         (blk_start),
@@ -150,6 +154,47 @@ module wpe_front import wpe_pkg::*; (
   always_ff @(posedge clk) begin
     strip_wdata <= cur_head[63:0];
     window_wdata <= ref_head[63:0];
+  end
+
+  // Read registers are clocked only on the edges that load them, so they need no hold multiplexer. Each
+  // gate passes the edge that ends a cycle in which its enable is high.
+  logic       strip_capture_clock;
+  logic       block_clock;
+  logic       window_capture_clock;
+  logic [3:0] region_clock;
+
+  wpe_clock_gate u_strip_capture_gate (
+    .clk      (clk),
+    .enable   (strip_capture),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (strip_capture_clock)
+  );
+
+  wpe_clock_gate u_block_gate (
+    .clk      (clk),
+    .enable   (block_load),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (block_clock)
+  );
+
+  wpe_clock_gate u_window_capture_gate (
+    .clk      (clk),
+    .enable   (window_capture),
+    .force_on (rst),
+    .scan_en  (scan_en),
+    .gclk     (window_capture_clock)
+  );
+
+  for (genvar column = 0; column < 4; column++) begin : region_column
+    wpe_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (region_load[column]),
+      .force_on (rst),
+      .scan_en  (scan_en),
+      .gclk     (region_clock[column])
+    );
   end
 
   // strip buffer, bank = row mod 8
@@ -184,11 +229,12 @@ module wpe_front import wpe_pkg::*; (
       .rdata   (strip_rdata[bank])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge strip_capture_clock) begin
       strip_capture_data[bank] <= strip_rdata[bank];
-      if (block_load) begin
-        block_data[bank] <= strip_capture_data[bank];
-      end
+    end
+
+    always_ff @(posedge block_clock) begin
+      block_data[bank] <= strip_capture_data[bank];
     end
   end
 
@@ -235,16 +281,13 @@ module wpe_front import wpe_pkg::*; (
       source <= rotate + 4'(row);
     end
 
-    // the capture registers load every cycle and the operand registers pick the right cycles
-    always_ff @(posedge clk) begin
+    always_ff @(posedge window_capture_clock) begin
       window_capture_data[row] <= window_rdata[source];
     end
 
     for (genvar column = 0; column < 4; column++) begin : region_word
-      always_ff @(posedge clk) begin
-        if (region_load[column]) begin
-          region_data[row][8*column +: 8] <= window_capture_data[row];
-        end
+      always_ff @(posedge region_clock[column]) begin
+        region_data[row][8*column +: 8] <= window_capture_data[row];
       end
     end
   end

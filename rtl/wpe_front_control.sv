@@ -38,6 +38,8 @@ module wpe_front_control import wpe_pkg::*; (
   output logic [6:0]        window_write_word,
 
   output logic [3:0]        rotate,
+  output logic              strip_capture,
+  output logic              window_capture,
   output logic              block_load,
   output logic [3:0]        region_load,
   output logic              blk_start,
@@ -605,6 +607,9 @@ module wpe_front_control import wpe_pkg::*; (
     end
   end
 
+  // a bank read in cycle k is captured at the edge that ends cycle k + 2
+  assign strip_capture = issued[2];
+  assign window_capture = issued[2] | issued[3] | issued[4] | issued[5];
   assign block_load = issued[3];
   assign region_load = issued[6:3];
   assign blk_start = issued[7];
