@@ -72,13 +72,13 @@ set ring_clock ring_clk
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_pairs {
-    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
-    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
-    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
-    DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
-    DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
-    DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+# synthesis also picks SLVT flops for some short-slack registers, so each flavour has its twins
+set scan_pairs {}
+foreach flavour $flavours {
+    foreach size {1 2 3} {
+        lappend scan_pairs DFFHQNx${size}_ASAP7_75t_$flavour SDFHx${size}_ASAP7_75t_$flavour
+        lappend scan_pairs DFFLQNx${size}_ASAP7_75t_$flavour SDFLx${size}_ASAP7_75t_$flavour
+    }
 }
 set scan_skip_patterns {*reset_sync/* *reset_core_sync/*}
 set sync_first_stage_patterns {*_sync/stage1*}

@@ -326,14 +326,19 @@ if {$stage eq "placed"} {
     }
     set scan_flops 0
     set unscanned_sync {}
+    set plain_flops {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {$master in $scan_masters} { incr scan_flops }
+        set skipped 0
         foreach pattern $scan_skip_patterns {
-            if {[string match $pattern [plain_name $inst]] && $master in $scan_masters} { lappend unscanned_sync [plain_name $inst] }
+            if {[string match $pattern [plain_name $inst]]} { set skipped 1 }
         }
+        if {$skipped && $master in $scan_masters} { lappend unscanned_sync [plain_name $inst] }
+        if {!$skipped && [regexp {^(DFF|DHL|DLL)} $master]} { lappend plain_flops [plain_name $inst] }
     }
     check [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops on the chains"
+    check [expr {[llength $plain_flops] == 0}] "every flop but the reset synchronizers is a scan flop, [llength $plain_flops] are not [lrange $plain_flops 0 2]"
     check [expr {[llength $unscanned_sync] == 0}] "reset synchronizers are not scanned ($unscanned_sync)"
 
     # scan enable tree
