@@ -2,6 +2,10 @@ CHECKS := $(BUILD)/checks
 CHECK_NETLIST := $(CHECKS)/netlist/final.v
 WITHDRAWN_MACRO := fakeram_256x64
 SLVT_LIMIT := 0.35
+# release 1.2 recovers area and power in release 1.1's slot, so it keeps at most release 1.1's SLVT share
+# and half of its 9,386 hold buffers
+SLVT_BEFORE := 0.167
+HOLD_BUFFER_LIMIT := 4700
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
 CHECK_LAYOUT := final.odb final.def final.gds
@@ -32,19 +36,22 @@ $(CHECKS)/cells.v: scripts/cell_models.py
 
 # hand-off: SLVT share, the withdrawn macro in every view, and the floorplan checks on the routed DEF
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --gds $(CHECKS)/final.gds \
-    --lef $(CHECKS)/platform/lef/*.lef --withdrawn $(WITHDRAWN_MACRO) --slvt-limit $(SLVT_LIMIT)
+    --lef $(CHECKS)/platform/lef/*.lef --withdrawn $(WITHDRAWN_MACRO) --slvt-limit $(SLVT_LIMIT) \
+    --slvt-before $(SLVT_BEFORE)
 
 check-handoff: $(CHECK_NETLIST)
 	@start=$$(date +%s); status=0; \
-	$(HANDOFF_CHECK) --netlist $(CHECK_NETLIST) --def $(CHECKS)/final.def || status=1; \
+	$(HANDOFF_CHECK) --hold-buffer-limit $(HOLD_BUFFER_LIMIT) --netlist $(CHECK_NETLIST) --def $(CHECKS)/final.def || status=1; \
 	BUILD_DIR=$(CHECKS) CHECK_STAGE=placed CHECK_DEF=$(CHECKS)/final.def $(CHECK_RUN) scripts/check_floorplan.tcl \
 	    > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^FAIL|north pins|every pin|^check_floorplan' $(CHECKS)/check_floorplan.log; \
 	echo "check-handoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
 # the same check on a DEF in which one macro instance is of the withdrawn shape, on a DEF cut inside its
-# components and on a netlist cut in half
+# components, on a netlist cut in half and with a hold buffer limit below the layout's count
 check-handoff-fault: $(CHECK_NETLIST)
+	$(call expect_fail,check_handoff with a hold buffer limit of one,$(HANDOFF_CHECK) --hold-buffer-limit 1 \
+	    --netlist $(CHECK_NETLIST) --def $(CHECKS)/final.def,$(CHECKS)/hold_limit.log,^FAIL [0-9]+ hold buffers. limit 1$$)
 	sed '0,/ fakeram7_128x64 /s// $(WITHDRAWN_MACRO) /' $(CHECKS)/final.def > $(CHECKS)/withdrawn.def
 	$(call expect_fail,check_handoff with a $(WITHDRAWN_MACRO) instance,$(HANDOFF_CHECK) --netlist $(CHECK_NETLIST) \
 	    --def $(CHECKS)/withdrawn.def,$(CHECKS)/withdrawn.log,^FAIL no $(WITHDRAWN_MACRO) in the DEF)
@@ -239,3 +246,30 @@ bench-netlist-fault: $(CHECK_NETLIST) $(CHECKS)/cells_bench.v $(CHECKS)/cells.v
 	    > $(BENCH_FAULTS)/gateless.f
 	$(call expect_fail,netlist bench on a netlist without gates,$(BENCH_NETLIST_CHECK) --netlist $(BENCH_FAULTS)/gateless.v \
 	    --files $(BENCH_FAULTS)/gateless.f --log $(BENCH_FAULTS)/gateless_sim.log,$(BENCH_FAULTS)/gateless.log,^FAIL no clock gate cell)
+
+# Power and area breakdown of the routed block from the sign-off's power check: by class, unit and
+# register group, with each group's load-enable duty on the workload, and the hold buffers by size and
+# by the pins they end at. POWER_RUN is the sign-off run's folder.
+POWER_RUN ?= $(BUILD)/signoff/full
+CORE_CLOCK_MHZ := 1449.275
+MACRO_POWER_MW := fakeram7_128x64=1.8 fakeram_32x46=0.5
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --macro-mw $(MACRO_POWER_MW) --clock-mhz $(CORE_CLOCK_MHZ) --groups 24
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown:
+	@mkdir -p $(CHECKS)
+	$(POWER_BREAKDOWN) --power $(POWER_RUN)/power --activity $(POWER_RUN)/activity/activity.tcl \
+	    --netlist $(POWER_RUN)/layout/final.v > $(CHECKS)/power_breakdown.txt || { cat $(CHECKS)/power_breakdown.txt; exit 1; }
+	@head -3 $(CHECKS)/power_breakdown.txt; grep -A8 '^class' $(CHECKS)/power_breakdown.txt | tail -8
+
+# the same on a power folder without its table, and on tables cut in the middle of a line and at a line end
+POWER_FAULTS := $(CHECKS)/power_fault
+power-breakdown-fault:
+	@rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)/missing $(POWER_FAULTS)/cut $(POWER_FAULTS)/lines
+	@head -n $$(( $$(wc -l < $(POWER_RUN)/power/instances.tsv) / 2 )) $(POWER_RUN)/power/instances.tsv > $(POWER_FAULTS)/lines/instances.tsv
+	@head -c $$(( $$(stat -c %s $(POWER_RUN)/power/instances.tsv) / 2 )) $(POWER_RUN)/power/instances.tsv > $(POWER_FAULTS)/cut/instances.tsv
+	$(call expect_fail,breakdown without a power table,$(POWER_BREAKDOWN) --power $(POWER_FAULTS)/missing \
+	    --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_RUN)/layout/final.v,$(POWER_FAULTS)/missing.log,^FAIL no power table)
+	$(call expect_fail,breakdown of a power table cut in half,$(POWER_BREAKDOWN) --power $(POWER_FAULTS)/cut \
+	    --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_RUN)/layout/final.v,$(POWER_FAULTS)/cut.log,^FAIL power table .* cut inside its last line)
+	$(call expect_fail,breakdown of a power table cut at a line end,$(POWER_BREAKDOWN) --power $(POWER_FAULTS)/lines \
+	    --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_RUN)/layout/final.v,$(POWER_FAULTS)/lines.log,^FAIL power table lists [0-9]+ instances)

@@ -11,6 +11,8 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--withdrawn", required=True)
 parser.add_argument("--slvt-limit", type=float, required=True)
+parser.add_argument("--slvt-before", type=float, help="SLVT share of the release that this one replaces")
+parser.add_argument("--hold-buffer-limit", type=int)
 args = parser.parse_args()
 
 failures = 0
@@ -25,6 +27,7 @@ def check(ok, message):
 
 # components of the routed layout, each line of the section understood and the count as declared
 masters = Counter()
+hold_buffers = 0
 withdrawn_in_def = []
 declared = None
 ended = False
@@ -43,6 +46,8 @@ with open(args.def_file) as handle:
         if match:
             name, master = match.groups()
             masters[master] += 1
+            if name.startswith("hold"):
+                hold_buffers += 1
             if args.withdrawn in name or args.withdrawn in master:
                 withdrawn_in_def.append(name)
         elif not re.match(r"\s*\+", line):
@@ -60,6 +65,11 @@ slvt = sum(count for master, count in standard.items() if master.endswith("_SL")
 share = slvt / total if total else 1.0
 check(total > 0 and share <= args.slvt_limit,
       f"SLVT share {100 * share:.1f}% ({slvt} of {total} standard cells), limit {100 * args.slvt_limit:.0f}%")
+if args.slvt_before is not None:
+    check(total > 0 and share <= args.slvt_before,
+          f"SLVT share {100 * share:.1f}%, at most the {100 * args.slvt_before:.1f}% of the release it replaces")
+if args.hold_buffer_limit is not None:
+    check(hold_buffers <= args.hold_buffer_limit, f"{hold_buffers} hold buffers, limit {args.hold_buffer_limit}")
 check(not withdrawn_in_def, f"no {args.withdrawn} in the DEF, {len(withdrawn_in_def)} found {withdrawn_in_def[:4]}")
 
 # netlist instances and modules; a netlist cut short does not end in endmodule

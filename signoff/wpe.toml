@@ -59,3 +59,17 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
 reason = "each reset input enters two-stage synchronizers in the domains it resets; ring_rst_n also enters one in the core domain, which empties the port buffers with the core reset and holds off the configuration receiver"
+
+# release 1.2 targets: the logic's 55.8 mW of release 1.1 down by 15% with the macros' 88.7 mW unchanged,
+# cell area 2.5% below release 1.1's 18,570.8 um2, and a setup margin kept at SS in both modes
+[[goal]]
+figure = "power_mw"
+max = 136.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 18100
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
