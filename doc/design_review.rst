@@ -230,7 +230,8 @@ With the change the specification must state these limits:
        first, and together. Each order runs at several ring phases, and with
        ``core_clk`` at 2.5 ns as well as 690 ps.
      - four-state reset check, core first, ring first and together, each at
-       four ring phases (``core_clk`` at 690 ps only; 2.5 ns not covered)
+       four ring phases with ``core_clk`` at 690 ps and at 2.5 ns, on the
+       RTL and the routed netlist (runs/14_reset_check_limits.rst)
    * - R21
      - ``test=reset_both`` releases the core first from a random start but
        does not watch the ready outputs until the ring's first bundle has
@@ -241,7 +242,7 @@ With the change the specification must state these limits:
        rises before the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
        It is repeated with ``+period_ns=2.5``.
      - ``test=reset_both`` (its power-up part; the repeat at
-       ``+period_ns=2.5`` is not covered)
+       ``+period_ns=2.5`` passed in a run by hand and is in no target)
    * - R22
      - A ring reset in each phase of a configuration transfer (request
        rising, bundle being sampled, acknowledge rising, request falling,
@@ -255,7 +256,8 @@ With the change the specification must state these limits:
      - The sweep commits the other settings, steps the ring reset by
        ``core_clk`` cycle across the transfer, runs again with both resets
        together, and accepts the old or the new settings whole.
-     - not covered (the sweep is unchanged)
+     - not covered (the sweep in ``test=crossing_resets`` is unchanged,
+       because it is part of the locked testbench)
    * - R23
      - Both resets are asserted while a request is high, and the core reset
        is released within two cycles after the ring's reset edge. Without the
@@ -281,8 +283,10 @@ With the change the specification must state these limits:
        the core clock at least four times the ring clock, the core's half is
        known at its fourth edge, long before the ring leaves reset in any
        release order.
-     - four-state reset check, ring first (``ring_out_valid`` known); a
-       status read over the ring is not covered
+     - four-state reset check, ring first (``ring_out_valid`` known, and the
+       ID and the four status registers read over the ring after the
+       power-up, on the RTL and the routed netlist); ``xcheck-fault`` with
+       the core clock stopped until the ring runs
    * - R25
      - ``test_mode`` is lowered with the resets released. In each
        synchronizer's AOI22 both product terms are low for the inverter's
@@ -293,7 +297,11 @@ With the change the specification must state these limits:
      - minor
      - ``test_mode`` changes only while both resets are asserted. The
        test-mode part of ``test=reset_both`` lowers it inside a reset.
-     - not covered (zero-delay simulation shows no pulse)
+     - four-state reset check with a ``test_mode`` pulse inside both resets
+       in every order, on the RTL and the routed netlist, and its fault case
+       with ``test_mode`` left high; the pulse when ``test_mode`` falls with
+       the resets released is not covered (zero-delay simulation shows no
+       pulse)
    * - R26
      - The change's argument counts the ring's reset from the third
        ``ring_clk`` edge. ``ring_rst`` is high from the third edge and the
@@ -329,3 +337,93 @@ With the change the specification must state these limits:
        synchronizer would then delay the block and its end by one cycle,
        which keeps the block ahead of the ring's fourth edge.
      - sign-off slack check, ``func``
+
+Release 1.2's clock gates on the input stage were reviewed before they were
+written, against the specification's sections on clock gating, scan and
+test, resets, and the register ring and its crossings. The proposal put
+seven gates on ``region_data`` (one for each word column),
+``window_capture_data``, ``strip_capture_data`` and ``block_data``, each
+enabled by the group's load cycles and forced open by the core reset and by
+``test_mode``. The review applied it to a copy of the RTL and ran the
+testbench at 8, 17 and 40 lanes. Cases that showed no fault have no row.
+These are a read in the cycle its enable falls at every lane count (the
+capture gates pass edges 3 to 6 after an issue, the operand gates edges 4 to
+7, and the SAD array copies the region at edge 8), back-to-back blocks and
+the last block of a strip and of a frame, a core reset alone, both resets and
+a reset in the middle of the issue pipeline, scan shift through the new
+gates (their test enable is ``scan_en``), the enable path at SS (a flop and
+two OR gates to the gate's enable, more than 400 ps left by estimate) and
+hold at the enable at FF (the launching flop's clock arrives after the
+gate's). The reasons for leaving the configuration, status and skid
+registers ungated were confirmed: a trial gate on ``cfg_next`` failed
+``test=workload``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - ``test_mode`` in the gates' force term. The testbench's
+       ``test=reset_both`` raises ``test_mode`` and runs frames with
+       ``scan_en`` low. With every new gate open, ``region_data`` takes
+       column 3's pixels in all four columns before the SAD array copies the
+       region, the frame's first output beat is the identity result, and the
+       gates pass edges while the block is idle (``u_strip_capture_gate
+       passed a clock edge 1 cycles after the block became idle, 0
+       allowed``). A forced-open gate also hides faults on its enable from
+       capture.
+     - serious
+     - The new gates are forced open by the core reset alone, as the other
+       49 are. Scan shift opens them through ``scan_en``, and in capture they
+       follow their enables, which come from scanned flops.
+     - ``test=reset_both``; every bench run passes with 56 gates watched
+   * - R30
+     - The proposal counted eight new gates where it listed seven, so the
+       gate count that the gate-level run is held to would have been wrong.
+     - minor
+     - Seven new gates, 56 in all.
+     - the testbench's gate summary; ``bench-netlist``, which takes the
+       count from the netlist
+   * - R31
+     - The proposal's rule for the enables (every read falls in a cycle
+       whose edge the gate passes) would accept enables one cycle late, and a
+       trial with ``issued[3..6]`` for the capture gate gave wrong results.
+     - minor
+     - The specification states that a gate passes the edge that ends a
+       cycle in which its enable is high, and that a bank read in cycle k is
+       captured at the edge that ends cycle k + 2.
+     - ``test=workload`` (a fault on column 3 alone passes
+       ``test=selection``)
+   * - R32
+     - The proposal left the output buffer ungated because its beats
+       survive a core reset. It already runs on the solver's gated clock,
+       and its clear is the core reset.
+     - minor
+     - Reason corrected: the output buffer is behind ``u_solver.u_gate``;
+       the input skid buffers keep their multiplexers because their beats
+       survive a core reset alone.
+     - document only
+   * - R33
+     - The proposal described the scan restitch after the tree, which was not
+       yet part of the committed flow or the specification.
+     - minor
+     - The restitch is committed on its own and specified in the
+       specification's clocking section.
+     - ``scan-sim``, the floorplan check's chain items, the hold buffer
+       count of the hand-off check
+   * - R34
+     - ``window_capture_data`` to ``region_data`` and ``strip_capture_data``
+       to ``block_data`` become direct flop-to-flop paths between two gated
+       subtrees and lose their multiplexer. Release 1.1's worst hold path at
+       FF is already such a hop into the SAD array's gated subtree (5.6 ps).
+     - minor
+     - None for function; hold repair buffers these paths, and their
+       buffers count in the area and power figures.
+     - sign-off slack check, hold at FF; the breakdown of release 1.2's
+       hold buffers by the pins they end at
+

@@ -871,6 +871,51 @@ last edge that its gate passes.
        seed half), a seed write not yet stored, or a seed release
      - 1 cycle after the last such cycle
 
+The input stage's read registers have gates of their own, on the free
+core clock, because they load only in a few cycles of each block and would
+otherwise take every edge. A bank read in cycle k after a block issue is
+captured at the edge that ends cycle k + 2, and the operand registers load at
+the edge after that, so each gate is enabled in exactly the cycles whose
+ending edge loads its registers. The registers behind these gates have no
+reset and no hold multiplexer. Their gates are forced open by the core reset
+like every other gate, and take no ``test_mode`` term: the testbench runs
+frames with ``test_mode`` high and ``scan_en`` low, in which the gates must
+follow their enables.
+
+.. list-table:: Read register clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Enable (issue in cycle 0)
+     - Registers
+     - Flops
+   * - ``u_front.u_strip_capture_gate``
+     - cycle 2 (``issued[2]``)
+     - ``strip_capture_data``, all 8 banks
+     - 512
+   * - ``u_front.u_block_gate``
+     - cycle 3 (``block_load``)
+     - ``block_data``
+     - 512
+   * - ``u_front.u_window_capture_gate``
+     - cycles 2 to 5 (``issued[2]`` to ``issued[5]``)
+     - ``window_capture_data``, all 16 rows
+     - 1,024
+   * - ``u_front.region_column[c].u_gate``, c = 0 to 3
+     - cycle 3 + c (``region_load[c]``)
+     - ``region_data`` word column c of all 16 rows (pixel 31 of a row is
+       never read and is removed by synthesis)
+     - 1,024, 1,024, 1,024, 896
+
+Registers that load while the ports show the block idle have no gate of
+their own, because the testbench's bound below allows no edge then: the
+configuration receiver's ``cfg_next``, the input stage's ``pending_cfg``
+and the status sender's ``st_bundle`` and ``held`` load when a bundle
+crosses or a frame has ended. The input skid buffers keep their hold
+multiplexers, because their beats survive a core reset alone while every
+gate is forced open. The output buffer is already behind the solver's gate.
+The block has 56 clock gates.
+
 A macro's gate is enabled by the macro's chip enable, a register that is high
 only in the cycle before an access edge, so each macro's clock passes its
 read and write edges and no others, and stops with its last access. The
@@ -1155,12 +1200,22 @@ output drives only its macro's clock pin. The placer puts the gate by its
 enable logic, up to 70 um from the macro, so the tree builder buffers the
 branch behind the gate and balances the macro pin against the flops.
 
-About half of the hold buffers end at scan inputs. The chains are stitched
-by location before the tree is built, so neighbours in a chain can sit in
-different leaf clusters. The derate on the unshared part of their clock paths
-then outweighs the scan flop's clock-to-output at FF. Stitching the chains
-again by leaf cluster after the tree would remove most of these buffers, but
-it is not done.
+The chains are stitched twice. A first stitch by location after global
+placement gives placement and its repair a chain to time. Once the tree is
+built, and before hold repair, the chains are stitched again in the order in
+which a walk down each clock tree meets its flops: the flops of one leaf
+buffer in nearest-neighbour order, then the leaves of the same branch, and
+the next branch from the nearest one on. Neighbours in a chain then share a
+leaf buffer, or hang from leaves of one branch, so their clock paths share
+all but the last stage. Across two leaf clusters the derate on the unshared
+part of the clock paths outweighs the scan flop's clock-to-output at FF, and
+in release 1.1, whose chains were stitched by location only, 6,068 of the
+9,386 hold buffers served scan inputs (runs/13_power_breakdown.rst). The
+core chains are cut from one walk of ``core_clk`` into 15 parts of equal
+length, and a synchronizer's first stage keeps its place in front of its
+second stage. The scan swap takes the LVT and the SLVT flops that synthesis
+chose; releases 1.0 and 1.1 swapped the LVT ones only and left 278 flops off
+the chains.
 
 **Power.** Static IR drop is held to 3% a rail with 1.8 mW added for each
 128x64 macro and 0.5 mW for the 32x46, on top of Liberty power. Each macro's
