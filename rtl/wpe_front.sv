@@ -162,9 +162,10 @@ module wpe_front import wpe_pkg::*; (
   logic       block_clock;
   logic       window_capture_clock;
   logic [3:0] region_clock;
+  logic       operand_clock;
 
   wpe_clock_gate u_strip_capture_gate (
-    .clk      (clk),
+    .clk      (operand_clock),
     .enable   (strip_capture),
     .force_on (rst),
     .scan_en  (scan_en),
@@ -172,7 +173,7 @@ module wpe_front import wpe_pkg::*; (
   );
 
   wpe_clock_gate u_block_gate (
-    .clk      (clk),
+    .clk      (operand_clock),
     .enable   (block_load),
     .force_on (rst),
     .scan_en  (scan_en),
@@ -180,7 +181,7 @@ module wpe_front import wpe_pkg::*; (
   );
 
   wpe_clock_gate u_window_capture_gate (
-    .clk      (clk),
+    .clk      (operand_clock),
     .enable   (window_capture),
     .force_on (rst),
     .scan_en  (scan_en),
@@ -189,7 +190,7 @@ module wpe_front import wpe_pkg::*; (
 
   for (genvar column = 0; column < 4; column++) begin : region_column
     wpe_clock_gate u_gate (
-      .clk      (clk),
+      .clk      (operand_clock),
       .enable   (region_load[column]),
       .force_on (rst),
       .scan_en  (scan_en),
@@ -297,6 +298,7 @@ module wpe_front import wpe_pkg::*; (
     .rst           (rst),
     .scan_en       (scan_en),
     .blk_start     (blk_start),
+    .operand_load  (window_capture | strip_capture | block_load | (|region_load)),
     .region        (region_data),
     .block         (block_data),
     .ox            (ox),
@@ -310,7 +312,8 @@ module wpe_front import wpe_pkg::*; (
     .texture_min   (frame_cfg.texture_min),
     .unique_margin (frame_cfg.unique_margin),
     .match_valid   (match_valid),
-    .match         (match)
+    .match         (match),
+    .operand_clock (operand_clock)
   );
 
 endmodule

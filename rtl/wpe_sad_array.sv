@@ -3,6 +3,7 @@ module wpe_sad_array import wpe_pkg::*; (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        blk_start,
+  input  logic        operand_load,
   input  logic [15:0][31:0][7:0] region,
   input  logic [7:0][7:0][7:0]   block,
   input  logic [2:0]  ox,
@@ -16,7 +17,8 @@ module wpe_sad_array import wpe_pkg::*; (
   input  logic [14:0] texture_min,
   input  logic [13:0] unique_margin,
   output logic        match_valid,
-  output match_t      match
+  output match_t      match,
+  output logic        operand_clock
 );
 
   // search rows touched by a pass and the slots that carry them
@@ -61,11 +63,15 @@ module wpe_sad_array import wpe_pkg::*; (
 
   wpe_clock_gate u_clock_gate (
     .clk      (clk),
-    .enable   (blk_start | busy),
+    .enable   (blk_start | busy | operand_load),
     .force_on (rst),
     .scan_en  (scan_en),
     .gclk     (gated_clock)
   );
+
+  // the input stage's read registers take their gates' clock from this one, so that their clock paths and
+  // the operand copy's share the gate and the hold checks between them lose the derate on it
+  assign operand_clock = gated_clock;
 
   // operand copy
   logic [15:0][30:0][7:0] view;
