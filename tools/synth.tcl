@@ -21,6 +21,9 @@ set_keep_hierarchy -all -across
 read_rtl -top $top_module {*}$rtl_files
 link_design $top_module
 read_sdc -read_dir /opt/signoff $sdc_file
+# SLVT twins count 30% larger, so they go only where the clock needs them; at the default 4% synthesis took
+# 14,179 SLVT cells, at 30% 4,230, for the same estimated miss of the clock
+set_layout_estimate -figures {leak_price 0.3}
 # inner stages guide the equivalence check and leave the netlist as it is
 synthesize -stages $out_dir/stages
 report_results

@@ -6,6 +6,8 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 PNR ?= laypnr
 PNR_FLAGS ?= -exit -no_splash -threads $(THREADS)
+# options of the router's own that the layout scripts take through variables
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
 PNR_RUN = $(PNR) $(PNR_FLAGS)
 
 SIM ?= poppy
