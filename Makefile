@@ -13,7 +13,7 @@ export FLOW_HOME
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SETTINGS := flow/settings.tcl
-FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(BUILD)/platform/views.tcl
+FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(PNR_HOOKS) $(BUILD)/platform/views.tcl
 CONSTRAINTS := constraints/wpe.sdc constraints/wpe_func.sdc constraints/wpe_shift.sdc
 
 .PHONY: all platform synth floorplan pdn scan place picture cts grt route gds picture-final eco slot-check slot-reference slot-reference-fault views check-floorplan check-floorplan-fault \
@@ -153,7 +153,7 @@ picture-final: $(BUILD)/final.png
 $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
 	$(call run,PICTURE_STAGE=final PICTURE_WIRES=1 $(PICTURE_RUN) flow/picture.tcl,final_picture)
 
-# last repair on the routed database, off by default
+# last repair on the routed database: the hold misses that detailed routing leaves, and any setup miss
 eco: $(BUILD)/11_eco.odb $(BUILD)/11_eco.gds
 ECO_ENV = $(foreach name,ECO_SPEF ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$(if $($(name)),$(name)=$($(name))))
 $(STAMPS)/eco.sha: $(BUILD)/final.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
@@ -164,7 +164,7 @@ $(BUILD)/11_eco.odb: $(STAMPS)/eco.sha
 
 # Release 1.2 stands in release 1.1's slot: the same outline, rows, macro places and pins. The slot is
 # a cut of release 1.1's routed DEF, committed with its checksum, and the sign-off holds the layout to it.
-HANDOFF := final
+HANDOFF := 11_eco
 SLOT := flow/release_1_1_slot.def
 RELEASE_1_1_DEF_MD5 := 9927269e46aeeb7d3bb4696ece4e2162
 slot-check:
@@ -249,6 +249,7 @@ check-views-fault: $(VIEW_CHECKS)/ports.txt
 CLOCK_PARASITICS_8_cts := placement
 CLOCK_PARASITICS_9_grt := global_routing
 CLOCK_PARASITICS_final := extraction
+CLOCK_PARASITICS_11_eco := extraction
 $(BUILD)/reports/%_clocks.txt: $(BUILD)/%.odb scripts/clock_report.tcl
 	$(call run,CLOCK_STAGE=$* CLOCK_PARASITICS=$(CLOCK_PARASITICS_$*) $(PNR_RUN) scripts/clock_report.tcl,$*_clocks)
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
 source flow/macros.tcl
 source $platform_dir/views.tcl
 set_thread_count $threads
@@ -39,6 +40,7 @@ proc open_stage {name args} {
     set_wire_rc -clock -layer $::clock_wire_layer
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
     set_dont_use $::dont_use
+    set_opt_config -limit_sizing_leakage $::sizing_leakage_limit
 
     set at [lsearch $args -parasitics]
     if {$at >= 0} {

@@ -20,7 +20,7 @@ set_max_fanout $max_fanout [current_design]
 # setup, the fanout limit on what setup repair buffered anew, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_electrical
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_utilization $repair_max_utilization
 detailed_placement
 check_placement
 

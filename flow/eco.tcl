@@ -27,7 +27,7 @@ foreach {name variable} {setup ECO_SETUP_MARGIN hold ECO_HOLD_MARGIN} {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $target(setup) -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $target(hold) -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $target(hold) {*}$hold_repair_options -max_utilization $repair_max_utilization
 
 # unchanged cells are locked through legalization, so only new and resized cells move
 set locked {}

@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_electrical
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options -max_utilization $repair_max_utilization
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_grt_congestion_repaired.rpt

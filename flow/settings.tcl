@@ -108,4 +108,8 @@ set flow_sdc constraints/wpe_func.sdc
 set analysis_corners {slow SS fast FF}
 set setup_margin 0
 set hold_margin 5
+set hold_repair_options {}
+# a cell is resized only to twins whose leakage is at most three times its own, which keeps repair from
+# trading LVT for SLVT on paths that meet timing
+set sizing_leakage_limit 3
 set repair_max_utilization 90

@@ -97,14 +97,14 @@ run-steps-fault:
 # the continuous-integration set, each step run and counted even after a failure
 test:
 	@$(PYTHON) scripts/run_steps.py cases-check icg-models-check function xcheck xcheck-fault route route-report-fault \
-	    clock-report-fault gds slot-check slot-reference-fault check-floorplan check-floorplan-fault slack-check slack-check-fault \
+	    clock-report-fault eco slot-check slot-reference-fault check-floorplan check-floorplan-fault slack-check slack-check-fault \
 	    early equiv checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck-netlist bench-netlist \
 	    bench-netlist-fault sim-fault run-steps-fault
 
 # a whole sign-off run on the routed block, then the project's own scripts, each run even after a failure
 OWN_SCRIPTS := checks-copy check-handoff scan-sim xcheck xcheck-netlist bench-netlist check-views check-views-fault
 .PHONY: signoff signoff-run release signoff-release
-signoff: route gds slot-check views
+signoff: eco slot-check views
 	@$(PYTHON) scripts/run_steps.py signoff-run $(OWN_SCRIPTS)
 
 signoff-run:
@@ -112,7 +112,7 @@ signoff-run:
 
 # release: the level rebuilt to GDS with its views, the sign-off's release bars and the own scripts,
 # with no open item excused
-release: route gds slot-check views
+release: eco slot-check views
 	@$(PYTHON) scripts/run_steps.py --release signoff-release $(OWN_SCRIPTS)
 
 signoff-release:

@@ -6,8 +6,8 @@ layout = "build/wpe"
 
 [files]
 synth = "$layout/synth/wpe.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+def = "$layout/11_eco.def"
+gds = "$layout/11_eco.gds"
 
 # release 1.2 is a new layout in release 1.1's slot
 [frozen]
