@@ -427,3 +427,56 @@ registers ungated were confirmed: a trial gate on ``cfg_next`` failed
      - sign-off slack check, hold at FF; the breakdown of release 1.2's
        hold buffers by the pins they end at
 
+
+A revision was reviewed after the layout showed the paths from
+``region_data`` into the SAD array's ``view`` and from ``block_data`` into
+``rows`` hold-critical at FF: the two sides hang on different gated subtrees
+that share only the root of the tree. The revision takes the seven gates'
+clock from the SAD array's gated clock and adds their enable cycles (2 to 6
+after a block issue) to the SAD gate's enable, so that both sides share that
+gate and the first part of its subtree. The review found no functional fault
+(twelve runs at 8, 17 and 40 lanes, records equal to the unrevised RTL's
+cycle by cycle, the seven gates passing the same edges) and the rows below.
+It examined the added edges on an idle array (every stateful register of the
+array is loaded again at the block start), a gate behind a gate (the SAD
+gate is open whenever a cascaded enable is high, since its enable is built
+from theirs), a reset inside the read pipeline, scan shift through two gates
+in series, and the enables' setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - The column 3 term of the SAD gate's added enable matters only for a
+       block issued into an idle array whose column offset reaches pixel 24.
+       Every such block in the twelve runs has ``ox`` = 0, so dropping the
+       term passes them all; a case with ``ox`` = 5 fails it.
+     - minor
+     - None in the RTL. A case with a first block at ``ox`` = 5 needs the
+       testbench, which is locked for release 1.2, so the term stays
+       unexercised and is listed as open.
+     - not covered
+   * - R36
+     - The layout trial that motivated the revision changed the hold
+       repair's options at the same time. On one placement with the flow of
+       that time, the hold option alone cut the clock tree stage's hold
+       buffers from 5,821 to 3,588 and the revision a further 846, but only
+       166 after global routing.
+     - minor
+     - Each change judged on its own share, with the flow as released:
+       without the revision the routed block needed 7,103 hold buffers
+       (4,597 of them on ``view``), with it 2,215 in the trial.
+     - the run record of release 1.2's layout (hold buffers by stage)
+   * - R37
+     - The specification's SAD row and read register table still described
+       gates on the free clock.
+     - minor
+     - The SAD gate's row lists cycles 2 to 6 after an issue; the read
+       register gates are cascaded behind it.
+     - document only

@@ -850,8 +850,10 @@ last edge that its gate passes.
      - Last edge
    * - SAD array
      - ``u_front.u_sad.u_clock_gate``
-     - a block start, or a block in its passes or in the selection behind
-       them (any valid flag from ``sequence_valid`` to ``match_valid``)
+     - a block start, a block in its passes or in the selection behind
+       them (any valid flag from ``sequence_valid`` to ``match_valid``), or
+       cycles 2 to 6 after a block issue, in which the read register gates
+       behind it load
      - 8 x P + 18 cycles after the last block start
    * - statistics
      - ``u_stats.u_clock_gate``
@@ -871,9 +873,14 @@ last edge that its gate passes.
        seed half), a seed write not yet stored, or a seed release
      - 1 cycle after the last such cycle
 
-The input stage's read registers have gates of their own, on the free
-core clock, because they load only in a few cycles of each block and would
-otherwise take every edge. A bank read in cycle k after a block issue is
+The input stage's read registers have gates of their own because they load
+only in a few cycles of each block and would otherwise take every edge.
+These gates take the SAD array's gated clock, so that the read registers and
+the array's operand registers, which load from them, share that gate and the
+first part of its subtree. On separate subtrees of the free clock the 5%
+derate on the unshared clock paths made the ``region_data`` to ``view``
+paths hold-critical at FF, and the routed block needed 4,597 hold buffers on
+them. A bank read in cycle k after a block issue is
 captured at the edge that ends cycle k + 2, and the operand registers load at
 the edge after that, so each gate is enabled in exactly the cycles whose
 ending edge loads its registers. The registers behind these gates have no
@@ -1137,6 +1144,8 @@ registered next to its pin. The ring's 4 ns budgets leave about 6 ns at
 **Clock tree.** Both trees start at their west pins. ``core_clk`` has 22,332
 sinks, which are its scan flops and the 45 macro clock gates. The four unit
 clock gates sit inside the tree, and their flops are balanced with the rest.
+The seven read register gates sit behind the SAD array's gate, so 6,016 flops
+hang behind two gates in series.
 ``ring_clk`` has 443 sinks. The tree is built by the flow's clock tree stage
 from these settings.
 
