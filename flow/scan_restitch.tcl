@@ -125,7 +125,7 @@ proc port_driver_iterm {port} {
     return NULL
 }
 
-# old links out, with the nets and repair buffers that only they used; the port buffers stay
+# old links out, with the nets and the repair buffers and inverters that only they used; the port buffers stay
 set in_nets {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set in_nets $chain [port_load_net [$block findBTerm "$scan_in_port\[$chain\]"]]
@@ -161,7 +161,7 @@ while {[llength $emptied] > 0} {
     if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[regexp {^BUF} [[$inst getMaster] getName]] && ![dict exists $scan_flops $inst]} {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![dict exists $scan_flops $inst]} {
             set input [[$inst findITerm A] getNet]
             odb::dbInst_destroy $inst
             incr removed_buffers

@@ -54,10 +54,11 @@ def next_stop(net, end):
             for master, name, pin in loads[current]:
                 if pin == "SI" and scan_flop.match(master):
                     found.append(("flop", name, inversions))
-                elif pin == "A" and passing.match(master):
-                    following.append((outputs[(name, "Y")], inversions))
-                elif pin == "A" and inverting.match(master):
-                    following.append((outputs[(name, "Y")], inversions + 1))
+                elif pin == "A" and (passing.match(master) or inverting.match(master)):
+                    if (name, "Y") not in outputs:
+                        print(f"FAIL {name} ({master}) on a scan path drives nothing")
+                        sys.exit(1)
+                    following.append((outputs[(name, "Y")], inversions + bool(inverting.match(master))))
         frontier = following
     return found
 
