@@ -13,6 +13,8 @@ export FLOW_HOME
 
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SETTINGS := flow/settings.tcl
+# the stage handed off: the routed block after the ECO stage
+HANDOFF := 11_eco
 FLOW_COMMON := flow/common.tcl flow/macros.tcl $(SETTINGS) $(PNR_HOOKS) $(BUILD)/platform/views.tcl
 CONSTRAINTS := constraints/wpe.sdc constraints/wpe_func.sdc constraints/wpe_shift.sdc
 
@@ -149,9 +151,9 @@ gds: $(BUILD)/final.gds
 $(BUILD)/%.gds: $(BUILD)/%.odb $(GDS_SCRIPT)
 	$(call run,GDS_STAGE=$* $(GDS_RUN),$*_gds)
 
-picture-final: $(BUILD)/final.png
-$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
-	$(call run,PICTURE_STAGE=final PICTURE_WIRES=1 $(PICTURE_RUN) flow/picture.tcl,final_picture)
+picture-final: $(BUILD)/$(HANDOFF).png
+$(BUILD)/final.png $(BUILD)/11_eco.png: $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	$(call run,PICTURE_STAGE=$* PICTURE_WIRES=1 $(PICTURE_RUN) flow/picture.tcl,$*_picture)
 
 # last repair on the routed database: the hold misses that detailed routing leaves, and any setup miss
 eco: $(BUILD)/11_eco.odb $(BUILD)/11_eco.gds
@@ -164,7 +166,6 @@ $(BUILD)/11_eco.odb: $(STAMPS)/eco.sha
 
 # Release 1.2 stands in release 1.1's slot: the same outline, rows, macro places and pins. The slot is
 # a cut of release 1.1's routed DEF, committed with its checksum, and the sign-off holds the layout to it.
-HANDOFF := 11_eco
 SLOT := flow/release_1_1_slot.def
 RELEASE_1_1_DEF_MD5 := 9927269e46aeeb7d3bb4696ece4e2162
 slot-check:

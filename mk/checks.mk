@@ -250,7 +250,8 @@ bench-netlist-fault: $(CHECK_NETLIST) $(CHECKS)/cells_bench.v $(CHECKS)/cells.v
 # Power and area breakdown of the routed block from the sign-off's power check: by class, unit and
 # register group, with each group's load-enable duty on the workload, and the hold buffers by size and
 # by the pins they end at. POWER_RUN is the sign-off run's folder.
-POWER_RUN ?= $(BUILD)/signoff/full
+# the release run's folder when there is one, else the sign-off run's
+POWER_RUN ?= $(if $(wildcard $(BUILD)/signoff/release/power/instances.tsv),$(BUILD)/signoff/release,$(BUILD)/signoff/full)
 CORE_CLOCK_MHZ := 1449.275
 MACRO_POWER_MW := fakeram7_128x64=1.8 fakeram_32x46=0.5
 POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --macro-mw $(MACRO_POWER_MW) --clock-mhz $(CORE_CLOCK_MHZ) --groups 24

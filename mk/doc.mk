@@ -1,5 +1,5 @@
 # the README's layout picture, a small copy of the flow's picture of the routed block
-LAYOUT_PICTURE ?= $(BUILD)/final.png
+LAYOUT_PICTURE ?= $(BUILD)/$(HANDOFF).png
 
 .PHONY: doc-picture
 doc-picture:

@@ -102,7 +102,8 @@ test:
 	    bench-netlist-fault sim-fault run-steps-fault
 
 # a whole sign-off run on the routed block, then the project's own scripts, each run even after a failure
-OWN_SCRIPTS := checks-copy check-handoff scan-sim xcheck xcheck-netlist bench-netlist check-views check-views-fault
+OWN_SCRIPTS := checks-copy check-handoff scan-sim xcheck xcheck-netlist bench-netlist check-views check-views-fault \
+    power-breakdown power-breakdown-fault
 .PHONY: signoff signoff-run release signoff-release
 signoff: eco slot-check views
 	@$(PYTHON) scripts/run_steps.py signoff-run $(OWN_SCRIPTS)
