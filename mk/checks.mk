@@ -234,6 +234,8 @@ bench-netlist-fault: $(CHECK_NETLIST) $(CHECKS)/cells_bench.v $(CHECKS)/cells.v
 	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELL_MODELS) --flavours L SL --without 'ICGx1_ASAP7_75t_R' \
 	    --out $(BENCH_FAULTS)/cells_x1.v
 	awk '/^module ICGx1_ASAP7_75t_L /, /^endmodule/' tb/models/icg_asap7.sv > $(BENCH_FAULTS)/icg_x1.sv
+	# the kit's model stands in for the other flavour of the same size, which the cell list leaves out
+	awk '/^module ICGx1_ASAP7_75t_SL /, /^endmodule/' $(CHECKS)/cells.v >> $(BENCH_FAULTS)/icg_x1.sv
 	@printf '%s\n' $(BENCH_FAULTS)/cells_x1.v $(MACRO_MODELS) $(BENCH_FAULTS)/icg_x1.sv $(CHECK_NETLIST) $(BENCH_NETLIST_TB) \
 	    > $(BENCH_FAULTS)/x1.f
 	$(call expect_fail,netlist bench with a model of ICGx1_ASAP7_75t_L alone,$(BENCH_NETLIST_CHECK) --netlist $(CHECK_NETLIST) \
