@@ -10,9 +10,13 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from a clean checkout into build/wpe/views/.
-The views are those of release 1.1, which is release 1.0's routed block with
-the reset-order ECO (three cells added, none moved), so their pins, outline
-and timing equal release 1.0's.
+The views are those of release 1.2, a new layout in release 1.1's slot. Its
+outline, ports, pins and pin order equal release 1.1's (the sign-off's
+``frozen`` check), so the SoC's floorplan and routing to the block stand. Its
+netlist, parasitics, timing views and power differ: the input stage's read
+registers are clock-gated, the scan chains are stitched in a new order, and
+the block has 2,306 hold buffers where release 1.1 had 9,386. A pattern
+generator must take the stitching order from the new netlist.
 
 .. list-table::
    :header-rows: 1

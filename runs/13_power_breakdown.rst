@@ -150,3 +150,39 @@ synchronizers). The floorplan check now fails on any flop other than a reset
 synchronizer that is not a scan flop; on the restitch trial of release 1.0's
 netlist it reports ``FAIL every flop but the reset synchronizers is a scan
 flop, 278 are not``. Release 1.2's scan swap has twins for both flavours.
+
+Measured on release 1.2
+-----------------------
+
+The same script on the record run of release 1.2's layout (``signoff run
+--only size,placement,routing,power,slack,exceptions,constrained --record``
+on the layout of commit 49f1c96, run G in
+runs/15_release_1_2_layout.rst) gave 129.3 mW on the workload at TT. The
+macros' 88.66 mW are unchanged.
+
+===================================  ========  ===========  ========  =========
+Figure                               Release   Predicted    Release   Saved
+                                     1.1                    1.2
+===================================  ========  ===========  ========  =========
+read registers behind the new gates  10.11 mW  8.5 saved    0.21 mW   9.90 mW
+all registers                        33.55 mW               24.19 mW  9.36 mW
+clock tree                           12.57 mW  2 saved      8.92 mW   3.65 mW
+hold buffers                         1.93 mW   1.0 saved    0.08 mW   1.85 mW
+combinational                        7.64 mW                7.41 mW   0.23 mW
+logic in all                         55.8 mW   11.5 saved   40.7 mW   15.1 mW
+power_mw                             144.4 mW  132.9        129.3 mW  15.1 mW
+hold buffers (count)                 9,386     about 4,200  2,306     7,080
+cell area                            18,570.8  17,540       17,706.9  863.9 um2
+===================================  ========  ===========  ========  =========
+
+The gated registers cost 0.02 to 0.07 uW each against 1.67 to 1.72 uW
+before, far below the solver's 0.26 uW that the prediction assumed, since
+they pass only 0.5 to 2% of the edges. The clock tree saved more than
+predicted because the leaves behind the seven gates stop with them. The hold
+buffers fell further than the restitch alone predicted, because release 1.2
+also repairs only the ends that miss the hold margin (runs/15). Of the 2,306
+left, 1,721 end at data inputs, 572 at macro pins and 13 at scan inputs;
+1,310 are BUFx2 and 996 BUFx4, all LVT. The cell area saved less than
+predicted, because synthesis now prices SLVT cells higher and sizing keeps
+to low-leakage twins, which costs some area on the paths that repair
+upsizes.

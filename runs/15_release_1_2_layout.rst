@@ -84,7 +84,7 @@ trial by the revision's reviewer had shown the revision saving only 166
 buffers after global routing, so each change was measured under the flow as
 released before it was kept.
 
-Run G is release 1.2's layout. Before it, the chain trace of ``scan-sim``
+Run G is release 1.2's layout (commit 49f1c96). Before it, the chain trace of ``scan-sim``
 stopped on run E's netlist at ``rebuffer953 (INVx1_ASAP7_75t_L) on a scan
 path drives nothing``: the restitch removed the nets and buffers that only
 an old scan link used, but left 198 repair inverters of such links without a

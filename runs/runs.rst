@@ -13,7 +13,7 @@ utilization of the core by cells, taps and macros, fill excluded. Records of
 the runs named in the last column are in this folder.
 
 runs/signoff.csv is generated: the sign-off command writes it in a run with
-``--record`` (last written by the record run ``--only size,placement,routing --record`` on release 1.1's ECO layout, after sign-off run 17), and its record check compares
+``--record`` (last written by the record run of flow run 17, release 1.2's layout), and its record check compares
 later runs' main figures with it.
 
 The RTL was frozen at commit e8d4ebf. The flow runs 1 to 12 were made at 8 lanes in the order given, on the RTL of
@@ -200,3 +200,22 @@ gave the same DEF (same MD5).
      - 70.3%
      - 121,346
      - 10_reset_order_eco.rst
+   * - 17 (G)
+     - release 1.2: route, ECO stage, GDS, views
+     - +17.1
+     - 0
+     - +5.3
+     - 0 / 68
+     - 0
+     - 68.6%
+     - 618,195
+     - 15_release_1_2_layout.rst
+
+Flow run 17 is release 1.2's layout, commit 49f1c96: the current RTL with
+the seven read register gates behind the SAD array's gate, the chains
+restitched after the tree, hold repair of missed ends only, leakage-limited
+sizing and the ECO stage as the hand-off (its instance count includes fill).
+The trial runs that decided it (A to F) are in runs/15_release_1_2_layout.rst
+with their slack, hold buffers, cell area and SLVT share. The record run on
+its layout, ``--only size,placement,routing,power,slack,exceptions,constrained
+--record``, wrote runs/signoff.csv (runs/13_power_breakdown.rst).
