@@ -78,10 +78,10 @@ sign-off timing is its flat timing.
 
 The SRAM macros inside the block have a typical timing view only, whose
 delays the constraints derate by 10% at every corner, so slack at their pins
-is an estimate. Release 1.0's release run read +107.8 ps of setup at SS and +6.2 ps of
-hold at FF at the macro pins (estimate: typical macro view). The block's
-worst setup and hold paths in that run pass no macro pin. SoC timing with the
-same macro views carries the same estimate.
+is an estimate. In release 1.2's sign-off run 18 the block's worst hold path
+at FF ends at a macro pin (``u_front/strip_bank[1].u_ram/u_macro/ce_in``,
++3.5 ps, estimate: typical macro view). SoC timing with the same macro views
+carries the same estimate.
 
 
 Placement in the SoC
@@ -181,11 +181,13 @@ Clocks and resets
      - 10 ns
      - scan shift
 
-Insertion delays, the mean clock arrival at the registers in release 1.1's
-sign-off run 17 (the sign-off's clocks check, equal to release 1.0's), are 207.7 ps at SS, 158.5 ps at TT and
-132.3 ps at FF for ``core_clk``, and 129.0, 100.4 and 85.2 ps for
-``ring_clk``. The SoC balances its own trees to these. Skew inside the core
-tree is 18.5 ps, and the port registers lie within 6.8 ps of the mean.
+Insertion delays, the mean clock arrival at the registers in release 1.2's
+sign-off run 18 (the sign-off's clocks check), are 218.0 ps at SS, 166.5 ps
+at TT and 139.1 ps at FF for ``core_clk``, and 133.9, 105.0 and 89.6 ps for
+``ring_clk``. The SoC balances its own trees to these; they are about 10 ps
+later than release 1.1's (207.7, 158.5 and 132.3 ps), because 6,016 flops
+now hang behind two clock gates in series. Skew inside the core tree is
+19.4 ps, and the port registers lie within 6.2 ps of the mean.
 
 The core clock must be at least four times the ring clock, because the core
 samples a configuration bundle within three core cycles of its request.
@@ -245,10 +247,11 @@ Static IR drop is held to 3% of the supply a rail inside the block, with
 power. The SoC's own grid drop adds to this, so the SoC must budget its share
 of the drop from the bumps to the block's M9 pins separately.
 
-Release 1.1's sign-off run 17 read 144.4 mW on the workload at TT, as release 1.0 did, 12.7 mW of it in the
-clock network, and a static drop of 1.80% on VDD and 1.65% on VSS inside the
-block, at a clock leaf buffer in channel 1 (all estimates: macro power from
-the specification's figures). The macros' power is the kit's Liberty figures
-plus these adders, which make 79.7 mW of the 88.7 mW of macro power. Since
-drops add across levels, a 3% budget from bump to cell leaves the SoC's grid
-1.2% of the supply at the block's M9 pins.
+Release 1.2's sign-off run 18 read 129.3 mW on the workload at TT (release
+1.1: 144.4 mW), 9.0 mW of it in the clock network, and a static drop of
+1.68% on VDD and 1.22% on VSS inside the block, at a clock buffer in
+channel 1 (all estimates: macro power from the specification's figures). The
+macros' power is the kit's Liberty figures plus these adders, which make
+79.7 mW of the 88.7 mW of macro power. Since drops add across levels, a 3%
+budget from bump to cell leaves the SoC's grid 1.3% of the supply at the
+block's M9 pins.

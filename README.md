@@ -6,15 +6,128 @@ reference frame around a gyro-predicted offset, turns each accepted match into
 two homography equations for its row band, and at frame end solves one
 smoothness-regularized system for the eight coefficients of every band. It is
 one flat block, `wpe_top`, in ASAP7 at 690 ps (1.45 GHz, SS, 0.63 V, 100 C),
-with 45 SRAM macros, built at 8 SAD lanes. The current release is 1.1:
-release 1.0's routed block with one functional ECO, which removes the
-block's dependence on the order in which its two resets are released. The
-installed sign-off command's whole run from a clean checkout of commit
-59f3f4c, every stage rebuilt from committed files, ended **SIGNOFF PASS**
-(sign-off run 17, runs/11_signoff_eco.rst); what stays open is listed under
-Status.
+with 45 SRAM macros, built at 8 SAD lanes. The current work is release 1.2,
+a new layout of the same function in release 1.1's slot of the SoC, with
+15.1 mW of the logic's power and 864 um2 of cell area recovered. The installed sign-off command's whole run from a fresh clone of commit
+7690b23, every stage rebuilt from committed files, ended **SIGNOFF PASS** with
+the release 1.2 goals (sign-off run 18, runs/16_signoff_release_1_2.rst).
+Release 1.2 has no release run yet; what stays open is listed under Status.
 
 <img src="doc/layout.png" width="200" alt="routed block: four macro columns, two logic channels, interfaces on the north edge">
+
+## Release 1.2
+
+Release 1.1's sign-off put 55.8 mW of its 144.4 mW in logic, and the power
+breakdown of its layout (runs/13_power_breakdown.rst) showed where: 6,016
+read registers of the input stage sat on the free clock and took 10.1 mW at
+load duties of 0.5 to 2%, and 6,068 of its 9,386 hold buffers served scan
+inputs, because the chains were stitched by location before the clock tree.
+Release 1.2 changes three things.
+
+- **Read register gates.** `region_data` (one gate for each word column),
+  `window_capture_data`, `strip_capture_data` and `block_data` are clocked
+  through seven new instances of the block's clock gate, enabled in their
+  load cycles, so their 4,480 enable flops lose the hold multiplexer and all
+  6,016 stop on the edges that load nothing. The gates hang behind the SAD
+  array's gate, which also opens in cycles 2 to 6 after a block issue: on
+  separate subtrees the derate on the unshared clock paths made the paths
+  into the SAD array's operand copy hold-critical (7,103 hold buffers against
+  2,306, runs/15_release_1_2_layout.rst). This is an RTL change after the
+  freeze (commits a815410 and 8780fea); both were reviewed before they were
+  written or adopted (doc/design_review.rst, rows R29 to R37).
+- **Chains restitched after the tree.** Once the tree is built and before
+  hold repair, the chains are stitched again along a walk down each clock
+  tree, so that neighbours share a leaf buffer or a branch. The hops between
+  leaves fell from 11,655 to about 1,670 and the hold buffers at scan inputs
+  to 13. The scan swap also takes the SLVT flops that synthesis chose:
+  releases 1.0 and 1.1 left 278 flops off the chains, which the floorplan
+  check now finds.
+- **Flow.** Synthesis prices SLVT cells 30% higher, sizing keeps to twins of
+  at most three times the leakage, hold repair mends only the ends that miss
+  the 5 ps margin (the router's padding of ends that already meet it put
+  about 2,300 buffers into each stage), and the ECO stage on the routed
+  database mends the hold misses that detailed routing leaves and is the
+  hand-off. The hold margin and the specification's uncertainty are
+  unchanged.
+
+The floorplan, macro places, power grid, pins and pin order are release
+1.1's. The sign-off's `frozen` check holds ports, pins, pin order and
+outline to a cut of release 1.1's routed DEF (flow/release_1_1_slot.def,
+made by scripts/cut_reference.py from the DEF with MD5
+9927269e46aeeb7d3bb4696ece4e2162 and checked against its own checksum by
+`make slot-check`).
+
+| Figure | Release 1.1 | Release 1.2 | Target | Runs |
+|---|---|---|---|---|
+| power on the workload at TT (estimate: macro power from the specification) | 144.4 mW | 129.3 mW | at most 136.0 | breakdown of sign-off run 17's layout; record run of 1.2 |
+| registers | 33.55 mW | 24.19 mW | | same |
+| clock tree | 12.57 mW | 8.92 mW | | same |
+| clock gates | 0.11 mW | 0.07 mW | | same |
+| hold buffers | 1.93 mW | 0.08 mW | | same |
+| combinational | 7.64 mW | 7.41 mW | | same |
+| macros (Liberty and the specification's figures) | 88.66 mW | 88.66 mW | unchanged | same |
+| hold buffers (count) | 9,386 (6,068 at scan inputs) | 2,306 (13 at scan inputs) | at most 4,700 | same; check-handoff |
+| cell area | 18,570.8 um2 | 17,706.9 um2 | at most 18,100 | sign-off run 17; record run of 1.2 |
+| SLVT share of standard cells | 16.7% | 11.5% | at most 16.7% | check-handoff |
+| setup WNS at SS | +22.4 ps | +30.4 ps | at least +10 | sign-off run 17; record run of 1.2 |
+| hold WNS (FF) | +5.7 ps | +3.5 ps | at least 0 | same |
+| clock latency at SS, skew | 208 ps, 18.5 ps | 218 ps, 19.4 ps; port skew 6.2 ps | | sign-off run 17; sign-off run 18 |
+| static IR drop VDD, VSS (estimate) | 1.80%, 1.65% | 1.68%, 1.22% | at most 3% | sign-off run 17; sign-off run 18 |
+
+Sign-off run 18 gave the same power, area and slack figures as the record
+run (its record check passed, 22 of 22). The record run is `signoff run signoff/wpe.toml --only
+size,placement,routing,power,slack,exceptions,constrained --record` on the
+layout of commit 49f1c96 in the working checkout; it wrote runs/signoff.csv.
+The breakdowns are `make power-breakdown` on sign-off run 17's layout and
+on that run (runs/13_power_breakdown.rst).
+
+| Exit criterion | Result | Run |
+|---|---|---|
+| sign-off passes with every target and the release 1.2 goals, lock and `frozen` included | SIGNOFF PASS, 30 passed, goals 8 of 8, lock compared, signoff/pending empty | sign-off run 18 |
+| release run in a fresh clone | not run in this session | |
+| same slot as release 1.1 | ports, pins, pin order and outline unchanged (4 of 4) | sign-off run 18 (frozen) |
+| routed netlist equal to the RTL | proved (exit 0, 45 s) | `make equiv` on commit 49f1c96's layout |
+| locked testbench, every run, every gate watched | 12 of 12 runs with 56 gates watched; 56 of 56 at gate level | `signoff run --only lock,design,bench`; `make bench-netlist` |
+| scan shift through every chain | 16 chains, 0 wrong bits | `make scan-sim` |
+| four-state reset check | 160 of 160 RTL runs, 40 of 40 on the routed netlist | `make xcheck`, `make xcheck-netlist` |
+
+## Targets and results
+
+"Sign-off run 18" is `make signoff` in a fresh clone of commit 7690b23 beside
+the working checkout, with an empty build folder and an empty HOME:
+synthesis, the flow to the ECO stage, the hand-off views, the installed
+`signoff` command's whole run (both modes at SS, TT and FF) and the
+project's own scripts (runs/16_signoff_release_1_2.rst).
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| setup at SS, both modes | >= 0 at 690 ps; release 1.2 goal >= +10 ps | +30.4 ps (func, SS) | sign-off run 18 |
+| hold at SS, TT and FF, both modes | >= 0 | +3.5 ps (FF, at a macro pin: estimate, typical macro view), +18.5 ps (SS) | sign-off run 18 |
+| setup and hold, final layout | >= 0 | +17.1 ps, +5.3 ps (flow's own report) | flow run 17 |
+| clock latency, skew | none set | 218 ps at SS, 19.4 ps; port skew 6.2 ps | sign-off run 18 |
+| SLVT share of cells | at most 35%; release 1.2 goal at most 16.7% | 11.5% | sign-off run 18 (check-handoff) |
+| hold buffers | release 1.2 goal at most 4,700 | 2,306 | sign-off run 18 (check-handoff) |
+| cell area | release 1.2 goal at most 18,100 um2 | 17,706.9 um2 | sign-off run 18 (goals) |
+| power on the workload (TT) | release 1.2 goal at most 136.0 mW | 129.3 mW, clock 9.0 mW (estimate: macro power from the specification's figures) | sign-off run 18 (goals) |
+| static IR drop | at most 3% a rail | VDD 1.68%, VSS 1.22% (estimate) | sign-off run 18 |
+| withdrawn fakeram_256x64 | none | none in netlist, DEF, LEF or GDS | sign-off run 18, check-handoff, check-views |
+| north pin order | pin-order file | matches flow/wpe.pins | sign-off run 18 (frozen), check-handoff |
+| die area, outline | at most 51,300 um2, release 1.1's | 51,299.2 um2, unchanged | sign-off run 18 (goals, frozen) |
+| DRC, LVS, routing, antennas | clean | pass; 0 router markers, 0 antenna | sign-off run 18, flow run 17 |
+| crossings | every crossing listed | pass | sign-off run 18 |
+| equivalence, routed netlist to RTL | proved | proved (exit 0), 45 s | `make equiv` on flow run 17 |
+| scan | 16 chains shift | 16 chains, 0 wrong bits | sign-off run 18 (scan-sim) |
+| four-state reset check | no early take, ready low until configured, every control output known | 160 of 160 RTL runs, 40 of 40 on the routed netlist | sign-off run 18 (xcheck, xcheck-netlist) |
+| clock gates | each stops once its unit or macro is idle | 56 gates watched in every bench run, 56 of 56 at gate level | sign-off run 18 (bench, bench-netlist) |
+| workload frame | under 50,000 cycles; block interval 160 at 8 lanes | 37,195, equal to the model; 160 | sign-off run 18 (bench) |
+| coverage | 90% of lines and branches | 99.1%, 97.6% | sign-off run 18 |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off run 18 |
+
+The SRAM macros come with a typical timing view only, whose delays the
+constraints derate by 10% at every corner, and their power is the kit's
+Liberty figures plus the specification's 1.8 mW for each 128x64 macro and 0.5
+mW for the 32x46 (79.7 mW of the 88.7 mW of macro power). Figures that rest
+on them are estimates and are marked so.
 
 ## Release 1.1
 
@@ -55,7 +168,9 @@ tree and stops unless its DEF has release 1.0's MD5.
 | every clock gate watched at gate level | 49 of 49 on the routed netlist; a resized gate held open fails | sign-off run 17 (bench-netlist); `make bench-netlist-fault` |
 | the mutant draw on the changed logic | mutant 19 on the changed line of the take, caught | sign-off run 17 (mutants) |
 
-Release 1.1 is commit 2d880d2. Its release run (runs/12_release_1_1.rst) is
+Release 1.1 is commit 2d880d2, and `make release` in a checkout of it
+rebuilds it; the current tree keeps only the cut of its routed DEF that
+release 1.2 is held to (flow/release_1_1_slot.def). Its release run (runs/12_release_1_1.rst) is
 `make release` in a fresh clone beside the working checkout, with an empty
 build folder and an empty HOME: release 1.0's layout rebuilt bit for bit,
 the ECO, the views, the sign-off's release bars and the own scripts. It
@@ -66,11 +181,11 @@ and runs/signoff.csv's re-recorded figures.
 ## Release 1.0
 
 Release 1.0 is commit 3f96cb3, and commit c89bd87 adds its records. `make
-release` in a checkout of either rebuilds it. The current tree rebuilds its
-layout too, as the start of the ECO: synthesis reads release/1.0/rtl in
-place of the two files that changed, and `make reset-order` stops unless the
-routed DEF has release 1.0's MD5 (3a1faa81defdfe03cd6fb40b068995bb, in
-flow/release_1_0.md5). Its release run (runs/07_release.rst) is
+release` in a checkout of either rebuilds it (routed DEF MD5
+3a1faa81defdfe03cd6fb40b068995bb), and commit 2d880d2 rebuilds it as the
+start of release 1.1's ECO. The current tree keeps release 1.0's copies of
+the two RTL files that release 1.1 changed (release/1.0/rtl/) for the
+four-state check's fault test only. Its release run (runs/07_release.rst) is
 `make release` in a fresh clone with an empty build folder: the level
 rebuilt to GDS, the sign-off's release bars, the own scripts and the views.
 It ended **SIGNOFF PASS** with 29 checks passed and nothing open, and every
@@ -91,55 +206,6 @@ read-modify-write are internal, so the bench can't time them at the ports.
 The reference model is built on them, and a different latency would change
 the strip, match and frame-end cycle counts that the workload run compares.
 
-## Targets and results
-
-Each figure names the run that made it; the records are in runs/. "Sign-off
-run 17" is `make signoff` in a fresh clone of commit 59f3f4c with an empty
-build folder and an empty HOME: synthesis, flow run 16 to GDS (release 1.0's
-layout, its DEF bit for bit), the reset-order ECO, the hand-off views, the
-installed `signoff` command's whole run (both modes at SS, TT and FF) and
-the project's own scripts. Its figures equal those of sign-off run 16
-(release 1.0) but where the table says otherwise (runs/11_signoff_eco.rst).
-
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| setup at SS, both modes | >= 0 at 690 ps | +22.4 ps (func, SS) | sign-off run 17 |
-| hold at SS, TT and FF, both modes | >= 0 | +5.7 ps (FF), +10.5 ps (SS) | sign-off run 17 |
-| setup and hold, final layout | >= 0 | +10.9 ps, +5.6 ps (flow's own report) | flow run 16 and its ECO |
-| setup and hold at macro pins | >= 0 | +107.8 ps at SS, +6.2 ps at FF (estimate: typical macro view) | sign-off run 16 (the ECO touches no macro path) |
-| clock latency, skew | none set | 208 ps at SS, 18.5 ps; port skew 6.8 ps | sign-off run 17 |
-| SLVT share of cells | at most 35% | 16.7% | sign-off run 17, check-handoff |
-| static IR drop | at most 3% a rail | VDD 1.80%, VSS 1.65% (estimate: macro power from the specification's figures) | sign-off run 17 |
-| power on the workload (TT) | none set | 144.4 mW, clock 12.7 mW (estimate: macro power from the specification's figures) | sign-off run 17 |
-| withdrawn fakeram_256x64 | none | none in netlist, DEF, LEF or GDS | sign-off run 17, check-handoff, check-views |
-| north pin order | pin-order file | matches flow/wpe.pins | sign-off run 17, check-handoff |
-| floorplan utilization, aspect | 63%, 1.5 | 62.9%, 1.502 | flow run 16, check-floorplan |
-| die area | at most 51,300 um2 | 51,299.2 um2 | sign-off run 17 (goals) |
-| DRC, LVS, routing, antennas | clean | pass; 0 router markers, 0 antenna | sign-off run 17, flow run 16 |
-| crossings | every crossing listed | 5 synchronizers, 2 bundles, 1 reset entry; pass | sign-off run 17 |
-| equivalence, routed netlist to RTL | proved | proved (exit 0), 39 s | `make equiv` on the ECO layout of 59f3f4c |
-| scan | 16 chains shift | 16 chains, 0 wrong bits | sign-off run 17, scan-sim |
-| four-state reset check, every release order | no early take, ready low until configured, every control output known | 48 of 48 RTL runs, 12 of 12 on the routed netlist | sign-off run 17, xcheck, xcheck-netlist |
-| hand-off views | each read by its consumer | pass | sign-off run 17, check-views |
-| lanes | 8 to 40 | 8 | sign-off run 17 (bench) |
-| block interval within a strip | 8 x ceil(153/lanes) = 160 | 160 | sign-off run 17 (bench) |
-| workload frame | under 50,000 cycles | 37,195, equal to the model | sign-off run 17 (bench) |
-| output beats of the workload frame | each accepted in the model's cycle | 9 of 9 | sign-off run 17 (bench) |
-| clock gates | each stops once its unit or macro is idle | 49 gates watched in every bench run, 49 of 49 at gate level | sign-off run 17 (bench, bench-netlist) |
-| coverage | 90% of lines and branches | 99.1%, 97.6% | sign-off run 17 |
-| mutants | 85% of all, 70% of control | 30 of 30, 16 of 20 | sign-off run 17 |
-| placed instances | 80,000 first estimate, 119,700 corrected plan at 8 lanes | 115,676 cells (taps, end caps, macros and fill aside) | sign-off run 17 |
-
-The SRAM macros come with a typical timing view only, whose delays the
-constraints derate by 10% at every corner, and their power is the kit's
-Liberty figures plus the specification's 1.8 mW for each 128x64 macro and 0.5
-mW for the 32x46. Figures that rest on them are estimates and are marked so.
-The adders make 79.7 mW of the 88.7 mW of macro power. The worst setup path
-of sign-off run 16 and its worst hold path (a scan path at FF) pass no macro
-pin, but the worst hold at a macro pin is only 0.5 ps above the block's
-worst, so a macro view that differs at FF can move the worst hold onto a
-macro input.
-
 ## Test command
 
 ```
@@ -150,136 +216,125 @@ It regenerates the test cases from the reference model and the testbench's
 clock gate models from the kit's Liberty, and compares them with the
 committed ones; runs the sign-off command's lock, design, bench,
 coverage and mutants checks; the four-state reset check in every release
-order; takes the flow at full size through detailed routing (release 1.0's
-layout) and makes the reset-order ECO on it; checks the floorplan, pin and
-scan targets, slack and router violations against signoff/pending; runs the
-early sign-off on the placed DEF; proves the ECO's routed netlist equal to
-the RTL; and runs the hand-off and scan-shift checks, the four-state reset
-check on the routed netlist, and the testbench's `selection` run on the
-routed netlist with every clock gate of the netlist watched. Each failing step that
-signoff/pending lists by name is reported and does not fail the run.
+order, with the core clock at 690 ps and 2.5 ns, a `test_mode` pulse inside
+both resets and a status read after a ring-first power-up; takes the flow at
+full size through detailed routing and the ECO stage; checks the slot cut
+against its checksum, the floorplan, pin and scan targets, and slack and
+router violations against signoff/pending; runs the early sign-off on the
+placed DEF; proves the routed netlist equal to the RTL; and runs the
+hand-off check (SLVT share, hold buffers, withdrawn macro), the scan-shift
+check, the four-state reset check on the routed netlist, and the testbench's
+`selection` run on the routed netlist with every clock gate of the netlist
+watched. Each failing step that signoff/pending lists by name is reported
+and does not fail the run.
 
 The fault tests in the same run (`route-report-fault`, `clock-report-fault`,
 `check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`,
-`scan-sim-fault`, `bench-netlist-fault`, `xcheck-fault`, `sim-fault` and
-`run-steps-fault`) run each
-project check on an altered copy of its input, such as a deleted, emptied or
-truncated report, a netlist or DEF cut short, two swapped pins, a zero chain
-length, or a workload case whose list of output beat cycles has one beat a
-cycle late or its last beat cut. A fault test passes only if its check fails
-with the expected message, so that a check stopping for another reason does
-not count. The router leaves
-its report empty after a clean route, so the route stage accepts an empty
-report only when the router's own violation count is zero.
+`scan-sim-fault`, `bench-netlist-fault`, `xcheck-fault`, `sim-fault`,
+`slot-reference-fault` and `run-steps-fault`) run each project check on an
+altered copy of its input, such as a deleted, emptied or truncated report, a
+netlist or DEF cut short, two swapped pins, a zero chain length, a hold
+buffer limit below the layout's count, or a workload case whose list of
+output beat cycles has one beat a cycle late or its last beat cut. A fault
+test passes only if its check fails with the expected message, so that a
+check stopping for another reason does not count. The router leaves its
+report empty after a clean route, so the route stage accepts an empty report
+only when the router's own violation count is zero.
 
-`make signoff` (a whole sign-off run, 82 minutes on six cores in sign-off
-run 17) builds release 1.0's layout, the ECO and the hand-off views, runs the sign-off, and
-then the project's own scripts, `make check-views` and its fault test
-among them, each even after a failure. `make release` does the same with
-the sign-off's release bars, and no item of signoff/pending excuses a
-failure there.
-The views check reads every view with the tool that consumes it and fails on a
-missing or unreadable one. `make sim` (every bench run in the four-state
-simulator), `make views` (GDS, LEF, Liberty a corner, netlist, SPEF, SDC, pin
-order) and each stage name (`make place`, `make route`, `make reset-order`)
-are the other entry points. The layout stages carry the thread count in
-their command (eight by default), so a change of `THREADS` reruns them; a
-build at four threads gave the same DEF.
+`make signoff` (92 minutes in sign-off run 18) builds the layout, the ECO stage and the hand-off views,
+runs the sign-off, and then the project's own scripts, `make check-views`,
+`make power-breakdown` and their fault tests among them, each even after a
+failure. `make release` does the same with the sign-off's release bars, and
+no item of signoff/pending excuses a failure there. `make sim` (every bench
+run in the four-state simulator), `make views` (GDS, LEF, Liberty a corner,
+netlist, SPEF, SDC, pin order), `make power-breakdown POWER_RUN=FOLDER` and
+each stage name (`make place`, `make route`, `make eco`) are the other entry
+points. The layout stages carry the thread count in their command (eight by
+default), so a change of `THREADS` reruns them.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off (only SIGNOFF PASS is signed off), OpenROAD, Verilator,
 KLayout, ImageMagick's convert for the README picture, and Python 3 with
 NumPy. The synthesis, layout, simulation and equivalence tools, their
-versions and the step each one runs are described in tools/README.rst.
+versions, the step each one runs and the router options that the layout
+scripts take from a hook file are described in tools/README.rst.
 
 ## Status
 
-Figures in this section come from sign-off run 17 (runs/11_signoff_eco.rst),
-the ECO (runs/10_reset_order_eco.rst), the reset-order runs
-(runs/08_reset_order.rst), the gate-level clock gate runs
-(runs/09_gate_checks.rst), flow run 16 and sign-off run 16
-(runs/06_signoff_clean.rst) and the clock tree trials
-(runs/05_clock_tree.rst).
-
 Closed:
-- specification (doc/plan.rst, with the outline, the planned size, the clock
-  tree, the clock gates and the reset limits derived), interface
-  (doc/interface.rst), design review table (doc/design_review.rst),
-  integration notes (doc/integration.rst);
-- reference model and generated cases; full-size RTL; top-level testbench
-  with twelve runs, all passing bit for bit and cycle for cycle against the
-  model, also from random start states, with every clock gate checked to
-  stop once its unit or macro is idle; coverage and mutant bars;
-- flow at full size to routed GDS and hand-off views at 690 ps, with the
-  clock tree built to a written plan; the block is one level, so its
-  sign-off timing is its flat timing;
-- release 1.1's reset-order change, made as an ECO on release 1.0's routed
-  block (3 cells added, none moved, 7 nets routed again), with release 1.0's
-  DEF rebuilt bit for bit as its start;
-- the power-up reset order: the resets may be released in any order. Every
-  order at four ring phases passes the four-state check on the RTL (48 runs,
-  the ring node from unknown and random state) and on the ECO's routed
-  netlist (12 runs), where release 1.0 failed every core-first run;
-- the clock gate checks find every gate whatever its size: 49 of 49 watched
-  on the routed netlist, and a resized gate held open fails the run;
-- whole sign-off run 17 from a clean checkout: SIGNOFF PASS at the level
-  `wpe`, 30 checks passed with lock, frozen, equiv and the die area goal;
-  the project's own scripts passed in the same run (hand-off, scan shift,
-  four-state reset on the RTL and the routed netlist, gate-level clock
-  gates, views and the views fault test); signoff/pending is empty;
-- every own check fails on a missing, empty or cut report, each with a fault
-  test that `make test` runs; `.ci/run` in a clean clone of commit 4118da3
-  with an empty HOME passed all 27 steps of `make test` in 20 minutes.
+- release 1.2's power and area recovery in release 1.1's slot: 129.3 mW
+  against the 136.0 target, 17,706.9 um2 against 18,100, 2,306 hold buffers
+  against 4,700, SLVT share 11.5% against 16.7%, setup +30.4 ps against
+  +10 ps, hold met (+3.5 ps at FF), in the record run of commit 49f1c96's
+  layout; ports, pins, pin order and outline equal to release 1.1's;
+- the power breakdown of release 1.1 and of release 1.2, with the savings
+  predicted before each measure and measured after it
+  (runs/13_power_breakdown.rst), from a script that fails on a missing or
+  cut table (`make power-breakdown-fault`);
+- the review of the gates before they were written, and of their revision
+  before it was adopted (rows R29 to R37);
+- scan: 16 chains restitched along the tree, every flop but the nine reset
+  synchronizer stages on a chain (278 flops were off the chains in releases
+  1.0 and 1.1), shifted without a wrong bit;
+- the four-state reset check with the core clock at 2.5 ns, a `test_mode`
+  pulse inside both resets and a status read after a ring-first power-up:
+  160 of 160 RTL runs and 40 of 40 on the routed netlist
+  (runs/14_reset_check_limits.rst);
+- the locked testbench passes all twelve runs on the release 1.2 RTL with 56
+  gates watched, and 56 of 56 at gate level; coverage 99.1% of lines and
+  97.6% of branches, mutants 29 of 30 and 16 of 20 (sign-off run 18);
+- specification, interface, design review table and integration notes;
+  reference model; full-size RTL; flow at full size to routed GDS and
+  hand-off views at 690 ps; releases 1.0 and 1.1, each signed off and
+  buildable from its commit;
+- sign-off run 18 from a fresh clone of commit 7690b23: SIGNOFF PASS at the
+  level `wpe`, 30 checks passed with lock, frozen, equiv, goals and record,
+  and every own script passed in the same run; signoff/pending is empty.
 
 Open:
-- the mutant draw put one mutant on the changed line of the take (the
-  `req_sync & ~cfg_ack` term, caught), but none on the new `~ring_rst`
-  term; its removal is release 1.0's RTL, which the four-state check's fault
-  test and `reset_both` fail, so it rests on those runs;
-- review rows R20 to R25 are only partly covered: no run uses `core_clk` at
-  2.5 ns, the ring-reset sweep of `crossing_resets` still steps by ring cycle
-  and commits settings that the core already holds, no run reads the status
-  over the ring after a ring-first power-up, and a `test_mode` pulse is not
-  simulated (zero delay); the reset limits that rest on the SoC (8 edges of
-  each running clock, `test_mode` changed only in reset) are stated, not
-  checked, and a ring clock stopped through the whole ring reset leaves the
-  ring unreset, which no logic in the core can see;
-- four mutant survivors (92, 94, 97, 101) have no test of their own: by
-  reasoning, not proof, they can't change an output at the ports (a
-  redundant reset term, settings that only change once the frame before is
-  out, a register that toggles back to its value), as
-  runs/04_signoff_run14.rst explains;
-- the sign-off DRC ran on 107 of 532 windows, as the command draws them;
-  ASAP7 has no LVS deck, so LVS traced metal to the cells' pins without
-  extracting devices; the `rtl` check rests 386 of 71,689 compare points on
-  random runs (the equivalence check in CI proves the same netlist in full);
-- the worst hold slack is 5.7 ps at FF, on a scan path, and about half of
-  the 9,386 hold buffers end at scan inputs, because the chains are stitched
-  by location before the tree; the timing ECO stage is scripted but off;
+- `make release` for release 1.2 was not run in this session, so release
+  1.2 has no release run; the goals `power_mw`, `cell_area_um2` and
+  `setup_slack_ns` stand in signoff/wpe.toml for it;
+- mutant 17 survives on the new `region_data` registers
+  (`region_data[1506]` stuck at 0, a bit of pixel 28 that the locked
+  testbench's data never makes decide a match); the testbench is locked for
+  release 1.2, so no test was added, and the draw put no mutant on the new
+  enable logic;
+- review row R35: the column 3 term of the SAD gate's added enable is
+  exercised by no run of the locked testbench (every block issued into an
+  idle array has `ox` = 0);
+- the new gates take no `test_mode` term, against the requirement that
+  `test_mode` open every new gate, because the locked testbench runs frames
+  with `test_mode` high and the review's trial of that term failed
+  `reset_both` (row R29); scan shift opens them through `scan_en`;
+- the `crossing_resets` sweep by ring cycle (rows R22, R23) would need the
+  locked testbench; the pulse when `test_mode` falls with the resets released
+  is not simulated (zero delay); the reset limits that rest on the SoC are
+  stated, not checked;
+- four mutant survivors (92, 94, 97, 101) from release 1.0 have no test of
+  their own (runs/04_signoff_run14.rst);
+- the sign-off DRC runs on a sample of windows, as the command draws them;
+  ASAP7 has no LVS deck, so LVS traces metal to the cells' pins without
+  extracting devices; the `rtl` check rests some compare points on random
+  runs (`make equiv` proves the same netlist in full);
 - the sign-off's gate-level runs flatten every cell into logic, so the clock
   gate checks watch no gate there; at gate level the gates are checked by the
-  simulator's single `selection` run on the routed netlist
-  (`make bench-netlist`), without random start states;
+  simulator's single `selection` run on the routed netlist;
 - power, IR drop and slack at macro pins are estimates, because the macros
   have only a typical timing view and the specification's power figures;
-- known weaknesses: gyro samples taken before a core reset alone are lost,
-  so a frame whose first gyro sample arrived just before such a reset is
-  seeded from the next frame's samples; the seeder and the luma input take
-  the band geometry at different moments, so geometry should be committed
-  between frames; a `COMMIT` under way during a ring reset is lost, so
-  software commits again after one.
+- known weaknesses: gyro samples taken before a core reset alone are lost;
+  geometry should be committed between frames; a `COMMIT` under way during a
+  ring reset is lost, so software commits again after one.
 
-The RTL was frozen at commit e8d4ebf. One change followed, with its reason
-from a report: commit 4dc9862 builds the test-mode reset bypass around a kit
-cell, because sign-off run 7's crossings check found the raw core reset
-merged into the logic of 2,638 registers (runs/03_signoff_run7.rst,
-runs/04_signoff_run14.rst). A second change followed for release 1.1: commit 8dbc828 makes the
-configuration receiver take no bundle while the ring reset, synchronized
-into the core domain, is asserted, because the four-state simulator's
-`reset_both` run of the synthesized netlist showed the stream ready outputs
-unknown from core cycle 130 when the core was released before the ring
-(runs/08_reset_order.rst). Later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit e8d4ebf. Changes since, each with its reason:
+commit 4dc9862 builds the test-mode reset bypass around a kit cell (sign-off
+run 7's crossings check, runs/03_signoff_run7.rst); commit 8dbc828, release
+1.1, makes the configuration receiver take no bundle while the ring reset is
+asserted (the four-state `reset_both` run, runs/08_reset_order.rst); commits
+a815410 and 8780fea, release 1.2, clock the input stage's read registers
+through seven gates behind the SAD array's gate (the power breakdown,
+runs/13_power_breakdown.rst, and the hold buffers of runs/15). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -290,10 +345,10 @@ review or a failing test.
 | model/ | reference model and case generator |
 | tests/ | generated cases, scan and four-state check benches |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | one Tcl script a layout stage, the reset-order ECO stage, settings, pin-order file, release 1.0's DEF checksum |
-| release/1.0/rtl/ | release 1.0's copies of the two RTL files that release 1.1 changed, read by the synthesis of the ECO's start |
-| scripts/ | project checks |
+| flow/ | one Tcl script a layout stage, the scan restitch, settings, pin-order file, release 1.1's slot cut and its checksum |
+| release/1.0/rtl/ | release 1.0's copies of the two RTL files that release 1.1 changed, read by the four-state check's fault test |
+| scripts/ | project checks, the power breakdown and the slot cut |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and records |
-| tools/ | tool set-up, synthesis script, versions, log excerpts |
+| tools/ | tool set-up, synthesis script, router hooks, versions, log excerpts |
