@@ -458,10 +458,12 @@ in series, and the enables' setup at SS and hold at FF.
        Every such block in the twelve runs has ``ox`` = 0, so dropping the
        term passes them all; a case with ``ox`` = 5 fails it.
      - minor
-     - None in the RTL. A case with a first block at ``ox`` = 5 needs the
-       testbench, which is locked for release 1.2, so the term stays
-       unexercised and is listed as open.
-     - not covered
+     - None in the RTL. The locked cases stay as they are; an extra case
+       for the unchanged testbench (tests/extra_cases, from the reference
+       model) issues first blocks at ``ox`` = 5 and 7 into an idle array.
+     - ``make sim-extra``; ``make sim-extra-fault`` fails without the term,
+       where the twelve locked runs pass (run record "Extra cases: blocks
+       at column offsets 5 and 7")
    * - R36
      - The layout trial that motivated the revision changed the hold
        repair's options at the same time. On one placement with the flow of

@@ -12,7 +12,7 @@ CHECK_LAYOUT := final.odb final.def final.gds
 XCHECK_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/wpe_tb_gate_pkg.sv tb/models/icg_asap7.sv tb/models/aoi22_asap7.sv tests/xcheck/xcheck_tb.sv
 
 .PHONY: checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck xcheck-netlist xcheck-fault \
-    bench-netlist bench-netlist-fault
+    bench-netlist bench-netlist-extra bench-netlist-fault
 
 # The checks work on their own copy of the routed layout and the synthesized netlist, and never
 # rebuild a stage, so that they can run beside the flow. checks-copy takes a fresh copy.
@@ -217,6 +217,14 @@ bench-netlist: $(CHECK_NETLIST) $(CHECKS)/cells_bench.v
 	@start=$$(date +%s); \
 	$(BENCH_NETLIST_CHECK) --netlist $(CHECK_NETLIST) --files $(BENCH_NETLIST)/files.f --log $(BENCH_NETLIST)/$(BENCH_NETLIST_TEST).log; \
 	status=$$?; echo "bench-netlist: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The bench's sequence run on the extra cases (blocks at column offsets 5 and 7), on the routed netlist.
+bench-netlist-extra: $(CHECK_NETLIST) $(CHECKS)/cells_bench.v
+	@mkdir -p $(BENCH_NETLIST)
+	@printf '%s\n' $(CHECKS)/cells_bench.v $(MACRO_MODELS) tb/models/icg_asap7.sv $(CHECK_NETLIST) $(BENCH_NETLIST_TB) \
+	    > $(BENCH_NETLIST)/files.f
+	$(BENCH_NETLIST_CHECK) --netlist $(CHECK_NETLIST) --files $(BENCH_NETLIST)/files.f --log $(BENCH_NETLIST)/extra.log \
+	    +cases=tests/extra_cases
 
 # The same run with a resized gate of the statistics unit held open, with the model that knew only
 # ICGx1_ASAP7_75t_L, with the kit's own models of every gate, and on a netlist without gates.

@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/wpe.toml
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: test cases cases-check icg-models icg-models-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
+.PHONY: test cases cases-check extra-cases extra-cases-check sim-extra sim-extra-fault icg-models icg-models-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
 
 # generated test cases, and a check that the committed ones are current
 cases:
@@ -14,6 +14,32 @@ cases-check:
 	$(PYTHON) model/wpe_model.py check
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases > $(LOGS)/cases.log
 	diff -r -q tests/cases $(BUILD)/cases
+
+# extra cases for the unchanged bench (model/gen_extra_cases.py): blocks at column offsets 5 and 7, the
+# first of a frame among them, whose exact matches compare the region's fourth column, and a check that
+# the committed ones are current
+extra-cases:
+	$(PYTHON) model/gen_extra_cases.py
+
+extra-cases-check:
+	@mkdir -p $(BUILD)/extra_cases $(LOGS)
+	$(PYTHON) model/gen_extra_cases.py --out $(BUILD)/extra_cases > $(LOGS)/extra_cases.log
+	diff -r -q tests/extra_cases $(BUILD)/extra_cases
+
+# the bench's sequence run on the extra cases, in the four-state simulator
+sim-extra:
+	@$(MAKE) --no-print-directory sim BENCH_RUNS=selection SIM_DIR=$(BUILD)/sim_extra SIM_ARGS=+cases=tests/extra_cases
+
+# the same run on a copy of the RTL whose SAD array gate has lost the enable term of the region's fourth
+# column (the design review's row R35): the first block of a frame then reads a stale column
+SIM_EXTRA_FAULT := $(BUILD)/check/sim_extra
+sim-extra-fault:
+	@rm -rf $(SIM_EXTRA_FAULT) && mkdir -p $(SIM_EXTRA_FAULT)
+	@sed 's/(|region_load)),/(|region_load[2:0])),/' rtl/wpe_front.sv > $(SIM_EXTRA_FAULT)/wpe_front.sv
+	@grep -q 'region_load\[2:0\]' $(SIM_EXTRA_FAULT)/wpe_front.sv || { echo "no SAD gate enable term in rtl/wpe_front.sv to take out"; exit 1; }
+	$(call expect_fail,extra cases without the SAD gate's fourth-column term,$(MAKE) --no-print-directory sim BENCH_RUNS=selection \
+	    SIM_DIR=$(SIM_EXTRA_FAULT) SIM_ARGS=+cases=tests/extra_cases \
+	    BENCH_FILES="$(subst rtl/wpe_front.sv,$(SIM_EXTRA_FAULT)/wpe_front.sv,$(BENCH_FILES))",$(SIM_EXTRA_FAULT).log,BENCH FAIL: frame 0 output beat)
 
 # the bench's clock gate models, one for each ICG cell of the kit's Liberty, and a check that the
 # committed file is current
@@ -96,10 +122,10 @@ run-steps-fault:
 
 # the continuous-integration set, each step run and counted even after a failure
 test:
-	@$(PYTHON) scripts/run_steps.py cases-check icg-models-check function xcheck xcheck-fault route route-report-fault \
+	@$(PYTHON) scripts/run_steps.py cases-check extra-cases-check icg-models-check function sim-extra sim-extra-fault xcheck xcheck-fault route route-report-fault \
 	    clock-report-fault eco slot-check slot-reference-fault check-floorplan check-floorplan-fault slack-check slack-check-fault \
 	    early equiv checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck-netlist bench-netlist \
-	    bench-netlist-fault sim-fault run-steps-fault
+	    bench-netlist-extra bench-netlist-fault sim-fault run-steps-fault
 
 # a whole sign-off run on the routed block, then the project's own scripts, each run even after a failure
 OWN_SCRIPTS := checks-copy check-handoff scan-sim xcheck xcheck-netlist bench-netlist check-views check-views-fault \

@@ -212,10 +212,13 @@ the strip, match and frame-end cycle counts that the workload run compares.
 make test
 ```
 
-It regenerates the test cases from the reference model and the testbench's
-clock gate models from the kit's Liberty, and compares them with the
-committed ones; runs the sign-off command's lock, design, bench,
-coverage and mutants checks; the four-state reset check in every release
+It regenerates the test cases and the extra cases from the reference model
+and the testbench's clock gate models from the kit's Liberty, and compares
+them with the committed ones; runs the sign-off command's lock, design, bench,
+coverage and mutants checks; the testbench's sequence run on the extra cases
+(tests/extra_cases: blocks at column offsets 5 and 7) in the four-state
+simulator, and on a copy of the RTL without the SAD gate's fourth-column
+enable term, where it must fail; the four-state reset check in every release
 order, with the core clock at 690 ps and 2.5 ns, a `test_mode` pulse inside
 both resets and a status read after a ring-first power-up; takes the flow at
 full size through detailed routing and the ECO stage; checks the slot cut
@@ -224,13 +227,13 @@ router violations against signoff/pending; runs the early sign-off on the
 placed DEF; proves the routed netlist equal to the RTL; and runs the
 hand-off check (SLVT share, hold buffers, withdrawn macro), the scan-shift
 check, the four-state reset check on the routed netlist, and the testbench's
-`selection` run on the routed netlist with every clock gate of the netlist
-watched. Each failing step that signoff/pending lists by name is reported
+`selection` run on the routed netlist, with the locked cases and with the
+extra cases, every clock gate of the netlist watched. Each failing step that signoff/pending lists by name is reported
 and does not fail the run.
 
 The fault tests in the same run (`route-report-fault`, `clock-report-fault`,
 `check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`,
-`scan-sim-fault`, `bench-netlist-fault`, `xcheck-fault`, `sim-fault`,
+`scan-sim-fault`, `bench-netlist-fault`, `xcheck-fault`, `sim-fault`, `sim-extra-fault`,
 `slot-reference-fault` and `run-steps-fault`) run each project check on an
 altered copy of its input, such as a deleted, emptied or truncated report, a
 netlist or DEF cut short, two swapped pins, a zero chain length, a hold
@@ -276,6 +279,11 @@ Closed:
 - scan: 16 chains restitched along the tree, every flop but the nine reset
   synchronizer stages on a chain (278 flops were off the chains in releases
   1.0 and 1.1), shifted without a wrong bit;
+- review row R35: the SAD gate's fourth-column enable term is exercised by
+  an extra case for the unchanged testbench, first blocks at column offsets
+  5 and 7 (`make sim-extra`, and `make sim-extra-fault` fails without the
+  term while the twelve locked runs pass); the same case passes on the
+  routed netlist with 56 of 56 gates watched (`make bench-netlist-extra`);
 - the four-state reset check with the core clock at 2.5 ns, a `test_mode`
   pulse inside both resets and a status read after a ring-first power-up:
   160 of 160 RTL runs and 40 of 40 on the routed netlist
@@ -295,14 +303,14 @@ Open:
 - `make release` for release 1.2 was not run in this session, so release
   1.2 has no release run; the goals `power_mw`, `cell_area_um2` and
   `setup_slack_ns` stand in signoff/wpe.toml for it;
-- mutant 17 survives on the new `region_data` registers
-  (`region_data[1506]` stuck at 0, a bit of pixel 28 that the locked
-  testbench's data never makes decide a match); the testbench is locked for
-  release 1.2, so no test was added, and the draw put no mutant on the new
-  enable logic;
-- review row R35: the column 3 term of the SAD gate's added enable is
-  exercised by no run of the locked testbench (every block issued into an
-  idle array has `ox` = 0);
+- mutant 17 survives in the sign-off's mutant figure (29 of 30):
+  `region_data[1506]` stuck at 0, a bit of pixel 28, which only blocks at a
+  column offset of 5 or more compare and the locked cases never make decide
+  a match. The extra case (`make sim-extra`, run record "Extra cases: blocks
+  at column offsets 5 and 7") kills it in sign-off run 18's mutant build of
+  the testbench, but the sign-off allows twelve bench runs, all of them
+  locked, so the extra case is not part of its draw. The draw put no mutant
+  on the new enable logic;
 - the new gates take no `test_mode` term, against the requirement that
   `test_mode` open every new gate, because the locked testbench runs frames
   with `test_mode` high and the review's trial of that term failed
