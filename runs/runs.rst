@@ -219,3 +219,8 @@ The trial runs that decided it (A to F) are in runs/15_release_1_2_layout.rst
 with their slack, hold buffers, cell area and SLVT share. The record run on
 its layout, ``--only size,placement,routing,power,slack,exceptions,constrained
 --record``, wrote runs/signoff.csv (runs/13_power_breakdown.rst).
+The clean clones of sign-off run 18 (commit 7690b23) and of release 1.2's
+release run (commit 9485192) rebuilt its hand-off DEF bit for bit (MD5
+729e0a1db162ec94cfcf1616290e91d4), at eight threads (runs/16_signoff_release_1_2.rst,
+runs/18_release_1_2.rst). The extra cases for the unchanged testbench are
+recorded in runs/17_extra_cases.rst.

@@ -8,10 +8,12 @@ smoothness-regularized system for the eight coefficients of every band. It is
 one flat block, `wpe_top`, in ASAP7 at 690 ps (1.45 GHz, SS, 0.63 V, 100 C),
 with 45 SRAM macros, built at 8 SAD lanes. The current work is release 1.2,
 a new layout of the same function in release 1.1's slot of the SoC, with
-15.1 mW of the logic's power and 864 um2 of cell area recovered. The installed sign-off command's whole run from a fresh clone of commit
-7690b23, every stage rebuilt from committed files, ended **SIGNOFF PASS** with
-the release 1.2 goals (sign-off run 18, runs/16_signoff_release_1_2.rst).
-Release 1.2 has no release run yet; what stays open is listed under Status.
+15.1 mW of the logic's power and 864 um2 of cell area recovered. Release
+1.2 is commit 9485192: `make release` in a fresh clone of it, every stage
+rebuilt from committed files, ended **SIGNOFF PASS** with the sign-off's
+release bars, the release 1.2 goals and nothing open, and every own script
+passed (release run of release 1.2, runs/18_release_1_2.rst). What stays open
+is listed under Status.
 
 <img src="doc/layout.png" width="200" alt="routed block: four macro columns, two logic channels, interfaces on the north edge">
 
@@ -84,12 +86,20 @@ on that run (runs/13_power_breakdown.rst).
 | Exit criterion | Result | Run |
 |---|---|---|
 | sign-off passes with every target and the release 1.2 goals, lock and `frozen` included | SIGNOFF PASS, 30 passed, goals 8 of 8, lock compared, signoff/pending empty | sign-off run 18 |
-| release run in a fresh clone | not run in this session | |
+| release run in a fresh clone | SIGNOFF PASS with `--release`, 30 passed, goals 8 of 8, record 22 of 22, lock compared, nothing open; own scripts 11 of 11; hand-off DEF equal to sign-off run 18's (MD5 729e0a1d...) | release run of release 1.2 (commit 9485192) |
 | same slot as release 1.1 | ports, pins, pin order and outline unchanged (4 of 4) | sign-off run 18 (frozen) |
 | routed netlist equal to the RTL | proved (exit 0, 45 s) | `make equiv` on commit 49f1c96's layout |
 | locked testbench, every run, every gate watched | 12 of 12 runs with 56 gates watched; 56 of 56 at gate level | `signoff run --only lock,design,bench`; `make bench-netlist` |
 | scan shift through every chain | 16 chains, 0 wrong bits | `make scan-sim` |
 | four-state reset check | 160 of 160 RTL runs, 40 of 40 on the routed netlist | `make xcheck`, `make xcheck-netlist` |
+
+Release 1.2 is commit 9485192, and `make release` in a checkout of it
+rebuilds it. Its release run (runs/18_release_1_2.rst) is `make release` in
+a fresh clone beside the working checkout, with an empty build folder and an
+empty HOME: synthesis, the layout through the ECO stage, the slot check, the
+views, the sign-off's release bars and the own scripts, in 104 minutes. It
+ended **SIGNOFF PASS** with 30 checks passed, lock compared and nothing open,
+and gave the figures of the table above. Later commits add only records.
 
 ## Targets and results
 
@@ -298,11 +308,12 @@ Closed:
 - sign-off run 18 from a fresh clone of commit 7690b23: SIGNOFF PASS at the
   level `wpe`, 30 checks passed with lock, frozen, equiv, goals and record,
   and every own script passed in the same run; signoff/pending is empty.
+- the release run of release 1.2 (`make release` in a fresh clone of commit
+  9485192): SIGNOFF PASS with the release bars, 30 checks passed, goals 8 of
+  8, nothing open, own scripts 11 of 11, the same routed DEF as sign-off run
+  18.
 
 Open:
-- `make release` for release 1.2 was not run in this session, so release
-  1.2 has no release run; the goals `power_mw`, `cell_area_um2` and
-  `setup_slack_ns` stand in signoff/wpe.toml for it;
 - mutant 17 survives in the sign-off's mutant figure (29 of 30):
   `region_data[1506]` stuck at 0, a bit of pixel 28, which only blocks at a
   column offset of 5 or more compare and the locked cases never make decide
