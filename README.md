@@ -331,7 +331,9 @@ Open:
   is not simulated (zero delay); the reset limits that rest on the SoC are
   stated, not checked;
 - four mutant survivors (92, 94, 97, 101) from release 1.0 have no test of
-  their own (runs/04_signoff_run14.rst);
+  their own (runs/04_signoff_run14.rst); the extra case does not catch
+  them, nor did a probe case for `test=settings` with the texture minimum
+  switched between overlapped frames (97);
 - the sign-off DRC runs on a sample of windows, as the command draws them;
   ASAP7 has no LVS deck, so LVS traces metal to the cells' pins without
   extracting devices; the `rtl` check rests some compare points on random
