@@ -23,6 +23,7 @@
     "rtl/wpe_stats.sv",
     "rtl/wpe_solver.sv",
     "rtl/wpe_seeder.sv",
+    "rtl/wpe_revision.sv",
     "rtl/wpe_regs.sv",
     "rtl/wpe_cfg_send.sv",
     "rtl/wpe_status_receive.sv",
@@ -64,6 +65,8 @@
       "tb/wpe_tb_gate_pkg.sv",
       "tb/models/icg_asap7.sv",
       "tb/models/aoi22_asap7.sv",
+      "tb/models/tiehi_asap7.sv",
+      "tb/models/tielo_asap7.sv",
       "tb/wpe_tb_source.sv",
       "tb/wpe_tb_gates.sv",
       "tb/wpe_tb.sv"

@@ -273,6 +273,11 @@ Registers
 Registers are 32 bits, addressed by the address byte. Unused bits read 0.
 Unlisted addresses read 0 and ignore writes.
 
+Bits 31:8 of ``ID`` read 0x575045 in every release. Bits 7:0 are the
+revision, 0x31 in release 1.3, and each metal-only change to the block raises
+it. The revision bits are driven by tie cells in the base layers, so a change
+in the metal layers alone can set each bit to either value.
+
 .. list-table::
    :header-rows: 1
 
@@ -287,7 +292,7 @@ Unlisted addresses read 0 and ignore writes.
      - read
      - 31:0
      - 0x57504531
-     - block identity
+     - block identity, with the revision in bits 7:0
    * - 0x01
      - ``WIDTH``
      - read, write

@@ -9,7 +9,7 @@ HOLD_BUFFER_LIMIT := 4700
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
 CHECK_LAYOUT := final.odb final.def final.gds
-XCHECK_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/wpe_tb_gate_pkg.sv tb/models/icg_asap7.sv tb/models/aoi22_asap7.sv tests/xcheck/xcheck_tb.sv
+XCHECK_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/wpe_tb_gate_pkg.sv tb/models/icg_asap7.sv tb/models/aoi22_asap7.sv tb/models/tiehi_asap7.sv tb/models/tielo_asap7.sv tests/xcheck/xcheck_tb.sv
 
 .PHONY: checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck xcheck-netlist xcheck-fault \
     bench-netlist bench-netlist-extra bench-netlist-fault

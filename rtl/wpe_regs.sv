@@ -31,7 +31,16 @@ module wpe_regs import wpe_pkg::*; (
   localparam logic [7:0] ADDR_ST_MATCH_CYCLES = 8'h12;
   localparam logic [7:0] ADDR_ST_END_CYCLES   = 8'h13;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5750_4531;
+  localparam logic [23:0] BLOCK_CODE = 24'h57_5045;
+
+  // revision byte of the identity, from tie cells that a metal-only change can rewire
+  logic [7:0] revision;
+
+  wpe_revision #(
+    .VALUE (8'h31)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // configuration registers
   always_ff @(posedge clk) begin
@@ -58,7 +67,7 @@ module wpe_regs import wpe_pkg::*; (
   // read side, unused bits and addresses read zero
   always_comb begin
     case (read_address)
-      ADDR_ID:              read_data = BLOCK_ID;
+      ADDR_ID:              read_data = {BLOCK_CODE, revision};
       ADDR_WIDTH:           read_data = {21'd0, cfg_regs.width};
       ADDR_BAND_HEIGHT:     read_data = {25'd0, cfg_regs.band_height};
       ADDR_BAND_COUNT:      read_data = {27'd0, cfg_regs.band_count};
