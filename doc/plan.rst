@@ -1226,6 +1226,139 @@ second stage. The scan swap takes the LVT and the SLVT flops that synthesis
 chose; releases 1.0 and 1.1 swapped the LVT ones only and left 278 flops off
 the chains.
 
+**Spare cells.** The block carries spare cells in its base layers, so that a
+later fix can be made by a change in the metal layers alone. The mix follows
+from the changes that such a fix of this design most likely needs.
+
+* A term added to a control condition or to a clock gate's enable (a stall,
+  a valid, a load enable) takes one or two gates of two inputs or one AND-OR
+  gate, and often an inverter for its polarity: NAND2, NOR2, AOI21, OAI21,
+  AOI22, OAI22 and INV.
+* A status bit carried through the ring crossing takes a core flop in the
+  status bundle, a ring flop in the status receiver that samples it, and a
+  term of the register read multiplexer (AOI22 or NAND2). A configuration
+  bit takes the same cells the other way.
+* A register bit takes a flop of its domain and its hold multiplexer (AOI22
+  and INV), and a compare of a bit takes XOR2 or XNOR2.
+* A signal moved to a farther reader takes a buffer, and a long route a
+  stronger one.
+
+Every spare is LVT, at the smallest size that the flow uses (the ``xp``
+sizes are barred). One cluster holds the cells below. Inputs are tied to the
+cluster's own tie cells: TIEHIx1 ties the inputs of the NAND2, AOI21, AOI22
+and XNOR2 cells (13 inputs) and TIELOx1 all others (20, or 22 with ring
+flops), under the block's fanout limit of 24.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+     - Area (um2)
+   * - INVx2
+     - 2
+     - low
+     - 0.117
+   * - BUFx2
+     - 2
+     - low
+     - 0.146
+   * - BUFx4f
+     - 1
+     - low
+     - 0.117
+   * - NAND2x1
+     - 2
+     - high
+     - 0.175
+   * - NOR2x1
+     - 2
+     - low
+     - 0.175
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - high, low
+     - 0.233
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - high, low
+     - 0.292
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - low, high
+     - 0.350
+   * - SDFHx1, ``core_clk``
+     - 2
+     - D low
+     - 0.729
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     -
+     - 0.087
+   * - cluster
+     - 19
+     -
+     - 2.421
+
+A cluster whose window holds ring flops also gets two SDFHx1 on
+``ring_clk`` (0.729 um2), since a bit that crosses the ring needs a flop on
+each side.
+
+The clusters are placed by ``flow/spares.tcl`` in the placement stage, after
+the timing-driven global placement and before electrical repair. The script
+finds the three logic regions from the macros' places: channel 1 between
+columns A and B, channel 2 between columns C and D, and the north strip above
+the columns. Each region is cut into a grid of equal windows of at most
+``spare_pitch`` (30 um) a side, and every window that holds a placed logic
+cell gets one cluster at the centre of the bounding box of the logic cells in
+it. Detailed placement then legalizes the clusters. No logic cell is then
+farther from its window's cluster than half the window's diagonal, 18.6 um
+in channel 1 (3 x 8 windows of 22.1 x 29.8 um), 19.1 um in channel 2 (2 x 8
+of 24.0 x 29.8 um) and 15.4 um in the north strip (7 x 2 of 25.9 x 16.8 um),
+which leaves more than 10 um for legalization within the specification's
+30 um. Every window holds logic in flow run 17's placement, so the block has
+54 clusters, 1,026 cells and 130.7 um2 (0.74% of release 1.2's 17,706.9 um2 of
+cells), with 4 to 6 clusters more holding ring flops. Spares take no
+part in timing, so the grid is the same for any lane count.
+
+A spare's name gives its cluster and kind (``spare_c1_07_nand2_1`` is the
+second NAND2 of cluster 7 of channel 1, and the regions are ``c1``, ``c2``
+and ``ns``). Tie nets are named after the cluster (``spare_c1_07_high``,
+``spare_c1_07_low``). The combinational spares, the tie cells and the tie nets
+are set dont_touch, so that no repair resizes, buffers or removes them, and
+their outputs stay unconnected.
+
+A spare flop takes its domain's clock from the root net before the tree is
+built, so the tree builder makes it a sink like any other flop, and a change
+that uses it keeps its clock. Its scan enable comes from the ``scan_en``
+tree, which electrical repair builds after the clusters are placed, and its
+D input is tied low. Until the tree is built its scan input hangs on the
+output of the nearest scan flop of its domain, so that no input floats, and
+the restitch after the tree then places it in its domain's chains like any
+other flop. A spare flop therefore lengthens a core chain by about seven
+flops and the ring chain by up to twelve, and its scan hops are timed and
+repaired with the rest. Spare flops are not set dont_touch: the tree builder
+refuses a dont_touch sink, and the restitch moves their scan input. Repair can
+therefore resize one, which the hand-off check allows by counting flops by
+their function.
+
+The revision byte of ``ID`` comes from ``u_ring.u_regs.u_revision``, a
+wrapper with one TIEHIx1 and one TIELOx1 for each bit, of which one drives
+the bit and the other is unconnected. Both are set dont_touch at the
+floorplan, so that the placement stage's tie repair leaves them, and the
+spare step places each bit's unconnected cell in the row beside the
+connected one, so that a metal-only change of the bit moves one connection
+by about a micron.
+
+The hand-off check measures, on the routed layout, the spares by kind with
+their count and area, the cluster of every window that holds logic, the
+largest distance from a logic cell to the nearest cluster, any spare input
+that is not connected, any combinational spare output that is, and the two
+tie cells of every revision bit, both within 5 um of the bit's reader. The
+power breakdown lists the spares as a class of their own, and the hold
+buffer count leaves them out.
+
 **Power.** Static IR drop is held to 3% a rail with 1.8 mW added for each
 128x64 macro and 0.5 mW for the 32x46, on top of Liberty power. Each macro's
 clock is gated to its access cycles, because the kit charges 1.345 pJ on every
