@@ -482,3 +482,61 @@ in series, and the enables' setup at SS and hold at FF.
      - The SAD gate's row lists cycles 2 to 6 after an issue; the read
        register gates are cascaded behind it.
      - document only
+
+Release 1.3's spare cells and revision byte were reviewed before the spare
+step of the flow was written, by a reader who had only the requirements and
+the specification, against the floorplan, clock tree, scan and power
+sections. The cases were worked on the placement and the routed layout of
+release 1.2's flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R38
+     - Clusters at the centre of the logic's bounding box in each window
+       that holds logic bound only the cells present at that step. Two
+       north strip windows held only the ``scan_out`` tie cells, which the
+       stitch removes, and a port buffer and a hold buffer placed later in
+       that corner were 33.5 um from the nearest cluster. In a full window a
+       later cell is bounded only by the whole diagonal, 29.65 um on
+       release 1.2's routed cells.
+     - major
+     - A cluster at the centre of every window, whether or not it holds
+       logic, after the port buffers. Later cells are then within half the
+       diagonal (19.0 um on release 1.2's routed cells), and the distance is
+       taken to the legalized cluster.
+     - hand-off spare check on the routed layout
+   * - R39
+     - Spare flops on the free root clock sit in leaves of their own: 36 of
+       53 cluster centres had no free core flop within 6 um, so about 72
+       scan hops would cross leaf clusters, which is hold-critical at FF,
+       and a register built from such a spare would time against another
+       subtree.
+     - major
+     - Each spare flop takes the clock net of the nearest flop of its domain,
+       gated or not, so the tree builder puts it in that flop's leaf.
+     - clock tree stage with the spares: leaves of the spare flops and hold
+       buffers at their scan inputs (run record of release 1.3's layout)
+   * - R40
+     - Ring flops stood in three windows, not four to six, and one of them
+       held only the ring reset synchronizer, which global placement had put
+       37 um from the ring logic.
+     - minor
+     - Ring spares go to windows that hold at least a tenth of the ring
+       flops; the counts are given as the step's result.
+     - hand-off spare check, counts by kind
+   * - R41
+     - A register bit built from a flop, an AOI22 and an INV has no reset,
+       because the scan flop has none, so a control bit made so stays
+       unknown through reset and fails the four-state check. A bit with its
+       reset takes both inverters of a cluster.
+     - minor
+     - The recipe names the reset NOR2 and the INV from QN, and a cluster
+       holds four INVx2 (2.538 um2, 0.77% of the cell area with 54 clusters).
+     - document and cluster contents; not tested by a trial change

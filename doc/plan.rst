@@ -1238,16 +1238,18 @@ from the changes that such a fix of this design most likely needs.
   status bundle, a ring flop in the status receiver that samples it, and a
   term of the register read multiplexer (AOI22 or NAND2). A configuration
   bit takes the same cells the other way.
-* A register bit takes a flop of its domain and its hold multiplexer (AOI22
-  and INV), and a compare of a bit takes XOR2 or XNOR2.
+* A register bit takes a flop of its domain, its hold multiplexer (AOI22 and
+  an INV for the enable), an INV from the flop's QN output and a NOR2 for the
+  synchronous reset, because the scan flop has neither a reset nor a Q
+  output. A compare of a bit takes XOR2 or XNOR2.
 * A signal moved to a farther reader takes a buffer, and a long route a
   stronger one.
 
 Every spare is LVT, at the smallest size that the flow uses (the ``xp``
 sizes are barred). One cluster holds the cells below. Inputs are tied to the
 cluster's own tie cells: TIEHIx1 ties the inputs of the NAND2, AOI21, AOI22
-and XNOR2 cells (13 inputs) and TIELOx1 all others (20, or 22 with ring
-flops), under the block's fanout limit of 24.
+and XNOR2 cells (13 inputs) and TIELOx1 all others (22, or 24 with ring
+flops), within the block's fanout limit of 24.
 
 .. list-table:: Spare cluster
    :header-rows: 1
@@ -1257,9 +1259,9 @@ flops), under the block's fanout limit of 24.
      - Inputs tied
      - Area (um2)
    * - INVx2
-     - 2
+     - 4
      - low
-     - 0.117
+     - 0.233
    * - BUFx2
      - 2
      - low
@@ -1297,30 +1299,34 @@ flops), under the block's fanout limit of 24.
      -
      - 0.087
    * - cluster
-     - 19
+     - 21
      -
-     - 2.421
+     - 2.538
 
-A cluster whose window holds ring flops also gets two SDFHx1 on
-``ring_clk`` (0.729 um2), since a bit that crosses the ring needs a flop on
-each side.
+A cluster whose window holds at least a tenth of the ring domain's flops
+also gets two SDFHx1 on ``ring_clk`` (0.729 um2), since a bit that crosses
+the ring needs a flop on each side. The share keeps a window out that holds
+only a few ring flops, such as the ring's reset synchronizer, which
+global placement can put far from the ring logic.
 
-The clusters are placed by ``flow/spares.tcl`` in the placement stage, after
-the timing-driven global placement and before electrical repair. The script
-finds the three logic regions from the macros' places: channel 1 between
-columns A and B, channel 2 between columns C and D, and the north strip above
-the columns. Each region is cut into a grid of equal windows of at most
-``spare_pitch`` (30 um) a side, and every window that holds a placed logic
-cell gets one cluster at the centre of the bounding box of the logic cells in
-it. Detailed placement then legalizes the clusters. No logic cell is then
-farther from its window's cluster than half the window's diagonal, 18.6 um
-in channel 1 (3 x 8 windows of 22.1 x 29.8 um), 19.1 um in channel 2 (2 x 8
-of 24.0 x 29.8 um) and 15.4 um in the north strip (7 x 2 of 25.9 x 16.8 um),
-which leaves more than 10 um for legalization within the specification's
-30 um. Every window holds logic in flow run 17's placement, so the block has
-54 clusters, 1,026 cells and 130.7 um2 (0.74% of release 1.2's 17,706.9 um2 of
-cells), with 4 to 6 clusters more holding ring flops. Spares take no
-part in timing, so the grid is the same for any lane count.
+The clusters are placed by ``flow/spares.tcl`` in the placement stage,
+after the timing-driven global placement and the port buffers and before
+electrical repair. The script finds the three logic regions from the
+macros' places: channel 1 between columns A and B, channel 2 between columns
+C and D, and the north strip above the columns. Each region is cut into a
+grid of equal windows of at most ``spare_pitch`` (30 um) a side, and every
+window gets one cluster at its centre, whether or not it holds logic yet,
+because repair, the clock tree and hold repair add cells anywhere after this
+step. Detailed placement then moves the clusters to the nearest free sites.
+No cell is then farther from its window's cluster than half the window's
+diagonal, 18.6 um in channel 1 (3 x 8 windows of 22.1 x 29.8 um), 19.1 um in
+channel 2 (2 x 8 of 24.0 x 29.8 um) and 15.4 um in the north strip (7 x 2 of
+25.9 x 16.8 um), which leaves more than 10 um for legalization within the
+specification's 30 um. The distance is taken to the mean place of the
+cluster's legalized cells. The block has 54 clusters, 1,134 cells and
+137.1 um2 (0.77% of release 1.2's 17,706.9 um2 of cells), and the flow prints
+the ring clusters that the placement gives. Spares take no part in timing,
+so the grid is the same for any lane count.
 
 A spare's name gives its cluster and kind (``spare_c1_07_nand2_1`` is the
 second NAND2 of cluster 7 of channel 1, and the regions are ``c1``, ``c2``
@@ -1329,16 +1335,21 @@ and ``ns``). Tie nets are named after the cluster (``spare_c1_07_high``,
 are set dont_touch, so that no repair resizes, buffers or removes them, and
 their outputs stay unconnected.
 
-A spare flop takes its domain's clock from the root net before the tree is
-built, so the tree builder makes it a sink like any other flop, and a change
-that uses it keeps its clock. Its scan enable comes from the ``scan_en``
+A spare flop takes the clock net of the nearest flop of its domain, gated or
+not, before the tree is built. The tree builder then puts it in the leaf
+cluster of that flop, and a change that uses it keeps that clock. On the
+free root net most spares would sit in leaves of their own, because nine
+tenths of the core flops are behind clock gates, and every scan hop into or
+out of such a leaf would cross leaf clusters, which is hold-critical at FF.
+A change that needs another clock for a spare flop moves its clock
+connection to a nearby leaf net in metal. Its scan enable comes from the ``scan_en``
 tree, which electrical repair builds after the clusters are placed, and its
 D input is tied low. Until the tree is built its scan input hangs on the
 output of the nearest scan flop of its domain, so that no input floats, and
 the restitch after the tree then places it in its domain's chains like any
-other flop. A spare flop therefore lengthens a core chain by about seven
-flops and the ring chain by up to twelve, and its scan hops are timed and
-repaired with the rest. Spare flops are not set dont_touch: the tree builder
+other flop. A spare flop therefore lengthens a core chain of about 1,486 flops
+by about seven and the ring chain by a few, and its scan hops stay inside
+its leaf and are timed and repaired with the rest. Spare flops are not set dont_touch: the tree builder
 refuses a dont_touch sink, and the restitch moves their scan input. Repair can
 therefore resize one, which the hand-off check allows by counting flops by
 their function.
@@ -1352,8 +1363,7 @@ connected one, so that a metal-only change of the bit moves one connection
 by about a micron.
 
 The hand-off check measures, on the routed layout, the spares by kind with
-their count and area, the cluster of every window that holds logic, the
-largest distance from a logic cell to the nearest cluster, any spare input
+their count and area, the cluster of every window, the largest distance from a logic cell to the nearest cluster, any spare input
 that is not connected, any combinational spare output that is, and the two
 tie cells of every revision bit, both within 5 um of the bit's reader. The
 power breakdown lists the spares as a class of their own, and the hold
