@@ -98,7 +98,7 @@ $(BUILD)/6_stitch.odb: $(STAMPS)/stitch.sha
 	$(call run,$(PNR_RUN) flow/scan_stitch.tcl,6_stitch)
 
 place: $(BUILD)/7_place.odb $(BUILD)/7_place.png
-$(STAMPS)/place.sha: $(BUILD)/6_stitch.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+$(STAMPS)/place.sha: $(BUILD)/6_stitch.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(call stamp,$(PNR_RUN))
 $(BUILD)/7_place.odb: $(STAMPS)/place.sha
 	$(call run,$(PNR_RUN) flow/place.tcl,7_place)

@@ -5,9 +5,23 @@ read_libraries
 read_verilog $build_dir/synth/$design_name.v
 link_design $top_module
 read_sdc $flow_sdc
+set block [ord::get_db_block]
+
+# The revision byte's tie cells, the connected and the spare one of each bit, stay as synthesis left
+# them: the placement stage's tie repair would otherwise copy a tie cell to its reader and drop the
+# spare one, and a metal-only change of the revision needs both.
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {![string match $revision_pattern [plain_name $inst]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    incr revision_cells
+}
+if {$revision_cells != 16} { error "found $revision_cells revision tie cells, expected 16" }
 
 # areas from the synthesized netlist
-set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0

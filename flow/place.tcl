@@ -8,10 +8,15 @@ estimate_parasitics -placement
 # a buffer at every port, so that no port drives or loads logic directly
 buffer_ports -inputs -outputs
 
-# electrical repair, which also builds the scan enable tree
+# tie cells beside their loads
 set_max_fanout $max_fanout [current_design]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# spare clusters, before electrical repair builds the scan enable tree over their flops
+source flow/spares.tcl
+
+# electrical repair, which also builds the scan enable tree
 repair_electrical
 detailed_placement
 

@@ -37,6 +37,7 @@ set macro_halo 1.0
 set row_halo 1.0
 set channel_min_width 14.0
 set north_pin_margin 4.0
+set revision_pattern u_ring/u_regs/u_revision/*
 set west_pin_margin 4.0
 set pin_depth 0.4
 
@@ -86,6 +87,26 @@ set sync_first_stage_patterns {*_sync/stage1*}
 # placement
 set place_density 0.68
 set max_fanout 24
+
+# spare cells: a cluster at the centre of every window of at most spare_pitch um a side, laid out in rows
+# of spare_row_length um, ring flops where a window holds spare_ring_share of the ring flops
+set spare_pitch 30.0
+set spare_row_length 3.5
+set spare_ring_share 0.1
+set spare_flops 2
+set spare_cells {
+    inv INVx2_ASAP7_75t_L 4 low
+    buf BUFx2_ASAP7_75t_L 2 low
+    bufx4 BUFx4f_ASAP7_75t_L 1 low
+    nand2 NAND2x1_ASAP7_75t_L 2 high
+    nor2 NOR2x1_ASAP7_75t_L 2 low
+    aoi21 AOI21x1_ASAP7_75t_L 1 high
+    oai21 OAI21x1_ASAP7_75t_L 1 low
+    aoi22 AOI22x1_ASAP7_75t_L 1 high
+    oai22 OAI22x1_ASAP7_75t_L 1 low
+    xor2 XOR2x1_ASAP7_75t_L 1 low
+    xnor2 XNOR2x1_ASAP7_75t_L 1 high
+}
 
 # routing
 set routing_adjustment 0.25
