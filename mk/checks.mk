@@ -11,7 +11,7 @@ MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
 CHECK_LAYOUT := final.odb final.def final.gds
 XCHECK_RTL_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/wpe_tb_gate_pkg.sv tb/models/icg_asap7.sv tb/models/aoi22_asap7.sv tb/models/tiehi_asap7.sv tb/models/tielo_asap7.sv tests/xcheck/xcheck_tb.sv
 
-.PHONY: checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck xcheck-netlist xcheck-fault \
+.PHONY: checks-copy check-handoff check-handoff-fault check-spares-fault scan-sim scan-sim-fault xcheck xcheck-netlist xcheck-fault \
     bench-netlist bench-netlist-extra bench-netlist-fault
 
 # The checks work on their own copy of the routed layout and the synthesized netlist, and never
@@ -39,9 +39,18 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --gds $(CHECKS)/final.gds \
     --lef $(CHECKS)/platform/lef/*.lef --withdrawn $(WITHDRAWN_MACRO) --slvt-limit $(SLVT_LIMIT) \
     --slvt-before $(SLVT_BEFORE)
 
+# spares on the routed layout: by kind, area share, a cluster in every window of the flow's grid, the distance limit of the specification, ties and open outputs, and the revision byte's tie cells
+SPARE_PITCH := $(shell awk '$$1 == "set" && $$2 == "spare_pitch" { print $$3 }' flow/settings.tcl)
+SPARE_DISTANCE := 30
+SPARE_SHARE := 0.005 0.02
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(CHECKS)/platform/lef/*.lef --column-macro fakeram7_128x64 \
+    --pitch $(SPARE_PITCH) --distance $(SPARE_DISTANCE) --share $(SPARE_SHARE) \
+    --revision u_ring/u_regs/u_revision --revision-reach 5
+
 check-handoff: $(CHECK_NETLIST)
 	@start=$$(date +%s); status=0; \
 	$(HANDOFF_CHECK) --hold-buffer-limit $(HOLD_BUFFER_LIMIT) --netlist $(CHECK_NETLIST) --def $(CHECKS)/final.def || status=1; \
+	$(SPARE_CHECK) --def $(CHECKS)/final.def > $(CHECKS)/check_spares.log 2>&1 || status=1; cat $(CHECKS)/check_spares.log; \
 	BUILD_DIR=$(CHECKS) CHECK_STAGE=placed CHECK_DEF=$(CHECKS)/final.def $(CHECK_RUN) scripts/check_floorplan.tcl \
 	    > $(CHECKS)/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^FAIL|north pins|every pin|^check_floorplan' $(CHECKS)/check_floorplan.log; \
@@ -61,6 +70,14 @@ check-handoff-fault: $(CHECK_NETLIST)
 	@head -n $$(( $$(wc -l < $(CHECK_NETLIST)) / 2 )) $(CHECK_NETLIST) > $(CHECKS)/cut.v
 	$(call expect_fail,check_handoff on a netlist cut in half,$(HANDOFF_CHECK) --netlist $(CHECKS)/cut.v \
 	    --def $(CHECKS)/final.def,$(CHECKS)/cut_netlist.log,^FAIL .* instances in the netlist)
+
+# the spare check on a DEF without the cells of one cluster and on one with a spare input left floating
+SPARE_FAULTS := $(CHECKS)/spare_fault
+check-spares-fault: $(CHECKS)/final.odb
+	@rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
+	$(PYTHON) scripts/spare_faults.py $(CHECKS)/final.def --without-cluster $(SPARE_FAULTS)/cluster.def --floating $(SPARE_FAULTS)/floating.def
+	$(call expect_fail,spare check without one cluster,$(SPARE_CHECK) --def $(SPARE_FAULTS)/cluster.def,$(SPARE_FAULTS)/cluster.log,^FAIL [0-9]+ windows. [0-9]+ clusters. 1 windows without)
+	$(call expect_fail,spare check with a floating spare input,$(SPARE_CHECK) --def $(SPARE_FAULTS)/floating.def,$(SPARE_FAULTS)/floating.log,^FAIL spare inputs connected. 1 floating)
 
 # scan shift through all 16 chains of the routed netlist, with lengths and inversions traced from it
 scan-sim: $(CHECK_NETLIST) $(CHECKS)/cells.v
@@ -270,7 +287,7 @@ power-breakdown:
 	@mkdir -p $(CHECKS)
 	$(POWER_BREAKDOWN) --power $(POWER_RUN)/power --activity $(POWER_RUN)/activity/activity.tcl \
 	    --netlist $(POWER_RUN)/layout/final.v > $(CHECKS)/power_breakdown.txt || { cat $(CHECKS)/power_breakdown.txt; exit 1; }
-	@head -3 $(CHECKS)/power_breakdown.txt; grep -A8 '^class' $(CHECKS)/power_breakdown.txt | tail -8
+	@head -3 $(CHECKS)/power_breakdown.txt; grep -A9 '^class' $(CHECKS)/power_breakdown.txt | tail -9
 
 # the same on a power folder without its table, and on tables cut in the middle of a line and at a line end
 POWER_FAULTS := $(CHECKS)/power_fault

@@ -124,11 +124,11 @@ run-steps-fault:
 test:
 	@$(PYTHON) scripts/run_steps.py cases-check extra-cases-check icg-models-check function sim-extra sim-extra-fault xcheck xcheck-fault route route-report-fault \
 	    clock-report-fault eco slot-check slot-reference-fault check-floorplan check-floorplan-fault slack-check slack-check-fault \
-	    early equiv checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck-netlist bench-netlist \
+	    early equiv checks-copy check-handoff check-handoff-fault check-spares-fault scan-sim scan-sim-fault xcheck-netlist bench-netlist \
 	    bench-netlist-extra bench-netlist-fault sim-fault run-steps-fault
 
 # a whole sign-off run on the routed block, then the project's own scripts, each run even after a failure
-OWN_SCRIPTS := checks-copy check-handoff scan-sim xcheck xcheck-netlist bench-netlist check-views check-views-fault \
+OWN_SCRIPTS := checks-copy check-handoff check-spares-fault scan-sim xcheck xcheck-netlist bench-netlist check-views check-views-fault \
     power-breakdown power-breakdown-fault
 .PHONY: signoff signoff-run release signoff-release
 signoff: eco slot-check views

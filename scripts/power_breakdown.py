@@ -6,7 +6,7 @@ import pathlib
 import re
 import sys
 
-CLASSES = ("register", "clock tree", "clock gate", "hold buffer", "combinational", "macro", "taps and fill")
+CLASSES = ("register", "clock tree", "clock gate", "hold buffer", "combinational", "spare", "macro", "taps and fill")
 
 # load enables of the register groups that the breakdown names, as flop outputs of the workload's activity;
 # a group that loads on every edge has None, and one that is absent from the build is skipped
@@ -96,6 +96,8 @@ def read_activity(path):
 
 
 def cell_class(name, cell):
+    if name.startswith("spare_"):
+        return "spare"
     if cell.startswith("fakeram"):
         return "macro"
     if cell.startswith("ICG"):

@@ -9,7 +9,7 @@ synth = "$layout/synth/wpe.v"
 def = "$layout/11_eco.def"
 gds = "$layout/11_eco.gds"
 
-# release 1.2 is a new layout in release 1.1's slot
+# release 1.3 is a new layout in the slot of releases 1.1 and 1.2
 [frozen]
 start = "flow/release_1_1_slot.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -60,8 +60,9 @@ modes = ["func"]
 from = ["core_rst_n", "ring_rst_n"]
 reason = "each reset input enters two-stage synchronizers in the domains it resets; ring_rst_n also enters one in the core domain, which empties the port buffers with the core reset and holds off the configuration receiver"
 
-# release 1.2 targets: the logic's 55.8 mW of release 1.1 down by 15% with the macros' 88.7 mW unchanged,
-# cell area 2.5% below release 1.1's 18,570.8 um2, and a setup margin kept at SS in both modes
+# release 1.2's targets, which release 1.3 keeps with its spares: the logic's 55.8 mW of release 1.1 down by
+# 15% with the macros' 88.7 mW unchanged, cell area 2.5% below release 1.1's 18,570.8 um2, and a setup margin
+# kept at SS in both modes
 [[goal]]
 figure = "power_mw"
 max = 136.0
