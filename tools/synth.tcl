@@ -24,8 +24,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # SLVT twins count 30% larger, so they go only where the clock needs them; at the default 4% synthesis took
 # 14,179 SLVT cells, at 30% 4,230, for the same estimated miss of the clock
 set_layout_estimate -figures {leak_price 0.3}
-# inner stages guide the equivalence check and leave the netlist as it is
-synthesize -stages $out_dir/stages
+# Inner stages guide the equivalence check and leave the netlist as it is. The high effort met the clock
+# estimate 3 ps closer for 2,188 fewer cells, and the layout's setup repair then rebuilt 5,159 fewer cones of
+# logic (552 um2), which the spare cells of release 1.3 needed to stay within the cell area goal.
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_checks -path_count 1 -group_path_count 3
 write_netlist -flat -paths $out_dir/$design_name.v
