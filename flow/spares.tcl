@@ -123,6 +123,7 @@ proc add_spare_flop {name x y entries tie_low} {
 }
 
 # clusters at the window centres, each cell in short rows from the centre's row on
+file mkdir $build_dir/reports
 set report [open $build_dir/reports/7_spares.txt w]
 set kept {}
 set spare_count 0
