@@ -227,6 +227,7 @@ def case_crossing_resets():
     for config, note in ((first, "settings A"), (second, "settings B"), (first, "settings A again")):
         frame = Frame(config, base.current, base.reference, base.samples, note, full_registers=True)
         frames.append(frame)
+
     case = Case("crossing_resets", frames)
     case.checks.append(("settings A and B give different results", differ(frames[0], frames[1])))
     return case
@@ -260,9 +261,49 @@ def case_selection():
     current[11:, :38] = occluded[11:, :38]
     samples = gyro_for_seeds(config, [(0, 4), (0, 4)])
     frame = Frame(config, current, reference, samples, "flat, edge-only, textured and occluded blocks")
-    case = Case("selection", [frame])
+    offsets = column_offset_frames()
+    case = Case("selection", [frame] + offsets)
     case.checks.append(("selection kinds", lambda: selection_kinds(frame, shift)))
+    column_offset_checks(case, offsets, first=1)
     return case
+
+
+# Blocks at column offsets (ox) of 5 and 7, the first block of a strip among them, so that a block
+# issued into an idle SAD array reads the region's fourth word column (pixels 24 to 30). Every block is
+# an exact integer shift of the reference and the SAD limit is 2, so one wrong bit of a region pixel
+# that the best offset compares refuses the match.
+
+def shifted_frame(rng, config, seed_x, shift_x, note):
+    """A frame whose content moves by (shift_x, 4) pixels, with the seed (seed_x, 4) in every band."""
+    canvas = canvas_for(rng, config, radius=1.0)
+    current, reference = render(canvas, config, constant(shift_x, 4))
+    samples = gyro_for_seeds(config, [(seed_x, 4)] * config.band_count)
+    return Frame(config, current, reference, samples, note, full_registers=True)
+
+
+def column_offset_frames():
+    rng = np.random.RandomState(201)
+    config = small_config(width=128, sad_limit=2, texture_min=0, unique_margin=0)
+    return [
+        shifted_frame(rng, config, 13, 21, "ox 5, best offset dx +8: pixels 13 to 28 of the region"),
+        shifted_frame(rng, config, 15, 21, "ox 7, best offset dx +6: pixels 13 to 28 of the region"),
+        shifted_frame(rng, config, 15, 23, "ox 7, best offset dx +8: pixels 15 to 30 of the region"),
+    ]
+
+
+def reaching(frame):
+    """Accepted blocks with SAD 0 whose best offset compares region pixel 28 or beyond."""
+    return sum(1 for b in frame.result.blocks
+               if b.accepted and b.sad_best == 0 and b.column + int(model.OFFSET_DX[b.best]) + 8 + 7 >= 28)
+
+
+def column_offset_checks(case, frames, first=0):
+    for number, frame in enumerate(frames, start=first):
+        case.checks.append((f"frame {number}: the first block of every strip at its seed column, a column offset of 5 or more",
+                            lambda f=frame: all(b.column >= 5 and b.sx_eff == b.sx
+                                                for b in f.result.blocks if b.index == 0)))
+        case.checks.append((f"frame {number}: at least 8 blocks accepted with SAD 0 whose best offset reaches region pixel 28",
+                            lambda f=frame: reaching(f) >= 8))
 
 
 def case_global_warp():

@@ -1,7 +1,8 @@
 """Writes extra bench cases in tests/extra_cases, run by the unchanged testbench with +cases.
 
-The cases in tests/cases belong to the testbench's release and stay as they
-are. These extra ones reach what those leave out: blocks whose column offset
+The frames are those that the selection case of tests/cases runs after its
+first frame, kept here as a case of their own for the make targets that run
+them alone (sim-extra and its fault test): blocks whose column offset
 (the start column's low three bits, ox) is 5 or 7, so that the SAD array reads
 the region's fourth column (pixels 24 to 30), including the first block of a
 frame, which is issued into an idle array. Every block of these frames is an
@@ -17,8 +18,6 @@ import argparse
 import sys
 from pathlib import Path
 
-import numpy as np
-
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases as cases  # noqa: E402
 import wpe_model as model  # noqa: E402
@@ -26,36 +25,11 @@ import wpe_model as model  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 
 
-def shifted_frame(rng, config, seed_x, shift_x, note):
-    """A frame whose content moves by (shift_x, 4) pixels, with the seed (seed_x, 4) in every band."""
-    canvas = cases.canvas_for(rng, config, radius=1.0)
-    current, reference = cases.render(canvas, config, cases.constant(shift_x, 4))
-    samples = cases.gyro_for_seeds(config, [(seed_x, 4)] * config.band_count)
-    return cases.Frame(config, current, reference, samples, note, full_registers=True)
-
-
-def reaching(frame):
-    """Accepted blocks with SAD 0 whose best offset compares region pixel 28 or beyond."""
-    return sum(1 for b in frame.result.blocks
-               if b.accepted and b.sad_best == 0 and b.column + int(model.OFFSET_DX[b.best]) + 8 + 7 >= 28)
-
-
 def case_selection():
     # the bench's test=selection runs the frames one after the other from a reset
-    rng = np.random.RandomState(201)
-    config = cases.small_config(width=128, sad_limit=2, texture_min=0, unique_margin=0)
-    frames = [
-        shifted_frame(rng, config, 13, 21, "ox 5, best offset dx +8: pixels 13 to 28 of the region"),
-        shifted_frame(rng, config, 15, 21, "ox 7, best offset dx +6: pixels 13 to 28 of the region"),
-        shifted_frame(rng, config, 15, 23, "ox 7, best offset dx +8: pixels 15 to 30 of the region"),
-    ]
+    frames = cases.column_offset_frames()
     case = cases.Case("selection", frames)
-    for number, frame in enumerate(frames):
-        case.checks.append((f"frame {number}: the first block of every strip at its seed column, a column offset of 5 or more",
-                            lambda f=frame: all(b.column >= 5 and b.sx_eff == b.sx
-                                                for b in f.result.blocks if b.index == 0)))
-        case.checks.append((f"frame {number}: at least 8 blocks accepted with SAD 0 whose best offset reaches region pixel 28",
-                            lambda f=frame: reaching(f) >= 8))
+    cases.column_offset_checks(case, frames)
     return case
 
 
