@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/wpe.toml
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: test cases cases-check extra-cases extra-cases-check sim-extra sim-extra-fault icg-models icg-models-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
+.PHONY: test cases cases-check extra-cases extra-cases-check sim-extra sim-extra-fault sim-crossing-fault icg-models icg-models-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
 
 # generated test cases, and a check that the committed ones are current
 cases:
@@ -40,6 +40,22 @@ sim-extra-fault:
 	$(call expect_fail,extra cases without the SAD gate's fourth-column term,$(MAKE) --no-print-directory sim BENCH_RUNS=selection \
 	    SIM_DIR=$(SIM_EXTRA_FAULT) SIM_ARGS=+cases=tests/extra_cases \
 	    BENCH_FILES="$(subst rtl/wpe_front.sv,$(SIM_EXTRA_FAULT)/wpe_front.sv,$(BENCH_FILES))",$(SIM_EXTRA_FAULT).log,BENCH FAIL: frame 0 output beat)
+
+# the crossing sweeps of settings C and D alone, on release 1.0's configuration receiver and top, which
+# take a bundle while the ring reset is asserted, and on a copy of the case with one bit of settings D's
+# first output beat flipped, which neither settings give
+SIM_CROSSING_FAULT := $(BUILD)/check/sim_crossing
+RELEASE_1_0_FILES = $(subst rtl/wpe_cfg_receive.sv,release/1.0/rtl/wpe_cfg_receive.sv,$(subst rtl/wpe_top.sv,release/1.0/rtl/wpe_top.sv,$(BENCH_FILES)))
+sim-crossing-fault:
+	@rm -rf $(SIM_CROSSING_FAULT) && mkdir -p $(SIM_CROSSING_FAULT)/release $(SIM_CROSSING_FAULT)/flipped
+	$(call expect_fail,crossing sweeps on release 1.0's receiver,$(MAKE) --no-print-directory sim BENCH_RUNS=crossing_resets \
+	    SIM_DIR=$(SIM_CROSSING_FAULT)/release SIM_ARGS=+settings_sweep_only \
+	    BENCH_FILES="$(RELEASE_1_0_FILES)",$(SIM_CROSSING_FAULT)/release.log,core cycles into a configuration transfer: cur_tready 1)
+	@cp -r tests/cases/crossing_resets $(SIM_CROSSING_FAULT)/flipped/
+	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split(); lines[0] = f"{int(lines[0], 16) ^ 1:033x}"; \
+	    open(sys.argv[1], "w").write("".join(line + "\n" for line in lines))' $(SIM_CROSSING_FAULT)/flipped/crossing_resets/out_4.hex
+	$(call expect_fail,crossing sweeps with a flipped bit in settings D's results,$(MAKE) --no-print-directory sim BENCH_RUNS=crossing_resets \
+	    SIM_DIR=$(SIM_CROSSING_FAULT)/flipped SIM_ARGS="+settings_sweep_only +cases=$(SIM_CROSSING_FAULT)/flipped",$(SIM_CROSSING_FAULT)/flipped.log,neither the results of frame 3 nor of frame 4)
 
 # the bench's clock gate models, one for each ICG cell of the kit's Liberty, and a check that the
 # committed file is current
@@ -122,7 +138,7 @@ run-steps-fault:
 
 # the continuous-integration set, each step run and counted even after a failure
 test:
-	@$(PYTHON) scripts/run_steps.py cases-check extra-cases-check icg-models-check function sim-extra sim-extra-fault xcheck xcheck-fault route route-report-fault \
+	@$(PYTHON) scripts/run_steps.py cases-check extra-cases-check icg-models-check function sim-extra sim-extra-fault sim-crossing-fault xcheck xcheck-fault route route-report-fault \
 	    clock-report-fault eco slot-check slot-reference-fault check-floorplan check-floorplan-fault slack-check slack-check-fault \
 	    early equiv checks-copy check-handoff check-handoff-fault scan-sim scan-sim-fault xcheck-netlist bench-netlist \
 	    bench-netlist-extra bench-netlist-fault sim-fault run-steps-fault

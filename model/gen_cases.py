@@ -228,8 +228,23 @@ def case_crossing_resets():
         frame = Frame(config, base.current, base.reference, base.samples, note, full_registers=True)
         frames.append(frame)
 
+    # one scene of 32 x 32 under settings C (bands of 16 rows) and D (bands of 8), for the sweeps that
+    # accept the old or the new settings whole
+    geometry = model.Config(width=32, band_height=16, band_count=2)
+    canvas = canvas_for(rng, geometry, radius=2.0)
+    current, reference = render(canvas, geometry, constant(2.2, 3.0))
+    samples = gyro_for_seeds(geometry, [(2, 3)] * 2)
+    third = replace(geometry, sad_limit=1000, texture_min=700, unique_margin=300,
+                    lambda_bits=float_word(0.5), mu_bits=float_word(0.002), stat_shift=5)
+    fourth = replace(geometry, band_height=8, band_count=4, sad_limit=150, texture_min=1200, unique_margin=800,
+                     lambda_bits=float_word(3.0), mu_bits=float_word(0.02), stat_shift=6)
+    for config, note in ((third, "settings C"), (fourth, "settings D")):
+        frames.append(Frame(config, current, reference, samples, note, full_registers=True))
     case = Case("crossing_resets", frames)
     case.checks.append(("settings A and B give different results", differ(frames[0], frames[1])))
+    case.checks.append(("settings C and D give different results", differ(frames[3], frames[4])))
+    case.checks.append(("settings C or D with any one register of the other give neither's results",
+                        lambda: one_register_swaps(frames[3], frames[4])))
     return case
 
 
@@ -466,6 +481,21 @@ CASES = (case_workload, case_reset_core, case_reset_ring, case_reset_both, case_
 
 def differ(first, second):
     return lambda: first.result.beats != second.result.beats
+
+
+def one_register_swaps(first, second):
+    """A bundle that mixes the two settings, with one register or the band geometry of the other, gives other results."""
+    names = ["sad_limit", "texture_min", "unique_margin", "lambda_bits", "mu_bits", "stat_shift"]
+    both = (first.result.beats, second.result.beats)
+    for own, other in ((first, second), (second, first)):
+        swaps = [{name: getattr(other.config, name)} for name in names]
+        swaps.append({"band_height": other.config.band_height, "band_count": other.config.band_count})
+        for swap in swaps:
+            mixed = model.run_frame(replace(own.config, **swap), own.current, own.reference, own.samples)
+            if mixed.beats in both:
+                print(f"    {own.note} with {', '.join(swap)} of the other gives the same results")
+                return False
+    return True
 
 
 def selection_kinds(frame, shift):

@@ -11,6 +11,7 @@ module wpe_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 8;
   localparam int DEFAULTS_WAIT = 12000;
+  localparam int SETTINGS_WAIT = 8000;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -399,6 +400,10 @@ module wpe_tb;
   localparam int READY_HOLD_LAST = 4;
   bit release_last = 1'b0;
 
+  // beats taken while capturing are judged afterwards against two frames' results
+  bit capturing = 1'b0;
+  logic [129:0] captured[$];
+
   always @(posedge core_clk) begin
     logic [129:0] beat;
 
@@ -445,7 +450,9 @@ module wpe_tb;
       end
 
       if (out_tvalid === 1'b1 && out_tready === 1'b1) begin
-        if (expected_address.size() == 0) begin
+        if (capturing) begin
+          captured.push_back(beat);
+        end else if (expected_address.size() == 0) begin
           fail($sformatf("unexpected output beat %h", beat));
         end else if (beat !== out_mem[expected_address[0]]) begin
           fail($sformatf("%s: expected %h, got %h", expected_label[0], out_mem[expected_address[0]], beat));
@@ -483,6 +490,7 @@ module wpe_tb;
   // The rest of a burst that a ring reset cut may be forwarded or dropped.
   bit ring_cut = 1'b0;
   event ring_byte_taken;
+  event ring_last_byte;
 
   always @(posedge ring_clk) begin
     ring_edge_time = $realtime;
@@ -589,6 +597,9 @@ module wpe_tb;
       #(RING_HOLD);
       ring_in_valid = 1'b1;
       ring_in_data = packet[8 * i +: 8];
+      if (i == count - 1) begin
+        -> ring_last_byte;
+      end
     end
     @(posedge ring_clk);
     -> ring_byte_taken;
@@ -842,7 +853,7 @@ module wpe_tb;
 
   // noise breaks the stream rules, so the ports cannot show the block idle while it runs
   always @(negedge core_clk) begin
-    gates_busy = expected_address.size() != 0 || !streams_idle() || frame_open
+    gates_busy = expected_address.size() != 0 || !streams_idle() || frame_open || capturing
                  || cur_source.noise || ref_source.noise || gyro_source.noise;
   end
 
@@ -1829,6 +1840,192 @@ module wpe_tb;
     return $sformatf("%h %h %h %h", values[0], values[1], values[2], values[3]);
   endfunction
 
+  // settings C and D of the case, one scene under two settings that differ in every register but WIDTH
+  localparam int FRAME_C = 3;
+  localparam int FRAME_D = 4;
+
+  // Runs the scene of frame first and accepts the whole results of frame first or of frame second, and
+  // then the status that goes with them.
+  task automatic run_either(input int first, input int second, input string what, output int landed);
+    int waited = 0;
+    int candidates [2];
+    bit same;
+
+    captured.delete();
+    capturing = 1'b1;
+    send_frame(first);
+    wait_streams(what, frame_limit(first));
+    while (captured.size() == 0 || captured[$][128] !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > frame_limit(first)) begin
+        fail($sformatf("%s: no last output beat after %0d cycles, %0d beats taken", what, waited, captured.size()));
+      end
+    end
+    capturing = 1'b0;
+
+    landed = -1;
+    candidates = '{first, second};
+    foreach (candidates[i]) begin
+      same = captured.size() == out_beats[candidates[i]];
+      for (int b = 0; same && b < out_beats[candidates[i]]; b++) begin
+        same = captured[b] === out_mem[candidates[i] * MAX_OUT + b];
+      end
+      if (same) begin
+        landed = candidates[i];
+      end
+    end
+    if (landed < 0) begin
+      fail($sformatf("%s: %0d output beats, first %h, neither the results of frame %0d nor of frame %0d",
+                     what, captured.size(), captured[0], first, second));
+    end
+    status_frame.push_back(landed);
+    frame_finished();
+    check_status(status_count);
+    note($sformatf("%s: results of frame %0d, %0d cycles after the last input beat", what, landed, waited));
+  endtask
+
+  // Commits the settings of frame f and asserts the resets named offset core cycles after the edge
+  // that takes the commit's last byte, which is the edge at which cfg_req rises. The commit's reply
+  // is left to the ring monitor, so the ring is free again as soon as the reset pin rises.
+  task automatic commit_then_reset(input int f, input bit core_side, input bit ring_side, input int offset,
+                                   input int core_after_ring);
+    write_settings(f);
+    ring_lock();
+    ring_flush();
+    fork
+      ring_send({32'h1, REG_COMMIT, CMD_WRITE, 6'd0}, 6);
+      begin
+        @(ring_last_byte);
+        repeat (14 + offset) @(posedge core_clk);
+        #(core_phase());
+        core_rst_n = core_side ? 1'b0 : core_rst_n;
+        ring_rst_n = ring_side ? 1'b0 : ring_rst_n;
+      end
+    join
+    ring_unlock();
+    fork
+      if (core_side && !ring_side) begin
+        #(core_period * CORE_RESET_CYCLES);
+        core_rst_n = 1'b1;
+      end
+      if (ring_side) begin
+        #(RING_PERIOD * RING_RESET_CYCLES);
+        ring_rst_n = 1'b1;
+      end
+      // both: the core is released core_after_ring cycles after the ring's fourth edge, at which its logic is reset
+      if (core_side && ring_side) begin
+        wait (ring_assert_edges == 3);
+        repeat (14 + core_after_ring) @(posedge core_clk);
+        #(core_phase());
+        core_rst_n = 1'b1;
+      end
+      if (core_side && ring_side) begin
+        ready_low_until_ring_runs($sformatf("both resets %0d core cycles into a configuration transfer", offset));
+      end
+    join
+  endtask
+
+  // a read whose header is driven in the first ring cycle after the call, passing over a write done
+  // still on its way back from an earlier commit
+  task automatic ring_read_now(input logic [7:0] address, output logic [31:0] data);
+    logic [47:0] reply;
+    int length;
+
+    ring_lock();
+    ring_send({32'h0, address, CMD_READ, 6'd0}, 6);
+    do begin
+      ring_receive(reply, length, 12);
+    end while (length == 6 && reply[7:6] == CMD_WRITE_DONE);
+    ring_unlock();
+    if (length != 6 || reply[7:0] !== {CMD_READ_DATA, 6'd0} || reply[15:8] !== address) begin
+      fail($sformatf("read of register %h after a reset answered with %0d bytes, header %h address %h",
+                     address, length, reply[7:0], reply[15:8]));
+    end
+    data = reply[47:16];
+  endtask
+
+  task automatic sweep_settings();
+    int holds;
+    int other;
+    int landed;
+    int steps;
+    logic [31:0] status_before;
+    logic [31:0] data;
+    string outcomes;
+
+    configure_full(FRAME_C);
+    holds = FRAME_C;
+
+    // ring reset alone, in each core cycle around the take and in every ring cycle up to the end of the transfer
+    outcomes = "";
+    steps = 0;
+    for (int offset = -13; offset <= 100; offset += (offset >= -9 && offset < 3) ? 1 : (offset < -9 ? 4 : 14)) begin
+      other = (holds == FRAME_C) ? FRAME_D : FRAME_C;
+      commit_then_reset(other, 1'b0, 1'b1, offset, 0);
+      ring_poke(32'd1024);
+      ring_expect(REG_COMMIT, 32'd0);
+      run_either(holds, other, $sformatf("frame after a ring reset %0d core cycles into a configuration transfer", offset), landed);
+      outcomes = {outcomes, (landed == other) ? "n" : "o"};
+      holds = landed;
+      steps++;
+    end
+    $display("settings after ring resets in a configuration transfer, %0d steps, o old and n new: %s", steps, outcomes);
+
+    // core reset alone, in every ring cycle across the transfer, with a status read in the first ring cycle after it
+    outcomes = "";
+    steps = 0;
+    for (int offset = -13; offset <= 100; offset += 14) begin
+      other = (holds == FRAME_C) ? FRAME_D : FRAME_C;
+      status_before = status_word(status_count);
+      commit_then_reset(other, 1'b1, 1'b0, offset, 0);
+      ring_read_now(REG_ST_FRAME, data);
+      if (data !== status_before) begin
+        fail($sformatf("ST_FRAME reads %h in the first ring cycle after a core reset %0d core cycles into a configuration transfer, expected %h",
+                       data, offset, status_before));
+      end
+      core_was_reset();
+      wait_commit_idle();
+      wait_tready(2000);
+      run_either(holds, other, $sformatf("frame after a core reset %0d core cycles into a configuration transfer", offset), landed);
+      if (landed != other) begin
+        fail($sformatf("a core reset %0d core cycles into a configuration transfer left the core on the settings of frame %0d",
+                       offset, landed));
+      end
+      outcomes = {outcomes, "n"};
+      holds = landed;
+      steps++;
+    end
+    $display("settings after core resets in a configuration transfer, %0d steps, all new: %s", steps, outcomes);
+
+    // Both resets, every ring cycle across the transfer, with the core released from two cycles before
+    // to two after the ring's reset edge. The core must then run on the register defaults, so a frame
+    // of settings C or D gives no output and no status in the time it needs under them.
+    steps = 0;
+    for (int offset = -13; offset <= 100; offset += 14) begin
+      int after = steps % 5 - 2;
+      other = (holds == FRAME_C) ? FRAME_D : FRAME_C;
+      commit_then_reset(other, 1'b1, 1'b1, offset, after);
+      core_was_reset();
+      repeat (4) @(posedge ring_clk);
+      wait_tready(2000);
+      check_defaults();
+      frame_open = 1'b1;
+      send_frame(holds);
+      repeat (SETTINGS_WAIT) @(posedge core_clk);
+      ring_read(REG_ST_FRAME, data);
+      if (data !== 32'd0) begin
+        fail($sformatf("ST_FRAME reads %h after both resets %0d core cycles into a configuration transfer, the core released %0d cycles after the ring's reset edge",
+                       data, offset, after));
+      end
+      both_reset_together();
+      configure_full(other);
+      holds = other;
+      steps++;
+    end
+    $display("register defaults after both resets in a configuration transfer: %0d of %0d steps", steps, steps);
+  endtask
+
   task automatic test_crossing_resets();
     logic [31:0] data;
     logic [31:0] seen [4];
@@ -1840,6 +2037,12 @@ module wpe_tb;
     ready_mode = READY_HIGH;
     shadow_defaults();
     configure_full(0);
+
+    // the fault test runs the sweeps of settings C and D alone
+    if ($test$plusargs("settings_sweep_only") && frames >= 5) begin
+      sweep_settings();
+      return;
+    end
 
     // status of each setting, captured well clear of any reset
     for (int g = 0; g < 2 && g < frames; g++) begin
@@ -1900,11 +2103,23 @@ module wpe_tb;
     for (int offset = -29; offset < 120; offset += 14) begin
       frame_with_late_reset(f, 1'b1, offset);
       ring_poke(32'd1024);
-      ring_read(REG_ST_FRAME, data);
+      read_status(seen);
+      data = seen[0];
       if (data !== 32'd0 && data !== status_word(status_count)) begin
         fail($sformatf("ST_FRAME reads %h after a ring reset %0d cycles after results done, expected 0 or %h",
                        data, offset, status_word(status_count)));
       end
+      if (data === 32'd0 ? (seen[1] !== 32'd0 || seen[2] !== 32'd0 || seen[3] !== 32'd0)
+                         : (seen[1] !== status_bundle[f][1] || seen[2] !== status_bundle[f][2] || seen[3] !== status_bundle[f][3])) begin
+        fail($sformatf("status %s after a ring reset %0d cycles after results done, expected zeros or %h %h %h %h",
+                       status_text(seen), offset, status_word(status_count),
+                       status_bundle[f][1], status_bundle[f][2], status_bundle[f][3]));
+      end
+    end
+
+    // the same crossings swept with settings C and D, which the outcome tells apart whole
+    if (frames >= 5) begin
+      sweep_settings();
     end
 
     // the crossings still work
@@ -1944,7 +2159,7 @@ module wpe_tb;
     load_case();
 
     case (test_name)
-      "crossing_resets": watchdog = 1_500_000;
+      "crossing_resets": watchdog = 2_500_000;
       "backpressure": watchdog = 300_000 + LONG_PAUSE;
       default: watchdog = 300_000;
     endcase
