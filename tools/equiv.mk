@@ -42,3 +42,26 @@ equiv-fault:
 	if [ "$$status" = 1 ]; then echo "the equivalence check failed the altered copy, as it must"; \
 	elif [ "$$status" = 0 ]; then echo "the equivalence check passed a netlist with one gate changed"; exit 1; \
 	else echo "the equivalence check gave no verdict on the altered copy"; exit 1; fi
+
+# a mutant of the sign-off's draw that no bench run catches, proved equal to the RTL: tests/mutants/N.patch
+# changes a copy of the proof's files, and its header names the proof's top, files, clock, held inputs and reset
+MUTANT ?= 92
+MUTANT_PATCH = tests/mutants/$(MUTANT).patch
+MUTANT_WORK = $(BUILD)/equiv/mutant_$(MUTANT)
+mutant_field = $(shell sed -n 's/^proof $(1): //p' $(MUTANT_PATCH))
+PROOF_CONSTANTS ?= $(call mutant_field,constants)
+MUTANT_ENV = EQUIV_BUILD=$$(realpath $(BUILD)) EQUIV_WORK=$$(realpath $(MUTANT_WORK)) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+    PROOF_TOP="$(call mutant_field,top)" PROOF_FILES="$(call mutant_field,files)" \
+    MUTANT_FILES="$(addprefix $(MUTANT_WORK)/copy/,$(call mutant_field,files))" PROOF_CLOCK="$(call mutant_field,clock)" \
+    PROOF_CONSTANTS="$(PROOF_CONSTANTS)" PROOF_RESET="$(call mutant_field,reset)"
+.PHONY: equiv-mutant
+equiv-mutant:
+	@$(MAKE) --no-print-directory platform
+	@test -f $(MUTANT_PATCH) || { echo "no mutant patch $(MUTANT_PATCH)"; exit 1; }
+	@rm -rf $(MUTANT_WORK) && mkdir -p $(MUTANT_WORK)/inputs $(MUTANT_WORK)/copy
+	@cp --parents $(call mutant_field,files) $(MUTANT_WORK)/copy/
+	@patch -s -p0 -d $(MUTANT_WORK)/copy < $(MUTANT_PATCH)
+	$(call run,EQUIV_STEP=mutant $(MUTANT_ENV) $(SYNTH) tools/equiv_mutant.tcl,equiv_mutant_$(MUTANT)_synth)
+	$(call run,EQUIV_STEP=reference $(MUTANT_ENV) $(SYNTH) tools/equiv_mutant.tcl,equiv_mutant_$(MUTANT)_reference)
+	$(call equiv_run,$(MUTANT_WORK),equiv-mutant $(MUTANT))
+	@test "$$(cat $(MUTANT_WORK)/status)" = 0
