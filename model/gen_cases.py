@@ -227,8 +227,24 @@ def case_crossing_resets():
     for config, note in ((first, "settings A"), (second, "settings B"), (first, "settings A again")):
         frame = Frame(config, base.current, base.reference, base.samples, note, full_registers=True)
         frames.append(frame)
+
+    # one scene of 32 x 32 under settings C (bands of 16 rows) and D (bands of 8), for the sweeps that
+    # accept the old or the new settings whole
+    geometry = model.Config(width=32, band_height=16, band_count=2)
+    canvas = canvas_for(rng, geometry, radius=2.0)
+    current, reference = render(canvas, geometry, constant(2.2, 3.0))
+    samples = gyro_for_seeds(geometry, [(2, 3)] * 2)
+    third = replace(geometry, sad_limit=1000, texture_min=700, unique_margin=300,
+                    lambda_bits=float_word(0.5), mu_bits=float_word(0.002), stat_shift=5)
+    fourth = replace(geometry, band_height=8, band_count=4, sad_limit=150, texture_min=1200, unique_margin=800,
+                     lambda_bits=float_word(3.0), mu_bits=float_word(0.02), stat_shift=6)
+    for config, note in ((third, "settings C"), (fourth, "settings D")):
+        frames.append(Frame(config, current, reference, samples, note, full_registers=True))
     case = Case("crossing_resets", frames)
     case.checks.append(("settings A and B give different results", differ(frames[0], frames[1])))
+    case.checks.append(("settings C and D give different results", differ(frames[3], frames[4])))
+    case.checks.append(("settings C or D with any one register of the other give neither's results",
+                        lambda: one_register_swaps(frames[3], frames[4])))
     return case
 
 
@@ -260,9 +276,49 @@ def case_selection():
     current[11:, :38] = occluded[11:, :38]
     samples = gyro_for_seeds(config, [(0, 4), (0, 4)])
     frame = Frame(config, current, reference, samples, "flat, edge-only, textured and occluded blocks")
-    case = Case("selection", [frame])
+    offsets = column_offset_frames()
+    case = Case("selection", [frame] + offsets)
     case.checks.append(("selection kinds", lambda: selection_kinds(frame, shift)))
+    column_offset_checks(case, offsets, first=1)
     return case
+
+
+# Blocks at column offsets (ox) of 5 and 7, the first block of a strip among them, so that a block
+# issued into an idle SAD array reads the region's fourth word column (pixels 24 to 30). Every block is
+# an exact integer shift of the reference and the SAD limit is 2, so one wrong bit of a region pixel
+# that the best offset compares refuses the match.
+
+def shifted_frame(rng, config, seed_x, shift_x, note):
+    """A frame whose content moves by (shift_x, 4) pixels, with the seed (seed_x, 4) in every band."""
+    canvas = canvas_for(rng, config, radius=1.0)
+    current, reference = render(canvas, config, constant(shift_x, 4))
+    samples = gyro_for_seeds(config, [(seed_x, 4)] * config.band_count)
+    return Frame(config, current, reference, samples, note, full_registers=True)
+
+
+def column_offset_frames():
+    rng = np.random.RandomState(201)
+    config = small_config(width=128, sad_limit=2, texture_min=0, unique_margin=0)
+    return [
+        shifted_frame(rng, config, 13, 21, "ox 5, best offset dx +8: pixels 13 to 28 of the region"),
+        shifted_frame(rng, config, 15, 21, "ox 7, best offset dx +6: pixels 13 to 28 of the region"),
+        shifted_frame(rng, config, 15, 23, "ox 7, best offset dx +8: pixels 15 to 30 of the region"),
+    ]
+
+
+def reaching(frame):
+    """Accepted blocks with SAD 0 whose best offset compares region pixel 28 or beyond."""
+    return sum(1 for b in frame.result.blocks
+               if b.accepted and b.sad_best == 0 and b.column + int(model.OFFSET_DX[b.best]) + 8 + 7 >= 28)
+
+
+def column_offset_checks(case, frames, first=0):
+    for number, frame in enumerate(frames, start=first):
+        case.checks.append((f"frame {number}: the first block of every strip at its seed column, a column offset of 5 or more",
+                            lambda f=frame: all(b.column >= 5 and b.sx_eff == b.sx
+                                                for b in f.result.blocks if b.index == 0)))
+        case.checks.append((f"frame {number}: at least 8 blocks accepted with SAD 0 whose best offset reaches region pixel 28",
+                            lambda f=frame: reaching(f) >= 8))
 
 
 def case_global_warp():
@@ -425,6 +481,21 @@ CASES = (case_workload, case_reset_core, case_reset_ring, case_reset_both, case_
 
 def differ(first, second):
     return lambda: first.result.beats != second.result.beats
+
+
+def one_register_swaps(first, second):
+    """A bundle that mixes the two settings, with one register or the band geometry of the other, gives other results."""
+    names = ["sad_limit", "texture_min", "unique_margin", "lambda_bits", "mu_bits", "stat_shift"]
+    both = (first.result.beats, second.result.beats)
+    for own, other in ((first, second), (second, first)):
+        swaps = [{name: getattr(other.config, name)} for name in names]
+        swaps.append({"band_height": other.config.band_height, "band_count": other.config.band_count})
+        for swap in swaps:
+            mixed = model.run_frame(replace(own.config, **swap), own.current, own.reference, own.samples)
+            if mixed.beats in both:
+                print(f"    {own.note} with {', '.join(swap)} of the other gives the same results")
+                return False
+    return True
 
 
 def selection_kinds(frame, shift):
