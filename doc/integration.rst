@@ -239,6 +239,33 @@ bounds the reset ports only to the synchronizers' first stages, the only
 registers they reach with ``test_mode`` low.
 
 
+Spare cells and revision
+------------------------
+
+The hand-off netlist and layout hold 1,138 spare cells for a later change in
+the metal layers alone, in 54 clusters on a 30 um grid over both logic
+channels and the north strip, so that no logic cell is farther than 30 um
+from a cluster. A cluster holds four INVx2, two BUFx2, one BUFx4f, two
+NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1
+and XNOR2x1, two scan flops (SDFHx1) and a TIEHIx1 and a TIELOx1, all LVT.
+Two clusters in channel 2, beside the ring logic, hold two more scan flops
+on ``ring_clk``. The cells are named ``spare_REGION_NN_KIND_I`` (REGION is
+``c1``, ``c2`` or ``ns``, NN the cluster), and each cluster's tie nets
+``spare_REGION_NN_high`` and ``spare_REGION_NN_low``. The combinational spares
+have their inputs on their cluster's tie cells and their outputs open. The
+spare flops have D tied low, are clocked from the leaf of the nearest flop of
+their domain and sit in that domain's scan chains, so a pattern generator
+sees them as ordinary scan flops that capture 0. They draw leakage and clock
+power only. A tool that trims unloaded cells must keep every ``spare_*``
+instance.
+
+Bits 7:0 of ``ID`` are the revision, 0x31 in release 1.3. Each bit is driven
+by one of two tie cells, ``u_ring/u_regs/u_revision/gen_bit[N].u_high`` and
+``.u_low``, which stand side by side next to the bit's reader, so a
+metal-only change sets each bit to either value by moving one connection.
+The unconnected tie cell of each bit must also be kept.
+
+
 Power
 -----
 

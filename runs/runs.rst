@@ -210,6 +210,16 @@ gave the same DEF (same MD5).
      - 68.6%
      - 618,195
      - 15_release_1_2_layout.rst
+   * - 18
+     - release 1.3: spares, revision byte, synthesis at high effort; route, ECO stage, views
+     - +13.5
+     - 0
+     - +5.1
+     - 0 / 68
+     - 0
+     - 68.6%
+     - 618,360
+     - 20_release_1_3_layout.rst
 
 Flow run 17 is release 1.2's layout, commit 49f1c96: the current RTL with
 the seven read register gates behind the SAD array's gate, the chains
@@ -224,3 +234,10 @@ release run (commit 9485192) rebuilt its hand-off DEF bit for bit (MD5
 729e0a1db162ec94cfcf1616290e91d4), at eight threads (runs/16_signoff_release_1_2.rst,
 runs/18_release_1_2.rst). The extra cases for the unchanged testbench are
 recorded in runs/17_extra_cases.rst.
+
+Flow run 18 is release 1.3's layout on the working checkout: the RTL with
+the revision byte (commit 33b79f4), the spare step and synthesis at high
+effort. Its routed DEF has MD5 41248f554d1ccd3d2a04245adaab8c1b at seven and
+at eight threads. The first layout with spares, at the default synthesis
+effort, and the trial of power recovery in the ECO stage are in
+runs/20_release_1_3_layout.rst.

@@ -6,16 +6,76 @@ reference frame around a gyro-predicted offset, turns each accepted match into
 two homography equations for its row band, and at frame end solves one
 smoothness-regularized system for the eight coefficients of every band. It is
 one flat block, `wpe_top`, in ASAP7 at 690 ps (1.45 GHz, SS, 0.63 V, 100 C),
-with 45 SRAM macros, built at 8 SAD lanes. The current work is release 1.2,
-a new layout of the same function in release 1.1's slot of the SoC, with
-15.1 mW of the logic's power and 864 um2 of cell area recovered. Release
-1.2 is commit 9485192: `make release` in a fresh clone of it, every stage
-rebuilt from committed files, ended **SIGNOFF PASS** with the sign-off's
-release bars, the release 1.2 goals and nothing open, and every own script
-passed (release run of release 1.2, runs/18_release_1_2.rst). What stays open
-is listed under Status.
+with 45 SRAM macros, built at 8 SAD lanes. The current work is release 1.3,
+release 1.2's function, floorplan and slot with 1,138 spare cells in the
+base layers and a revision byte in `ID` that a metal-only change can raise,
+so that the next change to the block can be made in the metal layers alone.
+Release 1.3 is laid out and passes the project's own checks; its whole
+sign-off and release run have not run yet, so it is not signed off (see
+Status). Release 1.2, commit 9485192, is signed off: `make release` in a
+fresh clone of it ended **SIGNOFF PASS** with the release bars
+(runs/18_release_1_2.rst).
 
 <img src="doc/layout.png" width="200" alt="routed block: four macro columns, two logic channels, interfaces on the north edge">
+
+## Release 1.3
+
+Release 1.3 adds what a production block carries for the change after
+tape-out, in release 1.2's slot and at its targets.
+
+- **Spare cells.** 54 clusters of 21 LVT cells (four INVx2, two BUFx2, a
+  BUFx4f, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+  XOR2x1, XNOR2x1, two scan flops and a TIEHI and TIELO cell), placed by
+  flow/spares.tcl at the centres of a grid of windows of at most 30 um over
+  both channels and the north strip, and two ring-domain scan flops more in
+  the two windows beside the ring logic. The mix is derived in the
+  specification's floorplan section from the likely metal-only fixes (a term
+  in a control condition or enable, a status bit through the ring crossing,
+  a register bit with its reset). Inputs are tied to the cluster's tie
+  cells, combinational outputs are open, and the combinational spares, ties
+  and tie nets are kept from every repair. Each spare flop takes the clock
+  net of the nearest flop of its domain and sits in that domain's scan
+  chains. The plan was reviewed before the flow script was written (rows
+  R38 to R41 of doc/design_review.rst), which moved the clusters to the
+  window centres and the spare flops onto the local leaf clocks.
+- **Revision byte.** Bits 7:0 of `ID` come from `wpe_revision`, a wrapper
+  with a TIEHI and a TIELO cell for each bit, one connected and one spare,
+  kept through synthesis and layout and placed side by side, so that a
+  metal-only change sets each bit to either value by moving one connection.
+  `ID` still reads 0x57504531. This is an RTL change after the freeze
+  (commit 33b79f4), made so that a metal-only change shows in the block's
+  identity.
+- **Synthesis at high effort.** With the revision byte the default effort
+  gave a netlist whose setup repair rebuilt 1,430 um2 of logic, and cells
+  with spares came to 18,165.7 um2, over the 18,100 um2 goal. At high
+  effort the rebuilt logic is 878 um2 and the total 17,688.1 um2
+  (tools/README.rst).
+
+<img src="doc/spares.png" width="200" alt="placement with the spare clusters in red">
+
+| Figure | Release 1.2 | Release 1.3 | Target | Run |
+|---|---|---|---|---|
+| spare cells, area | none | 1,138 cells, 138.5 um2 (0.78%) | 0.5% to 2% of cell area | flow run 18, check-handoff |
+| largest distance from a logic cell to a cluster | | 19.1 um | at most 30 um | flow run 18, check-handoff |
+| cell area, spares included | 17,706.9 um2 | 17,688.1 um2 | at most 18,100 | flow run 18, check-handoff |
+| hold buffers (spares aside) | 2,306 | 2,670 | at most 4,700 | flow run 18, check-handoff |
+| SLVT share | 11.5% | 8.8% | at most 16.7% | flow run 18, check-handoff |
+| setup, hold (flow's own extraction) | +17.1 ps, +5.3 ps | +13.5 ps, +5.1 ps | >= 0 | flow run 17; flow run 18 |
+| setup, hold at sign-off (`signoff run --only slack,electrical`) | +30.4 ps at SS, +3.5 ps at FF | +19.0 ps at SS, +4.2 ps at FF (macro pin: estimate), +17.6 ps at SS; no slew over its limit | >= +10 ps setup, >= 0 hold | sign-off run 18; slack run of flow run 18 |
+| routed netlist equal to the RTL | proved | see runs/20_release_1_3_layout.rst | proved | `make equiv` |
+
+Spares by kind (flow run 18, check-handoff): 216 INVx2 (12.60 um2), 108
+BUFx2 (7.87), 54 BUFx4f (6.30), 108 NAND2x1 (9.45), 108 NOR2x1 (9.45), 54
+each of AOI21x1 (6.30), OAI21x1 (6.30), AOI22x1 (7.87), OAI22x1 (7.87),
+XOR2x1 (9.45) and XNOR2x1 (9.45), 108 core and 4 ring SDFHx1 (39.37 and
+1.46), 54 each of TIEHIx1 and TIELOx1 (2.36 each).
+
+Flow run 18 is `make eco views` at eight threads on the working checkout
+with the commits of this section; its routed DEF has MD5
+41248f554d1ccd3d2a04245adaab8c1b, and a second build at seven threads gave
+the same DEF. The whole sign-off, the power and IR drop figures, and the
+release run of release 1.3 are still to run, so the table gives no sign-off
+figures yet.
 
 ## Release 1.2
 
@@ -235,14 +295,14 @@ full size through detailed routing and the ECO stage; checks the slot cut
 against its checksum, the floorplan, pin and scan targets, and slack and
 router violations against signoff/pending; runs the early sign-off on the
 placed DEF; proves the routed netlist equal to the RTL; and runs the
-hand-off check (SLVT share, hold buffers, withdrawn macro), the scan-shift
+hand-off check (SLVT share, hold buffers, withdrawn macro, the spare cells and the revision byte's tie cells), the scan-shift
 check, the four-state reset check on the routed netlist, and the testbench's
 `selection` run on the routed netlist, with the locked cases and with the
 extra cases, every clock gate of the netlist watched. Each failing step that signoff/pending lists by name is reported
 and does not fail the run.
 
 The fault tests in the same run (`route-report-fault`, `clock-report-fault`,
-`check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`,
+`check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`, `check-spares-fault`,
 `scan-sim-fault`, `bench-netlist-fault`, `xcheck-fault`, `sim-fault`, `sim-extra-fault`,
 `slot-reference-fault` and `run-steps-fault`) run each project check on an
 altered copy of its input, such as a deleted, emptied or truncated report, a
@@ -274,66 +334,49 @@ scripts take from a hook file are described in tools/README.rst.
 
 ## Status
 
+Release 1.3 (the work of this tree) stands as follows.
+
 Closed:
-- release 1.2's power and area recovery in release 1.1's slot: 129.3 mW
-  against the 136.0 target, 17,706.9 um2 against 18,100, 2,306 hold buffers
-  against 4,700, SLVT share 11.5% against 16.7%, setup +30.4 ps against
-  +10 ps, hold met (+3.5 ps at FF), in the record run of commit 49f1c96's
-  layout; ports, pins, pin order and outline equal to release 1.1's;
-- the power breakdown of release 1.1 and of release 1.2, with the savings
-  predicted before each measure and measured after it
-  (runs/13_power_breakdown.rst), from a script that fails on a missing or
-  cut table (`make power-breakdown-fault`);
-- the review of the gates before they were written, and of their revision
-  before it was adopted (rows R29 to R37);
-- scan: 16 chains restitched along the tree, every flop but the nine reset
-  synchronizer stages on a chain (278 flops were off the chains in releases
-  1.0 and 1.1), shifted without a wrong bit;
-- review row R35: the SAD gate's fourth-column enable term is exercised by
-  an extra case for the unchanged testbench, first blocks at column offsets
-  5 and 7 (`make sim-extra`, and `make sim-extra-fault` fails without the
-  term while the twelve locked runs pass); the same case passes on the
-  routed netlist with 56 of 56 gates watched (`make bench-netlist-extra`);
-- the four-state reset check with the core clock at 2.5 ns, a `test_mode`
-  pulse inside both resets and a status read after a ring-first power-up:
-  160 of 160 RTL runs and 40 of 40 on the routed netlist
-  (runs/14_reset_check_limits.rst);
-- the locked testbench passes all twelve runs on the release 1.2 RTL with 56
-  gates watched, and 56 of 56 at gate level; coverage 99.1% of lines and
-  97.6% of branches, mutants 29 of 30 and 16 of 20 (sign-off run 18);
-- specification, interface, design review table and integration notes;
-  reference model; full-size RTL; flow at full size to routed GDS and
-  hand-off views at 690 ps; releases 1.0 and 1.1, each signed off and
-  buildable from its commit;
-- sign-off run 18 from a fresh clone of commit 7690b23: SIGNOFF PASS at the
-  level `wpe`, 30 checks passed with lock, frozen, equiv, goals and record,
-  and every own script passed in the same run; signoff/pending is empty.
-- the release run of release 1.2 (`make release` in a fresh clone of commit
-  9485192): SIGNOFF PASS with the release bars, 30 checks passed, goals 8 of
-  8, nothing open, own scripts 11 of 11, the same routed DEF as sign-off run
-  18.
+- spare cells: the plan in the specification's floorplan section, reviewed
+  before the flow script (rows R38 to R41); 54 clusters, 1,138 LVT cells,
+  138.5 um2 (0.78% of the cell area), largest distance from a logic cell to
+  a cluster 19.1 um, no floating spare input and no connected combinational
+  output, spare flops on local leaf clocks and in their domains' chains; the
+  hand-off check measures all of it and fails on a layout without a cluster
+  and on a floating spare input (flow run 18, `make check-handoff`,
+  `make check-spares-fault`); the power breakdown has a spare class and the
+  hold buffer count leaves spares out; the integration notes name them;
+- revision byte: `ID` bits 7:0 from tie cells through `wpe_revision`, both
+  values within 5 um of every bit's reader in the layout, `ID` still
+  0x57504531; the routed netlist of the first spare layout was proved equal
+  to the RTL;
+- same slot: the floorplan, macro places, pins and grid are release 1.2's;
+  in flow run 18 the cell area with spares is 17,688.1 um2 (goal 18,100),
+  2,670 hold buffers (4,700), SLVT 8.8% (16.7%), setup +13.5 ps and hold
+  +5.1 ps in the flow's own extraction;
+- testbench: the column-offset frames are part of `test=selection`, so
+  mutant 17 (release 1.2's survivor) fails a sign-off run; `crossing_resets`
+  sweeps resets across configuration transfers with two settings told apart
+  whole (rows R22, R23); the withdrawn request for a `test_mode` term on the
+  read register gates is no longer an open item.
 
 Open:
-- mutant 17 survives in the sign-off's mutant figure (29 of 30):
-  `region_data[1506]` stuck at 0, a bit of pixel 28, which only blocks at a
-  column offset of 5 or more compare and the locked cases never make decide
-  a match. The extra case (`make sim-extra`, run record "Extra cases: blocks
-  at column offsets 5 and 7") kills it in sign-off run 18's mutant build of
-  the testbench, but the sign-off allows twelve bench runs, all of them
-  locked, so the extra case is not part of its draw. The draw put no mutant
-  on the new enable logic;
-- the new gates take no `test_mode` term, against the requirement that
-  `test_mode` open every new gate, because the locked testbench runs frames
-  with `test_mode` high and the review's trial of that term failed
-  `reset_both` (row R29); scan shift opens them through `scan_en`;
-- the `crossing_resets` sweep by ring cycle (rows R22, R23) would need the
-  locked testbench; the pulse when `test_mode` falls with the resets released
-  is not simulated (zero delay); the reset limits that rest on the SoC are
-  stated, not checked;
-- four mutant survivors (92, 94, 97, 101) from release 1.0 have no test of
-  their own (runs/04_signoff_run14.rst); the extra case does not catch
-  them, nor did a probe case for `test=settings` with the texture minimum
-  switched between overlapped frames (97);
+- the whole sign-off of release 1.3 (`make signoff` in a fresh clone), the
+  re-recorded runs/signoff.csv and the release run (`make release`) have not
+  run, so release 1.3 is not signed off and its power, IR drop, sign-off
+  slack, clock latency and skew, coverage and mutant figures are not yet
+  measured; release 1.2 (commit 9485192) stays the signed-off release;
+- the testbench items are still in work: every survivor of the sign-off's
+  draw needs a case or an equivalence proof (30 of 30 and 20 of 20 are the
+  goal; the draw on this RTL caught 29 of 30 before the merged cases), and
+  the status transfer's share of the `crossing_resets` sweep is not merged;
+- `make equiv` and `make scan-sim` ran on the first spare layout, not yet
+  on flow run 18's;
+- no trial change has used the spares yet (review row R41's register bit
+  with its reset is a recipe, not a tested change);
+- the pulse when `test_mode` falls with the resets released is not
+  simulated (zero delay); the reset limits that rest on the SoC are stated,
+  not checked;
 - the sign-off DRC runs on a sample of windows, as the command draws them;
   ASAP7 has no LVS deck, so LVS traces metal to the cells' pins without
   extracting devices; the `rtl` check rests some compare points on random
@@ -347,6 +390,11 @@ Open:
   geometry should be committed between frames; a `COMMIT` under way during a
   ring reset is lost, so software commits again after one.
 
+Release 1.2's closing figures (commit 9485192, release run of release 1.2):
+129.3 mW, 17,706.9 um2, 2,306 hold buffers, SLVT 11.5%, setup +30.4 ps,
+hold +3.5 ps at FF, SIGNOFF PASS with the release bars, own scripts 11 of
+11, mutants 29 of 30 and 16 of 20, coverage 99.1% and 97.6%.
+
 The RTL was frozen at commit e8d4ebf. Changes since, each with its reason:
 commit 4dc9862 builds the test-mode reset bypass around a kit cell (sign-off
 run 7's crossings check, runs/03_signoff_run7.rst); commit 8dbc828, release
@@ -354,8 +402,10 @@ run 7's crossings check, runs/03_signoff_run7.rst); commit 8dbc828, release
 asserted (the four-state `reset_both` run, runs/08_reset_order.rst); commits
 a815410 and 8780fea, release 1.2, clock the input stage's read registers
 through seven gates behind the SAD array's gate (the power breakdown,
-runs/13_power_breakdown.rst, and the hold buffers of runs/15). Later RTL
-changes need a reason from a report, a review or a failing test.
+runs/13_power_breakdown.rst, and the hold buffers of runs/15); commit
+33b79f4, release 1.3, takes `ID` bits 7:0 from tie cells through
+`wpe_revision`, so that a metal-only change shows in the block's identity.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
