@@ -62,7 +62,8 @@ tape-out, in release 1.2's slot and at its targets.
 | SLVT share | 11.5% | 8.8% | at most 16.7% | flow run 18, check-handoff |
 | setup, hold (flow's own extraction) | +17.1 ps, +5.3 ps | +13.5 ps, +5.1 ps | >= 0 | flow run 17; flow run 18 |
 | setup, hold at sign-off (`signoff run --only slack,electrical`) | +30.4 ps at SS, +3.5 ps at FF | +19.0 ps at SS, +4.2 ps at FF (macro pin: estimate), +17.6 ps at SS; no slew over its limit | >= +10 ps setup, >= 0 hold | sign-off run 18; slack run of flow run 18 |
-| routed netlist equal to the RTL | proved | see runs/20_release_1_3_layout.rst | proved | `make equiv` |
+| routed netlist equal to the RTL | proved | proved (exit 0, 51 s) | proved | `make equiv` on flow run 18 |
+| scan shift through every chain | 16 chains, 0 wrong bits | 16 chains (core 1,493 to 1,494 flops, ring 444), 0 wrong bits | | `make scan-sim` on flow run 18 |
 
 Spares by kind (flow run 18, check-handoff): 216 INVx2 (12.60 um2), 108
 BUFx2 (7.87), 54 BUFx4f (6.30), 108 NAND2x1 (9.45), 108 NOR2x1 (9.45), 54
@@ -348,8 +349,9 @@ Closed:
   hold buffer count leaves spares out; the integration notes name them;
 - revision byte: `ID` bits 7:0 from tie cells through `wpe_revision`, both
   values within 5 um of every bit's reader in the layout, `ID` still
-  0x57504531; the routed netlist of the first spare layout was proved equal
-  to the RTL;
+  0x57504531; flow run 18's routed netlist, spares included, is proved equal
+  to the RTL (`make equiv`, exit 0, 51 s) and all 16 chains shift without a
+  wrong bit (`make scan-sim`);
 - same slot: the floorplan, macro places, pins and grid are release 1.2's;
   in flow run 18 the cell area with spares is 17,688.1 um2 (goal 18,100),
   2,670 hold buffers (4,700), SLVT 8.8% (16.7%), setup +13.5 ps and hold
@@ -370,8 +372,6 @@ Open:
   draw needs a case or an equivalence proof (30 of 30 and 20 of 20 are the
   goal; the draw on this RTL caught 29 of 30 before the merged cases), and
   the status transfer's share of the `crossing_resets` sweep is not merged;
-- `make equiv` and `make scan-sim` ran on the first spare layout, not yet
-  on flow run 18's;
 - no trial change has used the spares yet (review row R41's register bit
   with its reset is a recipe, not a tested change);
 - the pulse when `test_mode` falls with the resets released is not
