@@ -254,10 +254,15 @@ With the change the specification must state these limits:
        take.
      - minor
      - The sweep commits the other settings, steps the ring reset by
-       ``core_clk`` cycle across the transfer, runs again with both resets
-       together, and accepts the old or the new settings whole.
-     - not covered (the sweep in ``test=crossing_resets`` is unchanged,
-       because it is part of the locked testbench)
+       ``core_clk`` cycle across the take and by ring cycle to the end of the
+       transfer, runs again with the core alone and with both resets
+       together, and accepts the old or the new settings whole. The two
+       settings (C and D of the case) differ in every register but
+       ``WIDTH``, and one register of the other changes the results.
+     - ``test=crossing_resets`` (settings C and D: old up to 2 core cycles
+       before the request rises, new from 1 before); ``make
+       sim-crossing-fault`` fails release 1.0's receiver and a case with one
+       result bit flipped
    * - R23
      - Both resets are asserted while a request is high, and the core reset
        is released within two cycles after the ring's reset edge. Without the
@@ -271,7 +276,10 @@ With the change the specification must state these limits:
        clock. The crossing section states that no bundle is taken while the
        synchronized ring reset is high.
      - ``test=reset_both`` (both resets in operation, core released
-       first); the sweep in ``test=crossing_resets`` is not covered
+       first); ``test=crossing_resets``, both resets in every ring cycle of a
+       transfer with the core released from 2 cycles before to 2 after the
+       ring's fourth edge, register defaults in every step; release 1.0's
+       receiver fails it (``make sim-crossing-fault``)
    * - R24
      - The status crossing at power-up. ``st_bundle`` has no reset, and the
        ring takes it under its synchronized ``st_req``. If ``core_clk`` is
@@ -458,12 +466,12 @@ in series, and the enables' setup at SS and hold at FF.
        Every such block in the twelve runs has ``ox`` = 0, so dropping the
        term passes them all; a case with ``ox`` = 5 fails it.
      - minor
-     - None in the RTL. The locked cases stay as they are; an extra case
-       for the unchanged testbench (tests/extra_cases, from the reference
-       model) issues first blocks at ``ox`` = 5 and 7 into an idle array.
-     - ``make sim-extra``; ``make sim-extra-fault`` fails without the term,
-       where the twelve locked runs pass (run record "Extra cases: blocks
-       at column offsets 5 and 7")
+     - None in the RTL. Frames 1 to 3 of the selection case, from the
+       reference model, issue first blocks at ``ox`` = 5 and 7 into an idle
+       array. The same frames stand alone in tests/extra_cases.
+     - ``test=selection``; ``make sim-extra``, and ``make sim-extra-fault``
+       fails without the term (run records "Extra cases: blocks at column
+       offsets 5 and 7" and "Testbench of release 1.3")
    * - R36
      - The layout trial that motivated the revision changed the hold
        repair's options at the same time. On one placement with the flow of

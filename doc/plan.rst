@@ -748,6 +748,59 @@ combination was worked through: the other side either completes the handshake
 with stable data or sees the request fall and returns to idle, and a core
 reset in any cycle of a transfer is followed by a fresh bundle.
 
+**Testbench checks.** The ``crossing_resets`` run resets each domain in
+every ring cycle of both transfers. Around a status transfer the last output
+beat of a frame is held back and accepted at a chosen edge. A core reset is
+then placed in each core cycle from 2 before to 110 after results done, and
+a ring reset in each ring cycle from 29 core cycles before to 120 after.
+Around a configuration transfer the run commits the other of two settings.
+The first pair (A and B) shares the geometry of the status frames. The
+second pair runs on one scene of 32 x 32 pixels, under settings C (bands of
+16 rows) and D (bands of 8), which differ in every register but ``WIDTH``.
+The case generator checks that C or D with any one register of the other,
+or with the other's band geometry, gives results equal to neither, so that
+a bundle taken in part shows in the output. Each reset is placed relative to
+the ring edge at which ``cfg_req`` rises, and every register access that
+follows a reset starts in the first ring cycle after the reset pin rises.
+The run fails unless these outcomes hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Placed
+     - Outcome accepted
+   * - core alone, status transfer
+     - every core cycle
+     - the four status registers hold the status of this frame or of the
+       one before, whole
+   * - ring alone, status transfer
+     - every ring cycle
+     - the four status registers read zero, or this frame's status whole
+   * - core alone, configuration transfer
+     - every core cycle with A and B, every ring cycle with C and D
+     - the new settings whole; ``ST_FRAME`` read in the first ring cycle
+       after the reset holds the status that it held before the reset
+   * - ring alone, configuration transfer
+     - every core cycle from 13 before to 3 after ``cfg_req`` rises, then
+       every ring cycle to the end of the transfer (C and D)
+     - the old or the new settings whole, and a packet started in the first
+       ring cycle after the reset writes nothing
+   * - both, configuration transfer
+     - every ring cycle, the core released from 2 cycles before to 2 after
+       the ring's fourth edge (C and D)
+     - ready outputs low until the ring runs, then the register defaults: a
+       frame of C or D gives no output and no status within 8,000 cycles
+       (its results come 3,670 cycles after its last input beat under C and
+       6,972 under D)
+
+With the guard, a ring reset that falls 2 or more core cycles before
+``cfg_req`` rises leaves the old settings and one that falls 1 cycle before
+or later leaves the new ones. Release 1.0's receiver, which has no guard,
+takes the new settings at every step of the ring sweep and raises its ready
+outputs before the ring runs in the sweep of both resets
+(``make sim-crossing-fault``).
+
 
 Resets
 ------

@@ -224,3 +224,5 @@ release run (commit 9485192) rebuilt its hand-off DEF bit for bit (MD5
 729e0a1db162ec94cfcf1616290e91d4), at eight threads (runs/16_signoff_release_1_2.rst,
 runs/18_release_1_2.rst). The extra cases for the unchanged testbench are
 recorded in runs/17_extra_cases.rst.
+The testbench of release 1.3, with its mutant and crossing figures, is
+recorded in runs/19_testbench_1_3.rst.

@@ -244,6 +244,7 @@ and does not fail the run.
 The fault tests in the same run (`route-report-fault`, `clock-report-fault`,
 `check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`,
 `scan-sim-fault`, `bench-netlist-fault`, `xcheck-fault`, `sim-fault`, `sim-extra-fault`,
+`sim-crossing-fault`,
 `slot-reference-fault` and `run-steps-fault`) run each project check on an
 altered copy of its input, such as a deleted, emptied or truncated report, a
 netlist or DEF cut short, two swapped pins, a zero chain length, a hold
@@ -301,6 +302,14 @@ Closed:
 - the locked testbench passes all twelve runs on the release 1.2 RTL with 56
   gates watched, and 56 of 56 at gate level; coverage 99.1% of lines and
   97.6% of branches, mutants 29 of 30 and 16 of 20 (sign-off run 18);
+- the testbench of release 1.3 (runs/19_testbench_1_3.rst): the selection
+  run carries the frames at column offsets 5 and 7 and kills mutant 17, so
+  the sign-off's function run gives mutants 30 of 30 and 16 of 20, coverage
+  99.1% and 97.6%; `crossing_resets` resets the core alone, the ring alone
+  and both in every ring cycle of a configuration transfer under settings
+  that the results tell apart whole, the ring around the take in every core
+  cycle (rows R22, R23), and `make sim-crossing-fault` fails release 1.0's
+  receiver;
 - specification, interface, design review table and integration notes;
   reference model; full-size RTL; flow at full size to routed GDS and
   hand-off views at 690 ps; releases 1.0 and 1.1, each signed off and
@@ -314,26 +323,18 @@ Closed:
   18.
 
 Open:
-- mutant 17 survives in the sign-off's mutant figure (29 of 30):
-  `region_data[1506]` stuck at 0, a bit of pixel 28, which only blocks at a
-  column offset of 5 or more compare and the locked cases never make decide
-  a match. The extra case (`make sim-extra`, run record "Extra cases: blocks
-  at column offsets 5 and 7") kills it in sign-off run 18's mutant build of
-  the testbench, but the sign-off allows twelve bench runs, all of them
-  locked, so the extra case is not part of its draw. The draw put no mutant
-  on the new enable logic;
 - the new gates take no `test_mode` term, against the requirement that
   `test_mode` open every new gate, because the locked testbench runs frames
   with `test_mode` high and the review's trial of that term failed
   `reset_both` (row R29); scan shift opens them through `scan_en`;
-- the `crossing_resets` sweep by ring cycle (rows R22, R23) would need the
-  locked testbench; the pulse when `test_mode` falls with the resets released
+- the pulse when `test_mode` falls with the resets released
   is not simulated (zero delay); the reset limits that rest on the SoC are
   stated, not checked;
 - four mutant survivors (92, 94, 97, 101) from release 1.0 have no test of
-  their own (runs/04_signoff_run14.rst); the extra case does not catch
-  them, nor did a probe case for `test=settings` with the texture minimum
-  switched between overlapped frames (97);
+  their own (runs/04_signoff_run14.rst); no sequence at the ports tells them
+  from the RTL by the reasoning of runs/19_testbench_1_3.rst, and the
+  equivalence check of the mutated copies of 92, 94 and 101 against the RTL
+  (`make equiv-mutant`) ends with no answer, and 97 was not run;
 - the sign-off DRC runs on a sample of windows, as the command draws them;
   ASAP7 has no LVS deck, so LVS traces metal to the cells' pins without
   extracting devices; the `rtl` check rests some compare points on random
