@@ -241,3 +241,6 @@ effort. Its routed DEF has MD5 41248f554d1ccd3d2a04245adaab8c1b at seven and
 at eight threads. The first layout with spares, at the default synthesis
 effort, and the trial of power recovery in the ECO stage are in
 runs/20_release_1_3_layout.rst.
+
+The testbench of release 1.3, with its mutant and crossing figures, is
+recorded in runs/19_testbench_1_3.rst.

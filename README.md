@@ -305,6 +305,7 @@ and does not fail the run.
 The fault tests in the same run (`route-report-fault`, `clock-report-fault`,
 `check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`, `check-spares-fault`,
 `scan-sim-fault`, `bench-netlist-fault`, `xcheck-fault`, `sim-fault`, `sim-extra-fault`,
+`sim-crossing-fault`,
 `slot-reference-fault` and `run-steps-fault`) run each project check on an
 altered copy of its input, such as a deleted, emptied or truncated report, a
 netlist or DEF cut short, two swapped pins, a zero chain length, a hold
@@ -357,10 +358,16 @@ Closed:
   2,670 hold buffers (4,700), SLVT 8.8% (16.7%), setup +13.5 ps and hold
   +5.1 ps in the flow's own extraction;
 - testbench: the column-offset frames are part of `test=selection`, so
-  mutant 17 (release 1.2's survivor) fails a sign-off run; `crossing_resets`
-  sweeps resets across configuration transfers with two settings told apart
-  whole (rows R22, R23); the withdrawn request for a `test_mode` term on the
-  read register gates is no longer an open item.
+  mutant 17 (release 1.2's survivor) fails a sign-off run and row R35 is
+  covered inside the twelve runs; `crossing_resets` resets each domain alone
+  and both together in every step of a configuration transfer, with two
+  settings told apart whole, reads the status registers in the first ring
+  cycle after each reset and checks all four after a ring reset around a
+  status transfer (rows R22, R23; `make sim-crossing-fault` fails it on
+  release 1.0's receiver and on a flipped result bit); coverage unchanged
+  at 99.1% of lines and 97.6% of branches, the twelve runs in 25.5 s
+  (runs/19_testbench_1_3.rst); the withdrawn request for a `test_mode` term
+  on the read register gates is no longer an open item.
 
 Open:
 - the whole sign-off of release 1.3 (`make signoff` in a fresh clone), the
@@ -368,10 +375,22 @@ Open:
   run, so release 1.3 is not signed off and its power, IR drop, sign-off
   slack, clock latency and skew, coverage and mutant figures are not yet
   measured; release 1.2 (commit 9485192) stays the signed-off release;
-- the testbench items are still in work: every survivor of the sign-off's
-  draw needs a case or an equivalence proof (30 of 30 and 20 of 20 are the
-  goal; the draw on this RTL caught 29 of 30 before the merged cases), and
-  the status transfer's share of the `crossing_resets` sweep is not merged;
+- mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20
+  in control logic (function run of the testbench work,
+  runs/19_testbench_1_3.rst), against the goal of 20 of 20. The release 1.0
+  survivors 92, 94, 97 and 101 have no case that kills them, and the
+  equivalence check of each mutated copy against the RTL (`make
+  equiv-mutant`) ended with no answer for 92, 94 and 101 and was not run for
+  97, so they are neither killed nor proved equivalent;
+- three checks added to `crossing_resets` (the register defaults after both
+  resets, the new settings after a core reset alone, and the four status
+  registers after a ring reset around a status transfer) have not been seen
+  to fail on a bad input; the sweep checks mixes of single registers of its
+  two settings, not of two or more;
+- two questions on the specification stay open: whether a status that lands
+  between the four reads of the status registers may read as a mix, and
+  whether status may land a few ring cycles after a ring reset ends during a
+  status transfer;
 - no trial change has used the spares yet (review row R41's register bit
   with its reset is a recipe, not a tested change);
 - the pulse when `test_mode` falls with the resets released is not
