@@ -105,7 +105,7 @@ at seven threads in another build folder gave the same routed DEF, MD5
      - +5.1
 
 The hand-off check (``make check-handoff``) on flow run 18's layout passed:
-SLVT share 8.8%, 2,670 hold buffers (the spares are not counted, as their
+SLVT share 7.4% (8.8% on the first layout), 2,670 hold buffers (the spares are not counted, as their
 names do not start with ``hold``), no withdrawn macro, the floorplan and
 scan targets. Its spare check read::
 

@@ -10,9 +10,11 @@ with 45 SRAM macros, built at 8 SAD lanes. The current work is release 1.3,
 release 1.2's function, floorplan and slot with 1,138 spare cells in the
 base layers and a revision byte in `ID` that a metal-only change can raise,
 so that the next change to the block can be made in the metal layers alone.
-Release 1.3 is laid out and passes the project's own checks; its whole
-sign-off and release run have not run yet, so it is not signed off (see
-Status). Release 1.2, commit 9485192, is signed off: `make release` in a
+Release 1.3 is laid out, and its whole sign-off in a fresh clone (sign-off
+run 19) passed 29 checks and every own script, and failed only the record
+check, whose recorded figures were release 1.2's; they have been recorded
+again, but no whole run has followed and the release run has not run, so
+release 1.3 is not signed off (see Status). Release 1.2, commit 9485192, is signed off: `make release` in a
 fresh clone of it ended **SIGNOFF PASS** with the release bars
 (runs/18_release_1_2.rst).
 
@@ -59,9 +61,14 @@ tape-out, in release 1.2's slot and at its targets.
 | largest distance from a logic cell to a cluster | | 19.1 um | at most 30 um | flow run 18, check-handoff |
 | cell area, spares included | 17,706.9 um2 | 17,688.1 um2 | at most 18,100 | flow run 18, check-handoff |
 | hold buffers (spares aside) | 2,306 | 2,670 | at most 4,700 | flow run 18, check-handoff |
-| SLVT share | 11.5% | 8.8% | at most 16.7% | flow run 18, check-handoff |
+| SLVT share | 11.5% | 7.4% | at most 16.7% | sign-off run 19 (check-handoff) |
 | setup, hold (flow's own extraction) | +17.1 ps, +5.3 ps | +13.5 ps, +5.1 ps | >= 0 | flow run 17; flow run 18 |
-| setup, hold at sign-off (`signoff run --only slack,electrical`) | +30.4 ps at SS, +3.5 ps at FF | +19.0 ps at SS, +4.2 ps at FF (macro pin: estimate), +17.6 ps at SS; no slew over its limit | >= +10 ps setup, >= 0 hold | sign-off run 18; slack run of flow run 18 |
+| setup, hold at sign-off | +30.4 ps at SS, +3.5 ps at FF | +19.0 ps at SS, +4.2 ps at FF (macro pin: estimate), +17.6 ps at SS; no slew over its limit | >= +10 ps setup, >= 0 hold | sign-off run 18; sign-off run 19 |
+| power on the workload at TT (estimate) | 129.3 mW | 129.05 mW: registers 24.07, clock tree 8.77, gates 0.10, hold buffers 0.21, combinational 7.15, spares 0.09, macros 88.65 | at most 136.0 | sign-off run 18; sign-off run 19 and its power breakdown |
+| static IR drop VDD, VSS (estimate) | 1.68%, 1.22% | 1.55%, 1.28% | at most 3% | sign-off run 18; sign-off run 19 |
+| port skew at SS (core_clk); clock latency at SS | 6.2 ps; 218 ps | 9.3 ps; 185 to 247 ps over the flops (flow's clock report) | port skew at most 34.5 ps | sign-off run 19; `make build/wpe/reports/11_eco_clocks.txt` on flow run 18 |
+| coverage, lines and branches | 99.1%, 97.6% | 99.1%, 97.6% | at least 99.1%, 97.6% | sign-off run 19 |
+| mutants, all and control | 29 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 20 of 20 | sign-off run 19 |
 | routed netlist equal to the RTL | proved | proved (exit 0, 51 s) | proved | `make equiv` on flow run 18 |
 | scan shift through every chain | 16 chains, 0 wrong bits | 16 chains (core 1,493 to 1,494 flops, ring 444), 0 wrong bits | | `make scan-sim` on flow run 18 |
 
@@ -74,9 +81,13 @@ XOR2x1 (9.45) and XNOR2x1 (9.45), 108 core and 4 ring SDFHx1 (39.37 and
 Flow run 18 is `make eco views` at eight threads on the working checkout
 with the commits of this section; its routed DEF has MD5
 41248f554d1ccd3d2a04245adaab8c1b, and a second build at seven threads gave
-the same DEF. The whole sign-off, the power and IR drop figures, and the
-release run of release 1.3 are still to run, so the table gives no sign-off
-figures yet.
+the same DEF. Sign-off run 19 (runs/21_signoff_release_1_3.rst) is `make signoff` in a
+fresh clone of commit d514e15 with an empty build folder and HOME; it rebuilt
+the same DEF, passed 29 checks (goals 8 of 8, frozen 4 of 4, equiv, rtl,
+bench, gatesim, drc, lvs, slack, ir, power among them) and all 11 own
+scripts, and failed the record check on the synthesized cell count
+(91,235 against release 1.2's recorded 93,755). The release run of release
+1.3 has not run.
 
 ## Release 1.2
 
@@ -355,7 +366,7 @@ Closed:
   wrong bit (`make scan-sim`);
 - same slot: the floorplan, macro places, pins and grid are release 1.2's;
   in flow run 18 the cell area with spares is 17,688.1 um2 (goal 18,100),
-  2,670 hold buffers (4,700), SLVT 8.8% (16.7%), setup +13.5 ps and hold
+  2,670 hold buffers (4,700), SLVT 7.4% (16.7%), setup +13.5 ps and hold
   +5.1 ps in the flow's own extraction;
 - testbench: the column-offset frames are part of `test=selection`, so
   mutant 17 (release 1.2's survivor) fails a sign-off run and row R35 is
@@ -370,11 +381,11 @@ Closed:
   on the read register gates is no longer an open item.
 
 Open:
-- the whole sign-off of release 1.3 (`make signoff` in a fresh clone), the
-  re-recorded runs/signoff.csv and the release run (`make release`) have not
-  run, so release 1.3 is not signed off and its power, IR drop, sign-off
-  slack, clock latency and skew, coverage and mutant figures are not yet
-  measured; release 1.2 (commit 9485192) stays the signed-off release;
+- release 1.3 is not signed off: sign-off run 19 failed only its record
+  check, because runs/signoff.csv held release 1.2's synthesized cell count;
+  the figures were then recorded on the 1.3 layout, but no whole sign-off
+  has run since, and the release run (`make release` in a fresh clone) has
+  not run; release 1.2 (commit 9485192) stays the signed-off release;
 - mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20
   in control logic (function run of the testbench work,
   runs/19_testbench_1_3.rst), against the goal of 20 of 20. The release 1.0
