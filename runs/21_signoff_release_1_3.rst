@@ -16,11 +16,11 @@ The sign-off ended with 29 checks passed and one failed, ``record``::
 
 The record check compares the main figures with runs/signoff.csv, which
 still held release 1.2's figures. Synthesis at high effort gives 2,520 fewer
-cells, which is the intended change, so the figures were recorded again on
-the same layout by a ``--record`` run (``signoff run signoff/wpe.toml -D
+cells, which is the intended change, so the figures are to be recorded again
+on the same layout by a ``--record`` run (``signoff run signoff/wpe.toml -D
 layout=build/wpe --only size,placement,routing,power,slack,exceptions,constrained
---record``), which wrote runs/signoff.csv. A whole run after that record has
-not been made, so release 1.3 has no SIGNOFF PASS yet.
+--record``), and a whole run made after it. Neither has landed, so release
+1.3 has no SIGNOFF PASS yet.
 
 Every other check passed: lock, design, bench (16 of 16), coverage,
 mutants, gatesim (24 of 24), size, equiv (6 of 6), rtl (7 of 7), structure,

@@ -12,9 +12,10 @@ base layers and a revision byte in `ID` that a metal-only change can raise,
 so that the next change to the block can be made in the metal layers alone.
 Release 1.3 is laid out, and its whole sign-off in a fresh clone (sign-off
 run 19) passed 29 checks and every own script, and failed only the record
-check, whose recorded figures were release 1.2's; they have been recorded
-again, but no whole run has followed and the release run has not run, so
-release 1.3 is not signed off (see Status). Release 1.2, commit 9485192, is signed off: `make release` in a
+check, whose recorded figures (runs/signoff.csv) were release 1.2's. The
+figures are not yet recorded on the 1.3 layout, no whole run has followed
+and the release run has not run, so release 1.3 is not signed off (see
+Status). Release 1.2, commit 9485192, is signed off: `make release` in a
 fresh clone of it ended **SIGNOFF PASS** with the release bars
 (runs/18_release_1_2.rst).
 
@@ -383,9 +384,10 @@ Closed:
 Open:
 - release 1.3 is not signed off: sign-off run 19 failed only its record
   check, because runs/signoff.csv held release 1.2's synthesized cell count;
-  the figures were then recorded on the 1.3 layout, but no whole sign-off
-  has run since, and the release run (`make release` in a fresh clone) has
-  not run; release 1.2 (commit 9485192) stays the signed-off release;
+  a `--record` run on the 1.3 layout did not finish in time to land, no whole
+  sign-off has run after one, and the release run (`make release` in a fresh
+  clone) has not run; release 1.2 (commit 9485192) stays the signed-off
+  release;
 - mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20
   in control logic (function run of the testbench work,
   runs/19_testbench_1_3.rst), against the goal of 20 of 20. The release 1.0
