@@ -13,7 +13,7 @@ utilization of the core by cells, taps and macros, fill excluded. Records of
 the runs named in the last column are in this folder.
 
 runs/signoff.csv is generated: the sign-off command writes it in a run with
-``--record`` (last written by the record run of flow run 17, release 1.2's layout), and its record check compares
+``--record`` (last written by the record run of flow run 18, release 1.3's layout), and its record check compares
 later runs' main figures with it.
 
 The RTL was frozen at commit e8d4ebf. The flow runs 1 to 12 were made at 8 lanes in the order given, on the RTL of

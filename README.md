@@ -13,8 +13,8 @@ so that the next change to the block can be made in the metal layers alone.
 Release 1.3 is laid out, and its whole sign-off in a fresh clone (sign-off
 run 19) passed 29 checks and every own script, and failed only the record
 check, whose recorded figures (runs/signoff.csv) were release 1.2's. The
-figures are not yet recorded on the 1.3 layout, no whole run has followed
-and the release run has not run, so release 1.3 is not signed off (see
+figures have since been recorded on the 1.3 layout, but no whole run has
+followed and the release run has not run, so release 1.3 is not signed off (see
 Status). Release 1.2, commit 9485192, is signed off: `make release` in a
 fresh clone of it ended **SIGNOFF PASS** with the release bars
 (runs/18_release_1_2.rst).
@@ -384,8 +384,9 @@ Closed:
 Open:
 - release 1.3 is not signed off: sign-off run 19 failed only its record
   check, because runs/signoff.csv held release 1.2's synthesized cell count;
-  a `--record` run on the 1.3 layout did not finish in time to land, no whole
-  sign-off has run after one, and the release run (`make release` in a fresh
+  the `--record` run on the 1.3 layout (7 checks passed, synth_cells 91,235,
+  cell area 17,688 um2, 129.05 mW, setup +19.0 ps, hold +4.2 ps) rewrote it
+  after sign-off run 19, no whole sign-off has run after it, and the release run (`make release` in a fresh
   clone) has not run; release 1.2 (commit 9485192) stays the signed-off
   release;
 - mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20
