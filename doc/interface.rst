@@ -409,6 +409,16 @@ Outcomes where requests meet
      - applies from the next frame whose input starts after it
    * - a ring read of a status register at the edge at which new status lands
      - returns the old value; the next read returns the new one
+   * - reads of the four status registers while new status lands
+     - each read returns its register's old or new value, so the four reads
+       can combine two frames; software that needs one frame's status whole
+       reads ``ST_FRAME`` before and after the other three and reads again if
+       its frame count changed
+   * - a ring reset during a status transfer
+     - the status registers read zero from the reset on; if the core's
+       ``st_req`` is still high when the reset ends, that frame's status lands
+       at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, otherwise
+       the next frame's status is the first to land
    * - a seed write and a seed read by the matcher in one cycle
      - the read goes first; the write and its seed-valid flag follow a cycle
        later
