@@ -404,6 +404,9 @@ module wpe_tb;
   bit capturing = 1'b0;
   logic [129:0] captured[$];
 
+  // a span in which no output may come, named in the failure
+  string quiet_span = "";
+
   always @(posedge core_clk) begin
     logic [129:0] beat;
 
@@ -453,7 +456,7 @@ module wpe_tb;
         if (capturing) begin
           captured.push_back(beat);
         end else if (expected_address.size() == 0) begin
-          fail($sformatf("unexpected output beat %h", beat));
+          fail($sformatf("%s%sunexpected output beat %h", quiet_span, (quiet_span == "") ? "" : ": ", beat));
         end else if (beat !== out_mem[expected_address[0]]) begin
           fail($sformatf("%s: expected %h, got %h", expected_label[0], out_mem[expected_address[0]], beat));
         end else begin
@@ -663,11 +666,11 @@ module wpe_tb;
     ring_access(CMD_READ, address, 32'h0, data);
   endtask
 
-  task automatic ring_expect(input logic [7:0] address, input logic [31:0] value);
+  task automatic ring_expect(input logic [7:0] address, input logic [31:0] value, input string what = "");
     logic [31:0] data;
     ring_read(address, data);
     if (data !== value) begin
-      fail($sformatf("register %h reads %h, expected %h", address, data, value));
+      fail($sformatf("%s%sregister %h reads %h, expected %h", what, (what == "") ? "" : ": ", address, data, value));
     end
   endtask
 
@@ -694,18 +697,18 @@ module wpe_tb;
     end
   endtask
 
-  task automatic check_defaults();
-    ring_expect(REG_ID, 32'h5750_4531);
-    ring_expect(REG_WIDTH, 32'd1024);
-    ring_expect(REG_BAND_HEIGHT, 32'd48);
-    ring_expect(REG_BAND_COUNT, 32'd16);
-    ring_expect(8'h04, 32'd1536);
-    ring_expect(8'h05, 32'd512);
-    ring_expect(8'h06, 32'd32);
-    ring_expect(8'h07, 32'h3F80_0000);
-    ring_expect(8'h08, 32'h3A83_126F);
-    ring_expect(8'h09, 32'd0);
-    ring_expect(REG_COMMIT, 32'd0);
+  task automatic check_defaults(input string what = "");
+    ring_expect(REG_ID, 32'h5750_4531, what);
+    ring_expect(REG_WIDTH, 32'd1024, what);
+    ring_expect(REG_BAND_HEIGHT, 32'd48, what);
+    ring_expect(REG_BAND_COUNT, 32'd16, what);
+    ring_expect(8'h04, 32'd1536, what);
+    ring_expect(8'h05, 32'd512, what);
+    ring_expect(8'h06, 32'd32, what);
+    ring_expect(8'h07, 32'h3F80_0000, what);
+    ring_expect(8'h08, 32'h3A83_126F, what);
+    ring_expect(8'h09, 32'd0, what);
+    ring_expect(REG_COMMIT, 32'd0, what);
   endtask
 
   // resets
@@ -2009,8 +2012,9 @@ module wpe_tb;
       core_was_reset();
       repeat (4) @(posedge ring_clk);
       wait_tready(2000);
-      check_defaults();
+      check_defaults($sformatf("register defaults after both resets %0d core cycles into a configuration transfer", offset));
       frame_open = 1'b1;
+      quiet_span = $sformatf("frame %0d after both resets %0d core cycles into a configuration transfer", holds, offset);
       send_frame(holds);
       repeat (SETTINGS_WAIT) @(posedge core_clk);
       ring_read(REG_ST_FRAME, data);
@@ -2019,6 +2023,7 @@ module wpe_tb;
                        data, offset, after));
       end
       both_reset_together();
+      quiet_span = "";
       configure_full(other);
       holds = other;
       steps++;
