@@ -43,11 +43,23 @@ sim-extra-fault:
 
 # the crossing sweeps of settings C and D alone, on release 1.0's configuration receiver and top, which
 # take a bundle while the ring reset is asserted, and on a copy of the case with one bit of settings D's
-# first output beat flipped, which neither settings give
+# first output beat flipped, which neither settings give; then each crossing check that these do not reach
+# first, on a bad copy of the RTL (tests/crossing_faults) or of the case that it must be the first to see
 SIM_CROSSING_FAULT := $(BUILD)/check/sim_crossing
 RELEASE_1_0_FILES = $(subst rtl/wpe_cfg_receive.sv,release/1.0/rtl/wpe_cfg_receive.sv,$(subst rtl/wpe_top.sv,release/1.0/rtl/wpe_top.sv,$(BENCH_FILES)))
+
+# $(call crossing_fault,case,patch,plusargs,pattern) runs the crossing run on a copy of the RTL changed by
+# tests/crossing_faults/PATCH.patch, which must fail on the pattern
+define crossing_fault
+	@rm -rf $(SIM_CROSSING_FAULT)/$(2) && mkdir -p $(SIM_CROSSING_FAULT)/$(2)/copy
+	@cp --parents $$(sed -n 's/^+++ //p' tests/crossing_faults/$(2).patch) $(SIM_CROSSING_FAULT)/$(2)/copy/
+	@patch -s -p0 -d $(SIM_CROSSING_FAULT)/$(2)/copy < tests/crossing_faults/$(2).patch
+	$(call expect_fail,$(1),$(MAKE) --no-print-directory sim BENCH_RUNS=crossing_resets SIM_DIR=$(SIM_CROSSING_FAULT)/$(2) SIM_ARGS="$(3)" \
+	    BENCH_FILES="$$(for file in $(BENCH_FILES); do if [ -f $(SIM_CROSSING_FAULT)/$(2)/copy/$$file ]; then file=$(SIM_CROSSING_FAULT)/$(2)/copy/$$file; fi; printf '%s ' $$file; done)",$(SIM_CROSSING_FAULT)/$(2).log,$(4))
+endef
+
 sim-crossing-fault:
-	@rm -rf $(SIM_CROSSING_FAULT) && mkdir -p $(SIM_CROSSING_FAULT)/release $(SIM_CROSSING_FAULT)/flipped
+	@rm -rf $(SIM_CROSSING_FAULT) && mkdir -p $(SIM_CROSSING_FAULT)/release $(SIM_CROSSING_FAULT)/flipped $(SIM_CROSSING_FAULT)/repeated
 	$(call expect_fail,crossing sweeps on release 1.0's receiver,$(MAKE) --no-print-directory sim BENCH_RUNS=crossing_resets \
 	    SIM_DIR=$(SIM_CROSSING_FAULT)/release SIM_ARGS=+settings_sweep_only \
 	    BENCH_FILES="$(RELEASE_1_0_FILES)",$(SIM_CROSSING_FAULT)/release.log,core cycles into a configuration transfer: cur_tready 1)
@@ -56,6 +68,23 @@ sim-crossing-fault:
 	    open(sys.argv[1], "w").write("".join(line + "\n" for line in lines))' $(SIM_CROSSING_FAULT)/flipped/crossing_resets/out_4.hex
 	$(call expect_fail,crossing sweeps with a flipped bit in settings D's results,$(MAKE) --no-print-directory sim BENCH_RUNS=crossing_resets \
 	    SIM_DIR=$(SIM_CROSSING_FAULT)/flipped SIM_ARGS="+settings_sweep_only +cases=$(SIM_CROSSING_FAULT)/flipped",$(SIM_CROSSING_FAULT)/flipped.log,neither the results of frame 3 nor of frame 4)
+
+# both resets, defaults
+	$(call crossing_fault,crossing sweeps with STAT_SHIFT out of the register reset,register_reset,+settings_sweep_only,register defaults after both resets -?[0-9]+ core cycles into a configuration transfer: register 09 reads)
+
+# both resets, no output and no status
+	$(call crossing_fault,crossing sweeps with the committed copy unreset,copy_reset,+settings_sweep_only,after both resets -?[0-9]+ core cycles into a configuration transfer: unexpected output beat)
+	$(call crossing_fault,crossing sweeps with the committed copy reset to zero,copy_zero,+settings_sweep_only,ST_FRAME reads [0-9a-f]+ after both resets -?[0-9]+ core cycles into a configuration transfer)
+
+# Settings D's registers are replaced by C's in a copy of the case, so that every commit of D leaves the
+# core on C. No RTL change was found that ends the core-reset sweep on the whole old settings.
+	@cp -r tests/cases/crossing_resets $(SIM_CROSSING_FAULT)/repeated/
+	@cp tests/cases/crossing_resets/regs_3.hex $(SIM_CROSSING_FAULT)/repeated/crossing_resets/regs_4.hex
+	$(call expect_fail,crossing sweeps with settings C written for D,$(MAKE) --no-print-directory sim BENCH_RUNS=crossing_resets \
+	    SIM_DIR=$(SIM_CROSSING_FAULT)/repeated SIM_ARGS="+settings_sweep_only +cases=$(SIM_CROSSING_FAULT)/repeated",$(SIM_CROSSING_FAULT)/repeated.log,core reset -?[0-9]+ core cycles into a configuration transfer left the core on the settings of frame 3)
+
+# ring resets around a status transfer
+	$(call crossing_fault,crossing run with ST_BLOCK_MAX out of the status reset,status_reset,,status 00000000 [0-9a-f]{8} 00000000 00000000 after a ring reset -?[0-9]+ cycles after results done. expected zeros or)
 
 # the bench's clock gate models, one for each ICG cell of the kit's Liberty, and a check that the
 # committed file is current
