@@ -135,6 +135,81 @@ on two bad inputs, and both fail as they must:
 Release 1.0's receiver takes the new settings at all 20 steps of the ring
 sweep, where the guarded one keeps the old ones at 9.
 
+The other checks of the sweeps did not fail first on those two inputs, so
+``make sim-crossing-fault`` now also runs each of them on a bad input of its
+own. An RTL fault is a patch in tests/crossing_faults, applied to a copy of
+the file in the build folder. The failure messages of the defaults check and
+of the output monitor now name the step of both resets, so that each step
+matches only its own check. No check was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Run
+     - First failure
+   * - register defaults after both resets
+     - ``STAT_SHIFT`` left out of the reset of the configuration registers
+       (``register_reset``)
+     - C and D sweeps
+     - step -13, register 09
+   * - no output after both resets
+     - the committed copy without its reset (``copy_reset``)
+     - C and D sweeps
+     - step 1, an output beat of frame 4 under C
+   * - no status after both resets
+     - the committed copy reset to zero (``copy_zero``)
+     - C and D sweeps
+     - step -13, the status of a refused frame
+   * - new settings after a core reset
+     - a copy of the case in which settings D's registers are those of C
+     - C and D sweeps
+     - step -13, the core on C
+   * - all four status registers after a ring reset around a status transfer
+     - ``ST_BLOCK_MAX`` left out of the reset of the status registers
+       (``status_reset``)
+     - whole run
+     - offset -1, after 1.29 million core cycles
+
+.. code-block:: text
+
+   BENCH FAIL: register defaults after both resets -13 core cycles into a configuration transfer: register 09 reads 00000006, expected 00000000
+   crossing sweeps with STAT_SHIFT out of the register reset: failed, as it must
+   BENCH FAIL: frame 4 after both resets 1 core cycles into a configuration transfer: unexpected output beat 2383d40a03fd7a758bc20ba183f77ed96
+   crossing sweeps with the committed copy unreset: failed, as it must
+   BENCH FAIL: ST_FRAME reads 00010001 after both resets -13 core cycles into a configuration transfer, the core released -2 cycles after the ring's reset edge
+   crossing sweeps with the committed copy reset to zero: failed, as it must
+   BENCH FAIL: a core reset -13 core cycles into a configuration transfer left the core on the settings of frame 3
+   crossing sweeps with settings C written for D: failed, as it must
+   BENCH FAIL: status 00000000 000000a0 00000000 00000000 after a ring reset -1 cycles after results done, expected zeros or 0000000c 000000a0 00001400 00000b5b
+   crossing run with ST_BLOCK_MAX out of the status reset: failed, as it must
+
+The check of the core-reset sweep is seen to fail on a test input only,
+because no RTL fault was found that leaves the core on the whole old
+settings at any of its steps. The commit loads the committed copy with the
+new settings at the ring edge at which ``cfg_req`` rises, before a core
+reset of the sweep can act on the transfer, and the ring offers that copy
+until the core acknowledges it. The core holds the old settings only in
+``cfg_next``, which its reset clears. A core that kept ``cfg_next`` through
+its reset would still take the new bundle, unless its reset also covered
+the cycle of the take and it acknowledged without loading. The steps lie a
+ring cycle apart, and none places the core reset over that cycle: at -13
+the reset has ended when the core takes the bundle, and at 1 it starts
+after the take.
+
+With the committed copy unreset, the step at -13 passes. There the core
+runs on settings D, and its first output beat came 8,705 cycles after the
+frame was sent (in a run with a longer wait), outside the 8,000-cycle
+window, and its status later still. The window is long enough under C only,
+so the check sees a core on the committed settings at every second step.
+
+``make sim-crossing-fault`` takes 27.6 s for its seven steps at four
+threads, with the machine at load 9 to 10. On the RTL, ``make sim
+BENCH_RUNS=crossing_resets`` passes in 11.3 s, and ``signoff run
+signoff/wpe.toml --only lock,design,bench`` with four jobs passes the bench
+16 of 16 in 108 s beside a sign-off run.
+
 
 Function run
 ------------
@@ -179,11 +254,12 @@ Not checked
 
 * Mutants 92, 94, 97 and 101 are neither killed nor proved equivalent, and
   the equivalence job was not run on 97.
-* The defaults check of the both-resets sweep (no output and no status) was
-  not seen to fail on its own, because on release 1.0's receiver the ready
-  check of the same step fails first. The check of the core-reset sweep
-  that the new settings arrive, and the four-register status check, were
-  not seen to fail either.
+* The check of the core-reset sweep that the new settings arrive was seen
+  to fail on a copy of the case only, not on a fault of the RTL.
+* After both resets, a core that runs on settings D shows no output and no
+  status within the 8,000 cycles of the window, because its first output
+  beat comes 8,705 cycles after the frame is sent. Only the steps in which
+  the core would run on C can show the committed settings.
 * A bundle that mixes more than one register of C and D could give the
   results of one of them. The generator checks single registers and the
   geometry only.

@@ -376,7 +376,9 @@ Closed:
   settings told apart whole, reads the status registers in the first ring
   cycle after each reset and checks all four after a ring reset around a
   status transfer (rows R22, R23; `make sim-crossing-fault` fails it on
-  release 1.0's receiver and on a flipped result bit); coverage unchanged
+  release 1.0's receiver, on a flipped result bit, and each of these checks
+  first on a bad input of its own: four RTL faults of the register, copy and
+  status resets and a case with settings C written for D); coverage unchanged
   at 99.1% of lines and 97.6% of branches, the twelve runs in 25.5 s
   (runs/19_testbench_1_3.rst); the withdrawn request for a `test_mode` term
   on the read register gates is no longer an open item.
@@ -396,11 +398,13 @@ Open:
   equivalence check of each mutated copy against the RTL (`make
   equiv-mutant`) ended with no answer for 92, 94 and 101 and was not run for
   97, so they are neither killed nor proved equivalent;
-- three checks added to `crossing_resets` (the register defaults after both
-  resets, the new settings after a core reset alone, and the four status
-  registers after a ring reset around a status transfer) have not been seen
-  to fail on a bad input; the sweep checks mixes of single registers of its
-  two settings, not of two or more;
+- the check that the new settings arrive after a core reset alone is seen
+  to fail on a copy of the case only, as no RTL fault was found that the
+  sweep ends on the whole old settings; after both resets the 8,000-cycle
+  window shows a core on settings D neither output nor status (its first
+  beat comes 8,705 cycles after the frame is sent), so only every second
+  step can see the committed settings; the sweep checks mixes of single
+  registers of its two settings, not of two or more;
 - two questions on the specification stay open: whether a status that lands
   between the four reads of the status registers may read as a mix, and
   whether status may land a few ring cycles after a ring reset ends during a
