@@ -790,9 +790,9 @@ The run fails unless these outcomes hold:
      - every ring cycle, the core released from 2 cycles before to 2 after
        the ring's fourth edge (C and D)
      - ready outputs low until the ring runs, then the register defaults: a
-       frame of C or D gives no output and no status within 8,000 cycles
-       (its results come 3,670 cycles after its last input beat under C and
-       6,972 under D)
+       frame of C or D gives no output and no status within 10,000 cycles
+       of being sent (on the settings whose frame it is, its first output
+       beat would come at most 8,705 cycles after it is sent)
 
 With the guard, a ring reset that falls 2 or more core cycles before
 ``cfg_req`` rises leaves the old settings and one that falls 1 cycle before

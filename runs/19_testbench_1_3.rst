@@ -119,8 +119,10 @@ cycles before the request rises, and from 1 cycle before on the core takes
 the new settings whole. The both-resets steps release the core from 2 cycles
 before to 2 after the ring's fourth edge, and every step shows the ready
 outputs low until the ring runs, the register defaults, and no output or
-status from a frame of C or D within 8,000 cycles (its results come 3,670
-cycles after its last input beat under C and 6,972 under D).
+status from a frame of C or D within the window of the specification. The
+window was 8,000 core cycles in the run of this record and is now 10,000,
+because a core on settings D gives its first output beat 8,705 cycles after
+the frame is sent (see below).
 
 ``make sim-crossing-fault`` runs the new sweeps alone (``+settings_sweep_only``)
 on two bad inputs, and both fail as they must:
@@ -198,11 +200,17 @@ ring cycle apart, and none places the core reset over that cycle: at -13
 the reset has ended when the core takes the bundle, and at 1 it starts
 after the take.
 
-With the committed copy unreset, the step at -13 passes. There the core
-runs on settings D, and its first output beat came 8,705 cycles after the
-frame was sent (in a run with a longer wait), outside the 8,000-cycle
-window, and its status later still. The window is long enough under C only,
-so the check sees a core on the committed settings at every second step.
+With the committed copy unreset and the window at 8,000 core cycles, the
+step at -13 passed. There the core runs on settings D, and its first output
+beat came 8,705 cycles after the frame was sent (in a run with a longer
+wait), outside the window, and its status later still. The window is now
+10,000 cycles, and the same bad input fails at that step::
+
+    BENCH FAIL: frame 3 after both resets -13 core cycles into a configuration transfer: unexpected output beat 2386bdd4e3ff9cb99b94419483f80013d
+
+With the longer window ``test=crossing_resets`` passes in 10.6 s in the
+four-state simulator, and ``make sim-crossing-fault`` fails all seven bad
+inputs as it must in 31 s.
 
 ``make sim-crossing-fault`` takes 27.6 s for its seven steps at four
 threads, with the machine at load 9 to 10. On the RTL, ``make sim
@@ -256,10 +264,6 @@ Not checked
   the equivalence job was not run on 97.
 * The check of the core-reset sweep that the new settings arrive was seen
   to fail on a copy of the case only, not on a fault of the RTL.
-* After both resets, a core that runs on settings D shows no output and no
-  status within the 8,000 cycles of the window, because its first output
-  beat comes 8,705 cycles after the frame is sent. Only the steps in which
-  the core would run on C can show the committed settings.
 * A bundle that mixes more than one register of C and D could give the
   results of one of them. The generator checks single registers and the
   geometry only.

@@ -11,7 +11,7 @@ module wpe_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 8;
   localparam int DEFAULTS_WAIT = 12000;
-  localparam int SETTINGS_WAIT = 8000;
+  localparam int SETTINGS_WAIT = 10000;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;

@@ -400,10 +400,7 @@ Open:
   97, so they are neither killed nor proved equivalent;
 - the check that the new settings arrive after a core reset alone is seen
   to fail on a copy of the case only, as no RTL fault was found that the
-  sweep ends on the whole old settings; after both resets the 8,000-cycle
-  window shows a core on settings D neither output nor status (its first
-  beat comes 8,705 cycles after the frame is sent), so only every second
-  step can see the committed settings; the sweep checks mixes of single
+  sweep ends on the whole old settings; the sweep checks mixes of single
   registers of its two settings, not of two or more;
 - two questions on the specification stay open: whether a status that lands
   between the four reads of the status registers may read as a mix, and
