@@ -244,3 +244,9 @@ runs/20_release_1_3_layout.rst.
 
 The testbench of release 1.3, with its mutant and crossing figures, is
 recorded in runs/19_testbench_1_3.rst.
+
+Sign-off run 20 is ``make signoff`` in a fresh clone of commit 0182640,
+after runs/signoff.csv was recorded on flow run 18's layout. It rebuilt the
+same routed DEF and ended SIGNOFF PASS (runs/22_signoff_release_1_3_pass.rst).
+The four control mutants that survive it are recorded in
+runs/23_mutant_survivors.rst.

@@ -10,14 +10,14 @@ with 45 SRAM macros, built at 8 SAD lanes. The current work is release 1.3,
 release 1.2's function, floorplan and slot with 1,138 spare cells in the
 base layers and a revision byte in `ID` that a metal-only change can raise,
 so that the next change to the block can be made in the metal layers alone.
-Release 1.3 is laid out, and its whole sign-off in a fresh clone (sign-off
-run 19) passed 29 checks and every own script, and failed only the record
-check, whose recorded figures (runs/signoff.csv) were release 1.2's. The
-figures have since been recorded on the 1.3 layout, but no whole run has
-followed and the release run has not run, so release 1.3 is not signed off (see
-Status). Release 1.2, commit 9485192, is signed off: `make release` in a
-fresh clone of it ended **SIGNOFF PASS** with the release bars
-(runs/18_release_1_2.rst).
+Release 1.3's whole sign-off in a fresh clone (sign-off run 20, commit
+0182640) ended **SIGNOFF PASS** with every own script passing, on the routed
+DEF with MD5 41248f554d1ccd3d2a04245adaab8c1b. Its release run (`make
+release` in a fresh clone) has not run yet, so release 1.2, commit 9485192,
+stays the released block: `make release` in a fresh clone of it ended
+**SIGNOFF PASS** with the release bars (runs/18_release_1_2.rst). The
+figures in this file come from commit d4aa8e9 and later records, each with
+its run.
 
 <img src="doc/layout.png" width="200" alt="routed block: four macro columns, two logic channels, interfaces on the north edge">
 
@@ -58,20 +58,21 @@ tape-out, in release 1.2's slot and at its targets.
 
 | Figure | Release 1.2 | Release 1.3 | Target | Run |
 |---|---|---|---|---|
-| spare cells, area | none | 1,138 cells, 138.5 um2 (0.78%) | 0.5% to 2% of cell area | flow run 18, check-handoff |
-| largest distance from a logic cell to a cluster | | 19.1 um | at most 30 um | flow run 18, check-handoff |
-| cell area, spares included | 17,706.9 um2 | 17,688.1 um2 | at most 18,100 | flow run 18, check-handoff |
-| hold buffers (spares aside) | 2,306 | 2,670 | at most 4,700 | flow run 18, check-handoff |
-| SLVT share | 11.5% | 7.4% | at most 16.7% | sign-off run 19 (check-handoff) |
-| setup, hold (flow's own extraction) | +17.1 ps, +5.3 ps | +13.5 ps, +5.1 ps | >= 0 | flow run 17; flow run 18 |
-| setup, hold at sign-off | +30.4 ps at SS, +3.5 ps at FF | +19.0 ps at SS, +4.2 ps at FF (macro pin: estimate), +17.6 ps at SS; no slew over its limit | >= +10 ps setup, >= 0 hold | sign-off run 18; sign-off run 19 |
-| power on the workload at TT (estimate) | 129.3 mW | 129.05 mW: registers 24.07, clock tree 8.77, gates 0.10, hold buffers 0.21, combinational 7.15, spares 0.09, macros 88.65 | at most 136.0 | sign-off run 18; sign-off run 19 and its power breakdown |
-| static IR drop VDD, VSS (estimate) | 1.68%, 1.22% | 1.55%, 1.28% | at most 3% | sign-off run 18; sign-off run 19 |
-| port skew at SS (core_clk); clock latency at SS | 6.2 ps; 218 ps | 9.3 ps; 185 to 247 ps over the flops (flow's clock report) | port skew at most 34.5 ps | sign-off run 19; `make build/wpe/reports/11_eco_clocks.txt` on flow run 18 |
-| coverage, lines and branches | 99.1%, 97.6% | 99.1%, 97.6% | at least 99.1%, 97.6% | sign-off run 19 |
-| mutants, all and control | 29 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 20 of 20 | sign-off run 19 |
+| spare cells, area | none | 1,138 cells, 138.5 um2 (0.78%) | 0.5% to 2% of cell area | sign-off run 20 (check-handoff) |
+| largest distance from a logic cell to a cluster | | 19.1 um | at most 30 um | sign-off run 20 (check-handoff) |
+| cell area, spares included | 17,706.9 um2 | 17,688.1 um2 | at most 18,100 | release run of 1.2; sign-off run 20 |
+| hold buffers (spares aside) | 2,306 | 2,670 | at most 4,700 | release run of 1.2; sign-off run 20 (check-handoff) |
+| SLVT share | 11.5% | 7.4% | at most 16.7% | release run of 1.2; sign-off run 20 (check-handoff) |
+| setup at SS | +30.4 ps | +19.0 ps | at least +10 ps | release run of 1.2; sign-off run 20 |
+| hold at FF (macro pin: estimate), at SS | +3.5 ps, +18.5 ps | +4.2 ps, +17.6 ps | at least 0 | release run of 1.2; sign-off run 20 |
+| power on the workload at TT (estimate) | 129.3 mW | 129.05 mW | at most 136.0 | release run of 1.2; sign-off run 20 |
+| power by class (mW) | registers 24.19, clock tree 8.92, clock gates 0.07, hold buffers 0.08, combinational 7.41, macros 88.66 | registers 24.07, clock tree 8.77, clock gates 0.10, hold buffers 0.21, combinational 7.15, spares 0.09, macros 88.65 | | power breakdown of each run |
+| clock latency, skew at SS; port skew (core_clk) | 218.0 ps, 19.4 ps; 6.2 ps | 210.2 ps, 23.7 ps; 9.3 ps | port skew at most 34.5 ps | release run of 1.2; sign-off run 20 |
+| static IR drop VDD, VSS (estimate) | 1.68%, 1.22% | 1.55%, 1.28% | at most 3% | sign-off run 18; sign-off runs 19 and 20 |
+| coverage, lines and branches | 99.1%, 97.6% | 99.1%, 97.6% | at least 99.1%, 97.6% | release run of 1.2; sign-off run 20 |
+| mutants, all and control | 29 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 20 of 20 | release run of 1.2; sign-off run 20 |
 | routed netlist equal to the RTL | proved | proved (exit 0, 51 s) | proved | `make equiv` on flow run 18 |
-| scan shift through every chain | 16 chains, 0 wrong bits | 16 chains (core 1,493 to 1,494 flops, ring 444), 0 wrong bits | | `make scan-sim` on flow run 18 |
+| scan shift through every chain | 16 chains, 0 wrong bits | 16 chains (core 1,493 to 1,494 flops, ring 444), 0 wrong bits | | release run of 1.2; sign-off run 20 (scan-sim) |
 
 Spares by kind (flow run 18, check-handoff): 216 INVx2 (12.60 um2), 108
 BUFx2 (7.87), 54 BUFx4f (6.30), 108 NAND2x1 (9.45), 108 NOR2x1 (9.45), 54
@@ -82,13 +83,30 @@ XOR2x1 (9.45) and XNOR2x1 (9.45), 108 core and 4 ring SDFHx1 (39.37 and
 Flow run 18 is `make eco views` at eight threads on the working checkout
 with the commits of this section; its routed DEF has MD5
 41248f554d1ccd3d2a04245adaab8c1b, and a second build at seven threads gave
-the same DEF. Sign-off run 19 (runs/21_signoff_release_1_3.rst) is `make signoff` in a
-fresh clone of commit d514e15 with an empty build folder and HOME; it rebuilt
-the same DEF, passed 29 checks (goals 8 of 8, frozen 4 of 4, equiv, rtl,
-bench, gatesim, drc, lvs, slack, ir, power among them) and all 11 own
-scripts, and failed the record check on the synthesized cell count
-(91,235 against release 1.2's recorded 93,755). The release run of release
-1.3 has not run.
+the same DEF. Sign-off run 19 (runs/21_signoff_release_1_3.rst), `make
+signoff` in a fresh clone of commit d514e15, rebuilt the same DEF and failed
+only the record check, because runs/signoff.csv still held release 1.2's
+synthesized cell count. After the figures were recorded on this layout,
+sign-off run 20 (runs/22_signoff_release_1_3_pass.rst), `make signoff` in a
+fresh clone of commit 0182640 with an empty build folder and HOME, rebuilt
+the same DEF again and ended **SIGNOFF PASS** with 30 checks passed (goals 8
+of 8, frozen 4 of 4, record 22 of 22) and all 11 own scripts. The figures of
+the table are from that run unless another is named. Later commits change
+the testbench's checks and documents, not the layout's inputs.
+
+Exit criteria of release 1.3 and the runs that show them:
+
+| Criterion | Result | Run |
+|---|---|---|
+| spares: mix, count, area, distance, ties, open outputs, flops in their domains' clocks and chains | met, and the check fails on a layout without a cluster and on a floating spare input | sign-off run 20 (check-handoff, check-spares-fault) |
+| revision byte from tie cells, `ID` 0x57504531, routed netlist equal to the RTL | met | sign-off run 20 (bench, equiv, rtl); `make equiv` on flow run 18 |
+| same slot: ports, pins, pin order, outline against flow/release_1_1_slot.def | 4 of 4 | sign-off run 20 (frozen) |
+| release 1.2's goals with the spares | 8 of 8 | sign-off run 20 (goals) |
+| mutants of the sign-off's draw all killed or proved | 30 of 30; control 16 of 20, four survivors neither killed nor proved (signoff/pending, runs/23_mutant_survivors.rst) | sign-off run 20 (mutants) |
+| crossing_resets resets each domain alone in every ring cycle of both transfers | met; every check of the sweeps fails on a bad input | runs/19_testbench_1_3.rst, `make sim-crossing-fault` |
+| coverage at least 99.1% of lines, 97.6% of branches | 99.101%, 97.624% | sign-off run 20 (coverage) |
+| `make signoff` in a fresh clone: SIGNOFF PASS, own scripts pass | met | sign-off run 20 |
+| `make release` in a fresh clone: SIGNOFF PASS with the release bars | not run yet | |
 
 ## Release 1.2
 
@@ -365,10 +383,14 @@ Closed:
   0x57504531; flow run 18's routed netlist, spares included, is proved equal
   to the RTL (`make equiv`, exit 0, 51 s) and all 16 chains shift without a
   wrong bit (`make scan-sim`);
-- same slot: the floorplan, macro places, pins and grid are release 1.2's;
-  in flow run 18 the cell area with spares is 17,688.1 um2 (goal 18,100),
-  2,670 hold buffers (4,700), SLVT 7.4% (16.7%), setup +13.5 ps and hold
-  +5.1 ps in the flow's own extraction;
+- same slot, same targets: the floorplan, macro places, pins and grid are
+  release 1.2's, and sign-off run 20 passes frozen 4 of 4 and goals 8 of 8
+  (cell area with spares 17,688.1 um2 against 18,100, 129.05 mW against
+  136.0, setup +19.0 ps at SS, hold +4.2 ps at FF and +17.6 ps at SS, 2,670
+  hold buffers against 4,700, SLVT 7.4% against 16.7%);
+- whole sign-off: sign-off run 20 (`make signoff` in a fresh clone of
+  0182640, empty build folder and HOME) ended SIGNOFF PASS with 30 checks
+  passed and all 11 own scripts, on the same routed DEF as flow run 18;
 - testbench: the column-offset frames are part of `test=selection`, so
   mutant 17 (release 1.2's survivor) fails a sign-off run and row R35 is
   covered inside the twelve runs; `crossing_resets` resets each domain alone
@@ -378,34 +400,37 @@ Closed:
   status transfer (rows R22, R23; `make sim-crossing-fault` fails it on
   release 1.0's receiver, on a flipped result bit, and each of these checks
   first on a bad input of its own: four RTL faults of the register, copy and
-  status resets and a case with settings C written for D); coverage unchanged
+  status resets and a case with settings C written for D; the quiet window
+  after both resets is 10,000 core cycles, long enough for a core on either
+  setting); coverage unchanged
   at 99.1% of lines and 97.6% of branches, the twelve runs in 25.5 s
   (runs/19_testbench_1_3.rst); the withdrawn request for a `test_mode` term
   on the read register gates is no longer an open item.
 
 Open:
-- release 1.3 is not signed off: sign-off run 19 failed only its record
-  check, because runs/signoff.csv held release 1.2's synthesized cell count;
-  the `--record` run on the 1.3 layout (7 checks passed, synth_cells 91,235,
-  cell area 17,688 um2, 129.05 mW, setup +19.0 ps, hold +4.2 ps) rewrote it
-  after sign-off run 19, no whole sign-off has run after it, and the release run (`make release` in a fresh
-  clone) has not run; release 1.2 (commit 9485192) stays the signed-off
-  release;
+- the release run of release 1.3 (`make release` in a fresh clone) has not
+  run; release 1.2 (commit 9485192) stays the released block;
 - mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20
-  in control logic (function run of the testbench work,
-  runs/19_testbench_1_3.rst), against the goal of 20 of 20. The release 1.0
-  survivors 92, 94, 97 and 101 have no case that kills them, and the
-  equivalence check of each mutated copy against the RTL (`make
-  equiv-mutant`) ended with no answer for 92, 94 and 101 and was not run for
-  97, so they are neither killed nor proved equivalent;
+  in control logic (sign-off run 20), against the goal of 20 of 20; the
+  sign-off's own bar of 14 of 20 is met. The release 1.0 survivors 92, 94,
+  97 and 101 differ from the RTL only in states that no input sequence
+  allowed by the specification reaches, and the equivalence check of each
+  mutated copy against the RTL (`make equiv-mutant`) ended with no answer,
+  because the proofs need an invariant within one copy that its search does
+  not find and that could not be given to it. After three attempts they
+  stay listed in signoff/pending (`mutants-control`) as survivors, neither
+  killed nor proved (runs/23_mutant_survivors.rst);
 - the check that the new settings arrive after a core reset alone is seen
   to fail on a copy of the case only, as no RTL fault was found that the
   sweep ends on the whole old settings; the sweep checks mixes of single
   registers of its two settings, not of two or more;
-- two questions on the specification stay open: whether a status that lands
-  between the four reads of the status registers may read as a mix, and
-  whether status may land a few ring cycles after a ring reset ends during a
-  status transfer;
+- the interface now states that the four status reads can combine two
+  frames when new status lands between them, and that after a ring reset
+  during a status transfer the frame's status lands at the fourth ring edge
+  after `ring_rst_n` rises while the core still requests; both are derived
+  from the RTL. The testbench checks neither: it still fails a mix of two
+  frames in the four reads (no step met one), and it does not check the
+  cycle of the late landing;
 - no trial change has used the spares yet (review row R41's register bit
   with its reset is a recipe, not a tested change);
 - the pulse when `test_mode` falls with the resets released is not
