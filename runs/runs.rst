@@ -250,3 +250,7 @@ after runs/signoff.csv was recorded on flow run 18's layout. It rebuilt the
 same routed DEF and ended SIGNOFF PASS (runs/22_signoff_release_1_3_pass.rst).
 The four control mutants that survive it are recorded in
 runs/23_mutant_survivors.rst.
+
+The release run of release 1.3 is ``make release`` in a fresh clone of
+commit 98bde9e. It rebuilt the same routed DEF and ended SIGNOFF PASS with
+the release bars (runs/24_release_1_3.rst).

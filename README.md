@@ -10,21 +10,23 @@ with 45 SRAM macros, built at 8 SAD lanes. The current work is release 1.3,
 release 1.2's function, floorplan and slot with 1,138 spare cells in the
 base layers and a revision byte in `ID` that a metal-only change can raise,
 so that the next change to the block can be made in the metal layers alone.
-Release 1.3's whole sign-off in a fresh clone (sign-off run 20, commit
-0182640) ended **SIGNOFF PASS** with every own script passing, on the routed
-DEF with MD5 41248f554d1ccd3d2a04245adaab8c1b. Its release run (`make
-release` in a fresh clone) has not run yet, so release 1.2, commit 9485192,
-stays the released block: `make release` in a fresh clone of it ended
-**SIGNOFF PASS** with the release bars (runs/18_release_1_2.rst). The
-figures in this file come from commit d4aa8e9 and later records, each with
-its run.
+Release 1.3 is commit 98bde9e: `make release` in a fresh clone of it,
+with an empty build folder and HOME, ended **SIGNOFF PASS** with the release
+bars and every own script passing (runs/24_release_1_3.rst), on the routed
+DEF with MD5 41248f554d1ccd3d2a04245adaab8c1b, from which the next
+metal-only change starts. The figures in this file come from that commit's
+sign-off run 20 and release run, each named with its run. Releases 1.2
+(9485192), 1.1 and 1.0 stay buildable from their commits (see their
+sections).
 
 <img src="doc/layout.png" width="200" alt="routed block: four macro columns, two logic channels, interfaces on the north edge">
 
 ## Release 1.3
 
-Release 1.3 adds what a production block carries for the change after
-tape-out, in release 1.2's slot and at its targets.
+Release 1.3 is commit 98bde9e, rebuilt by `make release` in a fresh clone of
+it (runs/24_release_1_3.rst). Its routed DEF, build/wpe/11_eco.def, has MD5
+41248f554d1ccd3d2a04245adaab8c1b. It adds what a production block carries
+for the change after tape-out, in release 1.2's slot and at its targets.
 
 - **Spare cells.** 54 clusters of 21 LVT cells (four INVx2, two BUFx2, a
   BUFx4f, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
@@ -106,7 +108,7 @@ Exit criteria of release 1.3 and the runs that show them:
 | crossing_resets resets each domain alone in every ring cycle of both transfers | met; every check of the sweeps fails on a bad input | runs/19_testbench_1_3.rst, `make sim-crossing-fault` |
 | coverage at least 99.1% of lines, 97.6% of branches | 99.101%, 97.624% | sign-off run 20 (coverage) |
 | `make signoff` in a fresh clone: SIGNOFF PASS, own scripts pass | met | sign-off run 20 |
-| `make release` in a fresh clone: SIGNOFF PASS with the release bars | not run yet | |
+| `make release` in a fresh clone: SIGNOFF PASS with the release bars, own scripts pass | met, same routed DEF | release run of 1.3 (commit 98bde9e) |
 
 ## Release 1.2
 
@@ -366,7 +368,7 @@ scripts take from a hook file are described in tools/README.rst.
 
 ## Status
 
-Release 1.3 (the work of this tree) stands as follows.
+Release 1.3 (commit 98bde9e) stands as follows.
 
 Closed:
 - spare cells: the plan in the specification's floorplan section, reviewed
@@ -388,9 +390,11 @@ Closed:
   (cell area with spares 17,688.1 um2 against 18,100, 129.05 mW against
   136.0, setup +19.0 ps at SS, hold +4.2 ps at FF and +17.6 ps at SS, 2,670
   hold buffers against 4,700, SLVT 7.4% against 16.7%);
-- whole sign-off: sign-off run 20 (`make signoff` in a fresh clone of
-  0182640, empty build folder and HOME) ended SIGNOFF PASS with 30 checks
-  passed and all 11 own scripts, on the same routed DEF as flow run 18;
+- whole sign-off and release: sign-off run 20 (`make signoff` in a fresh
+  clone of 0182640, empty build folder and HOME) and the release run
+  (`make release` in a fresh clone of 98bde9e) ended SIGNOFF PASS, the
+  second with the release bars, each with 30 checks passed and all 11 own
+  scripts, on the same routed DEF as flow run 18;
 - testbench: the column-offset frames are part of `test=selection`, so
   mutant 17 (release 1.2's survivor) fails a sign-off run and row R35 is
   covered inside the twelve runs; `crossing_resets` resets each domain alone
@@ -408,8 +412,6 @@ Closed:
   on the read register gates is no longer an open item.
 
 Open:
-- the release run of release 1.3 (`make release` in a fresh clone) has not
-  run; release 1.2 (commit 9485192) stays the released block;
 - mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20
   in control logic (sign-off run 20), against the goal of 20 of 20; the
   sign-off's own bar of 14 of 20 is met. The release 1.0 survivors 92, 94,
