@@ -23,6 +23,7 @@
     "rtl/wpe_stats.sv",
     "rtl/wpe_solver.sv",
     "rtl/wpe_seeder.sv",
+    "rtl/wpe_frame_pair.sv",
     "rtl/wpe_revision.sv",
     "rtl/wpe_regs.sv",
     "rtl/wpe_cfg_send.sv",

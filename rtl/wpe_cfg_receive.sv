@@ -7,7 +7,8 @@ module wpe_cfg_receive import wpe_pkg::*; (
   output logic cfg_ack,
   output logic cfg_need,
   output cfg_t cfg_next,
-  output logic cfg_ok
+  output logic cfg_ok,
+  output logic cfg_new
 );
 
   logic req_sync;
@@ -30,6 +31,15 @@ module wpe_cfg_receive import wpe_pkg::*; (
       cfg_ack <= 1'b1;
     end else if (~req_sync) begin
       cfg_ack <= 1'b0;
+    end
+  end
+
+  // high in the first cycle that holds a new bundle, before the front's copy of it has loaded
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_new <= 1'b0;
+    end else begin
+      cfg_new <= take;
     end
   end
 

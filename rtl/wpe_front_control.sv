@@ -13,6 +13,10 @@ module wpe_front_control import wpe_pkg::*; (
 
   input  cfg_t              cfg_next,
   input  logic              cfg_ok,
+  input  logic              cfg_new,
+  input  logic              luma_skip,
+  input  logic              luma_room,
+  output logic              luma_take,
   input  logic              results_done,
   output logic              frame_begin,
   output logic              frame_refused,
@@ -199,7 +203,7 @@ module wpe_front_control import wpe_pkg::*; (
 
   assign cur_write = cur_valid & cur_active & cur_allow & !strip_read;
   assign cur_drop = cur_valid & !cur_active & !cur_user;
-  assign cur_take = cur_write | cur_drop | input_start;
+  assign cur_take = cur_write | cur_drop | input_start | skip_start;
   assign cur_error = (cur_last & !cur_row_end) | (cur_user & ((cur_row != 10'd0) | (cur_word != 7'd0)));
 
   // reference writer table
@@ -227,13 +231,14 @@ module wpe_front_control import wpe_pkg::*; (
 
   assign ref_write = ref_valid & ref_active & ref_allow & !window_read;
   assign ref_drop = ref_valid & ((ref_active & ref_discard) | (!ref_active & !ref_user));
-  assign ref_take = ref_write | ref_drop | input_start;
+  assign ref_take = ref_write | ref_drop | input_start | skip_start;
   assign ref_error = (ref_last & !ref_row_end) | (ref_user & ((ref_row != 10'd0) | (ref_word != 7'd0)));
 
   // input start, both tuser beats together
   logic both_first;
   logic room_legal;
   logic free_effective;
+  logic skip_start;
   assign both_first = cur_valid & !cur_active & cur_user & ref_valid & !ref_active & ref_user;
   assign free_effective = free_all | start_refused;
   assign room_legal = !legal_pending
@@ -241,7 +246,12 @@ module wpe_front_control import wpe_pkg::*; (
                     & (finished | start_refused)
                     & (free_effective | (freed_blocks != 8'd0)) & !strip_read
                     & (free_effective | freed_words_all | (freed_words != 7'd0)) & !window_read;
-  assign input_start = both_first & cfg_ok & (next_legal ? room_legal : (refused_pending != 4'hf));
+  // The copy of the settings loads one edge after the receiver takes a bundle, so no frame starts in
+  // the cycle after a take. A frame that the gyro side has dropped is dropped whole here.
+  assign input_start = both_first & cfg_ok & !cfg_new & !luma_skip & luma_room
+                     & (next_legal ? room_legal : (refused_pending != 4'hf));
+  assign skip_start = both_first & luma_skip;
+  assign luma_take = input_start | skip_start;
 
   assign strip_write = cur_write | (input_start & next_legal);
   assign strip_write_bank = cur_row[2:0];

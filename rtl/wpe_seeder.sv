@@ -9,6 +9,9 @@ module wpe_seeder import wpe_pkg::*; (
   output logic        gyro_ready,
   input  cfg_t        cfg_next,
   input  logic        cfg_ok,
+  input  logic        gyro_skip,
+  input  logic        gyro_room,
+  output logic        gyro_take,
   input  logic        seed_rd_en,
   input  logic [4:0]  seed_rd_addr,
   output logic [45:0] seed_rd_data,
@@ -113,16 +116,17 @@ module wpe_seeder import wpe_pkg::*; (
   assign row_reached = {3'd0, centre} <= head[62:48];
   assign half_clear = (seed_valid[half] == 16'd0) & (release_slack >= 4'sd0);
 
-  assign drop_head = step & ~started & ~head[63];
-  assign begin_first = step & ~started & head[63];
+  assign drop_head = step & ~started & (~head[63] | gyro_skip);
+  assign begin_first = step & ~started & head[63] & ~gyro_skip & gyro_room;
   assign finish_write = step & started & head_start & ~waiting & band_left;
   assign switch_half = step & started & head_start & ~waiting & ~band_left;
-  assign begin_next = step & started & head_start & waiting & half_clear;
+  assign begin_next = step & started & head_start & waiting & half_clear & gyro_room;
   assign begin_frame = begin_first | begin_next;
   assign ordinary = step & started & ~head_start;
   assign seed_write = finish_write | (ordinary & band_left & row_reached);
   assign accumulate = ordinary & ~(band_left & row_reached);
   assign pop = drop_head | accumulate;
+  assign gyro_take = pop & head[63];
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -150,15 +154,14 @@ module wpe_seeder import wpe_pkg::*; (
     end
   end
 
-  // releases received against halves entered, so that a half left empty by a
-  // refused frame is not reused before the matcher has released it
+  // Releases received against halves entered, so that a half left empty by a refused frame is not
+  // reused before the matcher has released it. The luma side runs at most six frames ahead of the
+  // gyro side, which keeps the count at 7 or below.
   always_ff @(posedge gclk) begin
     if (rst) begin
       release_slack <= 4'sd1;
     end else if (seed_release & ~switch_half) begin
-      if (release_slack != 4'sd7) begin
-        release_slack <= release_slack + 4'sd1;
-      end
+      release_slack <= release_slack + 4'sd1;
     end else if (switch_half & ~seed_release) begin
       release_slack <= release_slack - 4'sd1;
     end

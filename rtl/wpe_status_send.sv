@@ -31,14 +31,15 @@ module wpe_status_send (
     .sync_out (ack_sync)
   );
 
-  // a result and the next frame's refusal can finish in the same cycle
+  // A result and the next frame's refusal can finish in the same cycle. The framing error input still
+  // holds the previous legal frame's flag at a refusal, so a refused frame reports none.
   assign finished = results_done | frame_refused;
   assign count_next = frame_count + {15'd0, results_done} + {15'd0, frame_refused};
 
   // bundle fields in register order: end cycles, match cycles, block max, frame word
   always_comb begin
     if (frame_refused) begin
-      live = {24'd0, 24'd0, 16'd0, 3'd0, framing_error, 1'b1, count_next};
+      live = {24'd0, 24'd0, 16'd0, 4'd0, 1'b1, count_next};
     end else begin
       live = {end_cycles, match_cycles, block_max, failed_again, fallback, saturated, framing_error, 1'b0, count_next};
     end

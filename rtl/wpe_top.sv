@@ -81,6 +81,27 @@ module wpe_top import wpe_pkg::*; (
   logic cfg_need;
   cfg_t cfg_next;
   logic cfg_ok;
+  logic cfg_new;
+
+  // frame pairing of the luma and gyro sides
+  logic luma_take;
+  logic luma_skip;
+  logic luma_room;
+  logic gyro_take;
+  logic gyro_skip;
+  logic gyro_room;
+
+  wpe_frame_pair u_frame_pair (
+    .clk        (core_clk),
+    .rst        (core_rst),
+    .port_clear (port_clear),
+    .luma_take  (luma_take),
+    .gyro_take  (gyro_take),
+    .luma_skip  (luma_skip),
+    .luma_room  (luma_room),
+    .gyro_skip  (gyro_skip),
+    .gyro_room  (gyro_room)
+  );
 
   // status crossing
   logic        st_req;
@@ -142,6 +163,10 @@ module wpe_top import wpe_pkg::*; (
     .ref_tuser         (ref_tuser),
     .cfg_next          (cfg_next),
     .cfg_ok            (cfg_ok),
+    .cfg_new           (cfg_new),
+    .luma_skip         (luma_skip),
+    .luma_room         (luma_room),
+    .luma_take         (luma_take),
     .seed_valid        (seed_valid),
     .seed_rd_en        (seed_rd_en),
     .seed_rd_addr      (seed_rd_addr),
@@ -223,6 +248,9 @@ module wpe_top import wpe_pkg::*; (
     .gyro_ready        (gyro_ready),
     .cfg_next          (cfg_next),
     .cfg_ok            (cfg_ok),
+    .gyro_skip         (gyro_skip),
+    .gyro_room         (gyro_room),
+    .gyro_take         (gyro_take),
     .seed_rd_en        (seed_rd_en),
     .seed_rd_addr      (seed_rd_addr),
     .seed_rd_data      (seed_rd_data),
@@ -241,7 +269,8 @@ module wpe_top import wpe_pkg::*; (
     .cfg_ack    (cfg_ack),
     .cfg_need   (cfg_need),
     .cfg_next   (cfg_next),
-    .cfg_ok     (cfg_ok)
+    .cfg_ok     (cfg_ok),
+    .cfg_new    (cfg_new)
   );
 
   wpe_status_send u_core_status (
