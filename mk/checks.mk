@@ -117,8 +117,16 @@ XCHECK_SEEDS := 1 2 3
 XCHECK_TIMEOUT := 300
 XCHECK_LIMIT_CORE_PS := 2500
 XCHECK_NETLIST ?= $(CHECK_NETLIST)
-XCHECK_RELEASE_FILES = $(subst rtl/wpe_cfg_receive.sv,release/1.0/rtl/wpe_cfg_receive.sv,\
-    $(subst rtl/wpe_top.sv,release/1.0/rtl/wpe_top.sv,$(XCHECK_RTL_FILES)))
+XCHECK_UNGUARDED_FILES = $(subst rtl/wpe_cfg_receive.sv,$(UNGUARDED_RECEIVER),$(XCHECK_RTL_FILES))
+
+# Release 1.0's configuration receiver, which took a bundle while the ring reset was asserted: the
+# receiver with its ring reset term taken out, for the fault tests of the reset-order and crossing checks
+UNGUARDED_RECEIVER := $(CHECKS)/unguarded/wpe_cfg_receive.sv
+$(UNGUARDED_RECEIVER): rtl/wpe_cfg_receive.sv
+	@mkdir -p $(dir $@)
+	@sed 's/ & ~ring_rst;/;/' $< > $@.new
+	@grep -q 'assign take = req_sync & ~cfg_ack;' $@.new || { rm -f $@.new; echo "no ring reset term in $< to take out"; exit 1; }
+	@mv $@.new $@
 
 # $(call xcheck_one,name,file list,command,plusargs) prints one line and succeeds only on a run that
 # reached its closing count and passed
@@ -178,12 +186,11 @@ xcheck-netlist: $(CHECKS)/cells.v $(filter $(CHECK_NETLIST),$(XCHECK_NETLIST))
 # outputs. The status read must fail when the core clock is stopped until the ring runs, because the
 # status sender then keeps its start state, drawn so that its request is high.
 XCHECK_FAULT_ARGS := $(call SIM_DEFINE,XCHECK_RTL) +order=ring_first +phase_ps=2600
-xcheck-fault:
+xcheck-fault: $(UNGUARDED_RECEIVER)
 	@mkdir -p $(XCHECK)
 	@printf '%s\n' $(XCHECK_RTL_FILES) > $(XCHECK)/rtl.f
-	@printf '%s\n' $(XCHECK_RELEASE_FILES) > $(XCHECK)/release.f
-	@grep -q '^release/1.0/rtl/wpe_top.sv' $(XCHECK)/release.f && grep -q '^release/1.0/rtl/wpe_cfg_receive.sv' $(XCHECK)/release.f || \
-	    { echo "the release file list names neither release copy"; exit 1; }
+	@printf '%s\n' $(XCHECK_UNGUARDED_FILES) > $(XCHECK)/release.f
+	@grep -q '^$(UNGUARDED_RECEIVER)$$' $(XCHECK)/release.f || { echo "the file list does not name the unguarded receiver"; exit 1; }
 	-@$(call xcheck_one,x_base,$(XCHECK)/rtl.f,$(SIM_RUN),$(XCHECK_FAULT_ARGS))
 	-@$(call xcheck_one,x_input,$(XCHECK)/rtl.f,$(SIM_RUN),$(XCHECK_FAULT_ARGS) +fault=x_input)
 	@for run in x_base x_input; do grep -q ' ring cycles, .* samples' $(XCHECK)/$$run.log || \
@@ -198,11 +205,11 @@ xcheck-fault:
 	    $(XCHECK_FAULT_ARGS) +fault=x_inptu,$(XCHECK)/unknown_fault.log,XCHECK FAIL: unknown fault)
 	$(call expect_fail,xcheck with an unknown order,$(SIM_RUN) -f $(XCHECK)/rtl.f --top xcheck_tb \
 	    $(call SIM_DEFINE,XCHECK_RTL) +order=core_frist,$(XCHECK)/unknown_order.log,XCHECK FAIL: unknown order)
-	$(call expect_fail,xcheck of release 1.0 with the core released first,timeout $(XCHECK_TIMEOUT) \
+	$(call expect_fail,xcheck of the unguarded receiver with the core released first,timeout $(XCHECK_TIMEOUT) \
 	    $(SIM_RUN) $(call SIM_RANDOM_START,2,wpe_ring_node) -f $(XCHECK)/release.f --top xcheck_tb \
 	    $(call SIM_DEFINE,XCHECK_RTL) +order=core_first +phase_ps=2600,\
 	    $(XCHECK)/release_core_first.log,XCHECK FAIL: bundle taken .* before the ring reset took effect)
-	$(call expect_fail,xcheck of release 1.0 with the core at $(XCHECK_LIMIT_CORE_PS) ps released first,timeout $(XCHECK_TIMEOUT) \
+	$(call expect_fail,xcheck of the unguarded receiver with the core at $(XCHECK_LIMIT_CORE_PS) ps released first,timeout $(XCHECK_TIMEOUT) \
 	    $(SIM_RUN) $(call SIM_RANDOM_START,2,wpe_ring_node) -f $(XCHECK)/release.f --top xcheck_tb \
 	    $(call SIM_DEFINE,XCHECK_RTL) +order=core_first +phase_ps=2600 +core_period_ps=$(XCHECK_LIMIT_CORE_PS),\
 	    $(XCHECK)/release_core$(XCHECK_LIMIT_CORE_PS).log,XCHECK FAIL: bundle taken .* before the ring reset took effect)

@@ -41,12 +41,12 @@ sim-extra-fault:
 	    SIM_DIR=$(SIM_EXTRA_FAULT) SIM_ARGS=+cases=tests/extra_cases \
 	    BENCH_FILES="$(subst rtl/wpe_front.sv,$(SIM_EXTRA_FAULT)/wpe_front.sv,$(BENCH_FILES))",$(SIM_EXTRA_FAULT).log,BENCH FAIL: frame 0 output beat)
 
-# the crossing sweeps of settings C and D alone, on release 1.0's configuration receiver and top, which
-# take a bundle while the ring reset is asserted, and on a copy of the case with one bit of settings D's
+# the crossing sweeps of settings C and D alone, on the receiver without its ring reset term (release
+# 1.0's), which takes a bundle while the ring reset is asserted, and on a copy of the case with one bit of settings D's
 # first output beat flipped, which neither settings give; then each crossing check that these do not reach
 # first, on a bad copy of the RTL (tests/crossing_faults) or of the case that it must be the first to see
 SIM_CROSSING_FAULT := $(BUILD)/check/sim_crossing
-RELEASE_1_0_FILES = $(subst rtl/wpe_cfg_receive.sv,release/1.0/rtl/wpe_cfg_receive.sv,$(subst rtl/wpe_top.sv,release/1.0/rtl/wpe_top.sv,$(BENCH_FILES)))
+UNGUARDED_FILES = $(subst rtl/wpe_cfg_receive.sv,$(UNGUARDED_RECEIVER),$(BENCH_FILES))
 
 # $(call crossing_fault,case,patch,plusargs,pattern) runs the crossing run on a copy of the RTL changed by
 # tests/crossing_faults/PATCH.patch, which must fail on the pattern
@@ -58,11 +58,11 @@ define crossing_fault
 	    BENCH_FILES="$$(for file in $(BENCH_FILES); do if [ -f $(SIM_CROSSING_FAULT)/$(2)/copy/$$file ]; then file=$(SIM_CROSSING_FAULT)/$(2)/copy/$$file; fi; printf '%s ' $$file; done)",$(SIM_CROSSING_FAULT)/$(2).log,$(4))
 endef
 
-sim-crossing-fault:
+sim-crossing-fault: $(UNGUARDED_RECEIVER)
 	@rm -rf $(SIM_CROSSING_FAULT) && mkdir -p $(SIM_CROSSING_FAULT)/release $(SIM_CROSSING_FAULT)/flipped $(SIM_CROSSING_FAULT)/repeated
-	$(call expect_fail,crossing sweeps on release 1.0's receiver,$(MAKE) --no-print-directory sim BENCH_RUNS=crossing_resets \
+	$(call expect_fail,crossing sweeps on the unguarded receiver,$(MAKE) --no-print-directory sim BENCH_RUNS=crossing_resets \
 	    SIM_DIR=$(SIM_CROSSING_FAULT)/release SIM_ARGS=+settings_sweep_only \
-	    BENCH_FILES="$(RELEASE_1_0_FILES)",$(SIM_CROSSING_FAULT)/release.log,core cycles into a configuration transfer: cur_tready 1)
+	    BENCH_FILES="$(UNGUARDED_FILES)",$(SIM_CROSSING_FAULT)/release.log,core cycles into a configuration transfer: cur_tready 1)
 	@cp -r tests/cases/crossing_resets $(SIM_CROSSING_FAULT)/flipped/
 	@$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().split(); lines[0] = f"{int(lines[0], 16) ^ 1:033x}"; \
 	    open(sys.argv[1], "w").write("".join(line + "\n" for line in lines))' $(SIM_CROSSING_FAULT)/flipped/crossing_resets/out_4.hex
