@@ -388,7 +388,7 @@ zero has clamped the first window to the top of the frame.
 so that no pixel outside the frame is compared. The region read for block j
 starts at word wa_j = (8j + sx_eff - 8) div 8, and ox_j = 8j + sx_eff - 8 -
 8 wa_j (0 to 7) is the region column of offset dx = -8. A block is counted as
-clamped when |sx - sx_eff| > 8 or |sy - sy_eff| > 4, that is when its search
+clamped when \|sx - sx_eff\| > 8 or \|sy - sy_eff\| > 4, that is when its search
 no longer contains the seed.
 
 **Issue.** Block j of the current strip issues in the first cycle t in which
@@ -423,12 +423,12 @@ cycle. The SAD of offset k is
 so the block interval within a strip is exactly 8 x P cycles when the data
 is present.
 
-**Selection.** The best offset minimizes (SAD, |dx| + |dy|, k) in that order,
+**Selection.** The best offset minimizes (SAD, \|dx\| + \|dy\|, k) in that order,
 so ties go to the offset nearest the seed (k = 76 first) and then to the
-smaller k. The second SAD is the smallest SAD among offsets with max(|dx -
-dx_best|, |dy - dy_best|) >= 2. The texture is
+smaller k. The second SAD is the smallest SAD among offsets with max(\|dx -
+dx_best\|, \|dy - dy_best\|) >= 2. The texture is
 
-  sum over r in 0..7, c in 0..6 of |cur(r, c+1) - cur(r, c)| + sum over r in 0..6, c in 0..7 of |cur(r+1, c) - cur(r, c)|
+  sum over r in 0..7, c in 0..6 of \|cur(r, c+1) - cur(r, c)\| + sum over r in 0..6, c in 0..7 of \|cur(r+1, c) - cur(r, c)\|
 
 (15 bits). A match is accepted when SAD_best < ``SAD_LIMIT``, texture >
 ``TEXTURE_MIN`` and SAD_second > SAD_best + ``UNIQUE_MARGIN``.
@@ -597,7 +597,7 @@ penalty zero for a still scene (an affine shift of centre has a constant term
 that a linear T cannot carry).
 
 **System.** The frame minimizes the sum over bands of the data term, plus
-lambda |g(b) - T g(b+1)|^2 between neighbours, plus mu |g(b)|^2. Its matrix A
+lambda \|g(b) - T g(b+1)\|^2 between neighbours, plus mu \|g(b)\|^2. Its matrix A
 (n x n, block tridiagonal, symmetric) and right-hand side r are, for rows
 i = 8b + p and columns j = 8b' + q with i >= j:
 
