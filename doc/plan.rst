@@ -218,7 +218,9 @@ never dropped.
 
 A frame is refused when at input start its settings break a range of the
 parameter table. Its beats are then consumed and dropped on each luma stream
-until the next ``tuser``. At its matcher start it releases the previous seed
+until the next ``tuser``. In a refused frame a ``tuser`` beat starts the next
+frame on its stream, so a misplaced one can leave the streams paired one frame
+apart. At its matcher start it releases the previous seed
 half and is finished at once. It produces no output beats. Its status is
 captured at its matcher start with the refused flag set.
 
@@ -238,10 +240,11 @@ cycle 0) and the macro stores it at edge n+2.
 The writers count beats by the frame's width and height. ``tlast`` is not used
 for counting. A ``tlast`` that does not fall on the last beat of a row, or a
 ``tuser`` on any beat but the first of a frame, sets the frame's framing-error
-status flag and is otherwise ignored.
+status flag and is otherwise ignored. A missing ``tlast`` is not flagged.
 
 **Alignment.** After a core reset each writer drops beats, one a cycle, until
-its head beat carries ``tuser``. A ``tuser`` beat is consumed only together
+its head beat carries ``tuser``. A beat without ``tuser`` outside a frame is
+dropped, one a cycle, and sets no flag. A ``tuser`` beat is consumed only together
 with the other stream's ``tuser`` beat, in the first cycle in which the input
 of the previous frame is complete on both streams (all rows of both streams
 written or dropped), a configuration has been received, and both beats can be
@@ -249,7 +252,8 @@ written (or, for a refused frame, dropped) under the rules below.
 
 The three input port buffers (current, reference, gyro) keep the beats they
 hold through a core reset alone; only a core reset together with a ring
-reset empties them. A source is not reset with the block and goes on from
+reset empties them. At a core reset alone a source is not reset with the
+block and goes on from
 its next beat, so a ``tuser`` beat that one stream delivered just before the
 reset is still at the head of its buffer afterwards and pairs with the other
 stream's next ``tuser``. Emptying the buffers would lose it, and the two
@@ -265,13 +269,14 @@ would write a bank in a cycle in which the matcher reads that bank waits.
 The writer rules refer to the matcher's state in the same cycle: its frame fm,
 its current strip s_m and that strip's window top T (see Matcher). T is unset
 from the matcher start of a frame until the first strip's window top is in
-force. The freed counts grow as blocks of the current strip issue:
+force. The strip s_m and its top T change when the next strip's window top is
+in force. The freed counts grow as blocks of the current strip issue:
 
 * ``freed_c`` in cycle n is the number of blocks of strip s_m issued at a cycle
   no later than n. It is NB once the strip's last block has issued.
 * ``freed_w`` in cycle n is wa_j of the latest block j of strip s_m issued at a
   cycle no later than n (words below it are free). From cycle t_L + 3, where
-  t_L is the issue of the strip's last block, every word is free.
+  t_L is the issue of the strip's last block, every word of the strip is free.
 
 Frame fm is finished once its last block has issued. A refused frame is
 finished from its matcher start, and counts as having every word free. After a
@@ -557,11 +562,14 @@ Solver
 ------
 
 **Arithmetic.** All frame-end arithmetic is IEEE binary32 with round to nearest
-even. Subnormal operands are read as zero of the same sign and subnormal
-results are flushed to zero of the same sign. A NaN result is the quiet NaN
-0x7FC00000. Division is correctly rounded. Every operation below is one
-rounded operation, written fl(...), in the stated order. A product or sum with
-a zero constant from the structure of a matrix is never formed.
+even. Subnormal operands are read as zero of the same sign. A result is
+rounded as if subnormals were kept, and is flushed to zero of its sign when
+the rounded value is below 2^-126. A NaN result is the quiet NaN 0x7FC00000.
+Division is correctly rounded. Every operation below is one rounded
+operation, written fl(...), in the stated order. A product or sum with a zero
+constant from the structure of a matrix is never formed. These are the zero
+entries of T and M in the assembly. Every operation that the factorization
+and substitution list is formed.
 
 **Unknowns.** Band b has eight unknowns g(b) in normalized band-centred
 coordinates (units of 256 pixels), the deviation of the band's homography from
@@ -810,7 +818,8 @@ assertion as well as release, so that a reset never changes an output between
 clock edges. In the first cycle in which the synchronized reset is seen, the
 port registers drop their ready and valid outputs (``cur_tready``,
 ``ref_tready``, ``gyro_ready``, ``out_tvalid``, ``ring_out_valid``); the rest
-of the domain's logic is reset one cycle later. A beat accepted on the edge at
+of the domain's logic is reset one cycle later. In that first cycle the logic
+takes no beat from the input port registers. A beat accepted on the edge at
 which a ready or valid falls was taken by logic that was still running. An
 output beat taken so is gone from the block; an input beat stays in its port
 buffer through a core reset alone and is dropped afterwards unless it starts
@@ -838,7 +847,10 @@ review R4).
      - 8 ``ring_clk`` cycles
    * - both
      - Both of the above, and the input port buffers are emptied. Both resets
-       must be asserted together at power-up.
+       must be asserted together at power-up. After both resets the three
+       input sources start again at the first beat of the same frame (a luma
+       beat with ``tuser``, a gyro sample with bit 63), as at power-up.
+       Otherwise the inputs can pair one frame apart.
      - both lengths, released in any order
 
 Until its reset has acted, a domain's registers hold unknown state. The ring
@@ -849,7 +861,7 @@ synchronized into the core domain (``u_ring_reset_core_sync``, three stages),
 and the configuration receiver takes no bundle while that copy is high. The
 copy is high from the third ``core_clk`` edge after ``ring_rst_n`` falls until
 the third after it rises, so it covers the ring's reset in every release
-order without counting cycles of the other clock. After a ring reset the core
+order without counting cycles of the other clock. After both resets the core
 receives the register defaults, and its stream ready outputs stay low until
 that bundle has arrived. The same copy, together with the core reset, empties
 the input port buffers.
@@ -1088,11 +1100,13 @@ Fixed latencies and throughput
      - 8 x P + 96 cycles
 
 Within a strip a block issues every 8 x P cycles (160 at 8 lanes). A strip
-change stalls the lanes while the next strip's rows 1 to 7 arrive, because
-both buffers hold exactly one strip and both streams arrive in raster order:
-about 7 x NB cycles plus the pipeline (about 900 cycles at 1,024 pixels, 230
-at the 256-pixel test frame). A strip then takes about NB x 8 x P + 7 x NB
-cycles. The reference model gives both figures exactly.
+change stalls the lanes while about six rows of each stream arrive, because
+both buffers hold exactly one strip and both streams arrive in raster order.
+The next strip's first block issues about 6 x NB cycles plus the pipeline
+after the last block of the strip before (780 cycles at 1,024 pixels and 204
+at 256 while the window moves down eight rows a strip). A strip then takes
+about NB x 8 x P + 6 x NB cycles. The reference model gives both figures
+exactly.
 
 
 Floorplan and clocking
