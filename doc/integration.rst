@@ -202,7 +202,10 @@ edges of its own running clock, and ``test_mode`` may change only while both
 resets are asserted (see the specification's Resets section). A core reset
 alone keeps the ring registers and the port buffers' beats; a ring reset
 alone keeps the core running and returns the registers to their defaults,
-so software writes ``COMMIT`` again after it.
+so software writes ``COMMIT`` again after it. After both resets the three
+input sources start again at the first beat of the same frame (a luma beat
+with ``tuser``, a gyro sample with bit 63), as at power-up. Otherwise the
+inputs can pair one frame apart.
 
 
 Bring-up sequence
@@ -218,9 +221,11 @@ Bring-up sequence
    started before step 2 is done runs on the defaults.
 4. Read ``ST_FRAME`` and the figures after each frame's results.
 
-A configuration that changes the band geometry should be committed with no
-frame in progress on any stream, because the seeder takes its band geometry
-at its own frame start and the luma input at the frame's first beats.
+A configuration that changes ``WIDTH``, ``BAND_HEIGHT`` or ``BAND_COUNT``
+must be committed while no frame is under way on any input, after the last
+frame's beats and gyro samples and before the next frame's first, because
+the seeder takes its band geometry at its own frame start and the luma input
+at the frame's first beats.
 
 
 Scan

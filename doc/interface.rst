@@ -264,7 +264,9 @@ is forwarded as the same rules give but writes nothing. Bytes after the sixth
 of a burst are forwarded unchanged.
 
 A ring reset drops the packet in flight: bytes that arrive during the reset
-are not forwarded, and ``ring_out_valid`` is low.
+are not forwarded, and ``ring_out_valid`` is low. A packet whose first byte
+arrives before the fourth ``ring_clk`` edge after ``ring_rst_n`` rises is
+dropped whole and not forwarded.
 
 
 Registers
@@ -367,24 +369,31 @@ in the metal layers alone can set each bit to either value.
      - read
      - 15:0
      - 0
-     - longest interval between block issues within a strip, in cycles
+     - longest interval between block issues within a strip, in cycles,
+       held at 65,535
    * - 0x12
      - ``ST_MATCH_CYCLES``
      - read
      - 23:0
      - 0
-     - cycles from the frame's first block issue to its last issue plus 8 x P
+     - cycles from the frame's first block issue to its last issue plus 8 x P,
+       held at 16,777,215
    * - 0x13
      - ``ST_END_CYCLES``
      - read
      - 23:0
      - 0
-     - cycles from the frame end to the acceptance of its last output beat
+     - cycles from the frame end to the acceptance of its last output beat,
+       counted modulo 2^24
 
 The status registers describe the last finished frame. They are updated
-together when its status bundle arrives, and a ring reset clears them.
-Configuration registers take effect only through ``COMMIT``, at the next frame
-whose input starts after the bundle has reached the core.
+together when its status bundle arrives, and a ring reset clears them. A
+refused frame reports 0 in ``ST_BLOCK_MAX``, ``ST_MATCH_CYCLES`` and
+``ST_END_CYCLES``. Configuration registers take effect only through
+``COMMIT``, at the next frame whose input starts after the bundle has reached
+the core. A bundle that changes ``WIDTH``, ``BAND_HEIGHT`` or ``BAND_COUNT``
+must be committed while no frame is under way on any input, after the last
+frame's beats and gyro samples and before the next frame's first.
 
 
 Outcomes where requests meet
@@ -406,7 +415,10 @@ Outcomes where requests meet
    * - ``COMMIT`` and the core's request after its reset
      - one transfer serves both
    * - a bundle arriving during a frame
-     - applies from the next frame whose input starts after it
+     - applies from the next frame whose input starts after it. A bundle that
+       changes ``WIDTH``, ``BAND_HEIGHT`` or ``BAND_COUNT`` must be committed
+       while no frame is under way on any input, after the last frame's beats
+       and gyro samples and before the next frame's first.
    * - a ring read of a status register at the edge at which new status lands
      - returns the old value; the next read returns the new one
    * - reads of the four status registers while new status lands
