@@ -119,8 +119,10 @@ high and ``tready`` low.
 The two luma streams are consumed frame by frame in pairs: the block takes the
 ``tuser`` beat of the current stream and the ``tuser`` beat of the reference
 stream in the same cycle. After a core reset each stream's beats are dropped
-until its next ``tuser`` beat. A stream's ``tready`` may stay low for long
-periods: at a strip change, while the previous frame is solved, and while the
+until its next ``tuser`` beat, and where the gyro port had begun more frames
+than the luma streams before a core reset alone, through that many further
+frames (the specification's frame pairing). A stream's ``tready`` may stay
+low for long periods: at a strip change, while the previous frame is solved, and while the
 reference stream waits for the matcher. Beats are never dropped in normal
 operation.
 
@@ -153,6 +155,13 @@ before the first sample whose row is at or below that centre, or of all the
 frame's samples when none is. The matcher waits for each band's seed, so a
 frame's gyro samples must reach past its last band's centre row, or the next
 frame's first sample must arrive.
+
+Samples and luma frames are paired by counting frames since both resets.
+After a core reset alone, samples are dropped through the frame in progress
+and through as many further frames as the luma streams had started beyond the
+gyro port. An input start waits while the luma streams have started six
+frames more than the gyro port has begun, so a source of refused frames may
+run at most six frames ahead of the gyro samples.
 
 
 Output stream
@@ -362,7 +371,7 @@ in the metal layers alone can set each bit to either value.
      - 20:0
      - 0
      - bits 15:0 frames finished since the last core reset, 16 refused, 17
-       framing error, 18 a band saturated, 19 a band fell back, 20 a band
+       framing error (0 in a refused frame), 18 a band saturated, 19 a band fell back, 20 a band
        failed again
    * - 0x11
      - ``ST_BLOCK_MAX``
@@ -391,7 +400,9 @@ together when its status bundle arrives, and a ring reset clears them. A
 refused frame reports 0 in ``ST_BLOCK_MAX``, ``ST_MATCH_CYCLES`` and
 ``ST_END_CYCLES``. Configuration registers take effect only through
 ``COMMIT``, at the next frame whose input starts after the bundle has reached
-the core. A bundle that changes ``WIDTH``, ``BAND_HEIGHT`` or ``BAND_COUNT``
+the core. No input starts in the cycle after the core takes a bundle, so a
+bundle taken at edge t applies from input starts in cycle t+1 on. A bundle
+that changes ``WIDTH``, ``BAND_HEIGHT`` or ``BAND_COUNT``
 must be committed while no frame is under way on any input, after the last
 frame's beats and gyro samples and before the next frame's first.
 
@@ -419,6 +430,8 @@ Outcomes where requests meet
        changes ``WIDTH``, ``BAND_HEIGHT`` or ``BAND_COUNT`` must be committed
        while no frame is under way on any input, after the last frame's beats
        and gyro samples and before the next frame's first.
+   * - a bundle taken at the edge that ends the cycle of an input start
+     - that frame runs on the bundle before it, the next frame on the new one
    * - a ring read of a status register at the edge at which new status lands
      - returns the old value; the next read returns the new one
    * - reads of the four status registers while new status lands

@@ -197,7 +197,12 @@ A frame passes four events, each at a defined cycle.
    are taken here from the newest configuration received by the core, and
    travel with the frame through every later stage. A configuration committed
    during a frame therefore applies from the next frame whose input starts
-   after it arrives.
+   after it arrives. No input start happens in the cycle after the core takes
+   a bundle, because the frame's copy of the settings loads from the received
+   bundle one edge later. A bundle taken at edge t therefore applies to frames
+   whose input starts in cycle t+1 or later, and a frame whose input starts
+   in cycle t-1 runs on the bundle before it. The first frame after a core
+   reset runs on the bundle sent after that reset.
 2. **Matcher start.** The first cycle after the frame's input start in which
    the previous frame's last output beat has been accepted (at an edge no
    later than the start of that cycle). There is no previous frame
@@ -248,7 +253,9 @@ dropped, one a cycle, and sets no flag. A ``tuser`` beat is consumed only togeth
 with the other stream's ``tuser`` beat, in the first cycle in which the input
 of the previous frame is complete on both streams (all rows of both streams
 written or dropped), a configuration has been received, and both beats can be
-written (or, for a refused frame, dropped) under the rules below.
+written (or, for a refused frame, dropped) under the rules below, no
+bundle was taken at the edge that began the cycle (see Frame sequencing), and
+the frame pairing below lets the frame start.
 
 The three input port buffers (current, reference, gyro) keep the beats they
 hold through a core reset alone; only a core reset together with a ring
@@ -259,6 +266,30 @@ reset is still at the head of its buffer afterwards and pairs with the other
 stream's next ``tuser``. Emptying the buffers would lose it, and the two
 streams would then pair one frame apart for good. The ring reset is brought
 into the core domain through its own synchronizer for this purpose.
+
+**Frame pairing.** The gyro samples and the luma beats of a frame are paired
+by counting frames. Counted since both resets, the luma streams have started
+a frame when its two ``tuser`` beats are consumed, and the gyro port has begun
+a frame when its frame-start sample (bit 63) leaves the gyro port buffer. The
+core keeps the difference of the two counts, gyro less luma, in
+``wpe_frame_pair``. Like the port buffers, that count is cleared only by both
+resets together. Two bounds keep it between -6 and 2. An input start waits
+while the luma streams have started six frames more than the gyro port has
+begun, and the seeder starts a frame on its frame-start sample only while the
+gyro port has begun at most one frame more than the luma streams have started.
+In normal operation neither bound acts. Only a run of refused frames, which
+the luma streams can pass without gyro samples, meets the first.
+
+A core reset alone aborts the frames in progress on both sides, while the
+sources go on from their next beats. At the reset the core takes the count as
+the number of frames to drop. When the gyro port had begun d more frames, the
+luma writers drop their next d frames whole after the one that they were in:
+each pair of ``tuser`` beats is consumed together as at an input start and the
+rest of the frame is dropped. When the luma streams had started d more frames,
+the seeder drops its samples through d frame-start samples after the frame
+that it was in. The two sides then pair again from the next frame. Every frame
+that either side had begun before the reset therefore gives no output and no
+status.
 
 **Bank ports.** Each bank has one port. A read issued by the matcher has
 priority. The matcher decides a block's issue in cycle t and reads all strip
@@ -344,11 +375,15 @@ A gyro sample is a 64-bit beat: bit 63 marks the first sample of a frame, bits
 a sample). The seeder keeps two 32-bit saturating accumulators (x, y) and a
 next-band index nb.
 
-* After a core reset, samples are dropped until one has bit 63 set.
+* After a core reset, samples are dropped until one has bit 63 set, and
+  through as many further frame-start samples as the frame pairing drops (see
+  Input stage).
 * A frame-start sample first finishes the previous frame, if any, by writing
   the remaining bands nb to B-1 with the final accumulators, then switches to
-  the other half of the seed table. It waits until every seed-valid flag of
-  that half is clear. It then clears the accumulators, sets nb = 0, takes the
+  the other half of the seed table. It waits until the matcher has released
+  that half (at the matcher start of the frame before) and every seed-valid
+  flag of the half is clear, and while the frame pairing holds it back. It
+  then clears the accumulators, sets nb = 0, takes the
   newest received configuration for its band geometry, and is handled as an
   ordinary sample. The first frame after a reset uses half 0 and does not
   switch.
@@ -362,7 +397,8 @@ next-band index nb.
 
 The matcher reads a seed as integers sx = (x + 128) >>> 8 and sy = (y + 128)
 >>> 8, each clamped to [-1024, 1023]. Frame f since a core reset (counting
-refused frames) uses half f mod 2 on both sides. At its matcher start, frame f
+refused frames, but not the frames that the frame pairing drops) uses half f
+mod 2 on both sides. At its matcher start, frame f
 clears the seed-valid flags of half (f - 1) mod 2.
 
 
@@ -835,8 +871,9 @@ review R4).
      - Minimum length
    * - ``core_rst_n`` alone
      - Aborts the frames in progress, clears the core and its half of each
-       crossing, keeps the ring registers and the beats held in the input
-       port buffers. On release the core requests the configuration again and
+       crossing, keeps the ring registers, the beats held in the input port
+       buffers and the frame pairing's count, so that both sides drop the
+       frames begun before the reset and pair on the next. On release the core requests the configuration again and
        keeps its stream ready outputs low until it arrives. Seed, sum, match
        and factor memories keep stale data that the valid and written flags
        hide.
