@@ -109,7 +109,9 @@ module wpe_seeder import wpe_pkg::*; (
 
   assign gyro_ready = skid_ready & ~rst_port;
 
-  // one action a cycle on the head sample; a write held by a seed read stalls the sequence
+  // One action a cycle on the head sample; a write held by a seed read stalls the sequence. A frame-start
+  // sample kept in the buffer through a core reset alone waits for the bundle sent after the reset,
+  // because until then the geometry is the defaults.
   assign step = have & ~(write_valid & seed_rd_en);
   assign head_start = head[63] & ~head_begun;
   assign band_left = legal & (next_band < band_count);
@@ -117,7 +119,7 @@ module wpe_seeder import wpe_pkg::*; (
   assign half_clear = (seed_valid[half] == 16'd0) & (release_slack >= 4'sd0);
 
   assign drop_head = step & ~started & (~head[63] | gyro_skip);
-  assign begin_first = step & ~started & head[63] & ~gyro_skip & gyro_room;
+  assign begin_first = step & ~started & head[63] & ~gyro_skip & gyro_room & cfg_ok;
   assign finish_write = step & started & head_start & ~waiting & band_left;
   assign switch_half = step & started & head_start & ~waiting & ~band_left;
   assign begin_next = step & started & head_start & waiting & half_clear & gyro_room;
