@@ -156,8 +156,9 @@ frame's samples when none is. The matcher waits for each band's seed, so a
 frame's gyro samples must reach past its last band's centre row, or the next
 frame's first sample must arrive.
 
-Samples and luma frames are paired by counting frames since both resets.
-After a core reset alone, samples are dropped through the frame in progress
+Samples and luma frames are paired by counting frames since both resets, so
+every luma frame, a refused one included, needs its frame-start sample on
+this port. After a core reset alone, samples are dropped through the frame in progress
 and through as many further frames as the luma streams had started beyond the
 gyro port. An input start waits while the luma streams have started six
 frames more than the gyro port has begun, so a source of refused frames may
@@ -371,7 +372,7 @@ in the metal layers alone can set each bit to either value.
      - 20:0
      - 0
      - bits 15:0 frames finished since the last core reset, 16 refused, 17
-       framing error (0 in a refused frame), 18 a band saturated, 19 a band fell back, 20 a band
+       framing error, 18 a band saturated, 19 a band fell back, 20 a band
        failed again
    * - 0x11
      - ``ST_BLOCK_MAX``
@@ -398,13 +399,14 @@ in the metal layers alone can set each bit to either value.
 The status registers describe the last finished frame. They are updated
 together when its status bundle arrives, and a ring reset clears them. A
 refused frame reports 0 in ``ST_BLOCK_MAX``, ``ST_MATCH_CYCLES`` and
-``ST_END_CYCLES``. Configuration registers take effect only through
+``ST_END_CYCLES``, and in bits 17 to 20 of ``ST_FRAME``. Configuration registers take effect only through
 ``COMMIT``, at the next frame whose input starts after the bundle has reached
 the core. No input starts in the cycle after the core takes a bundle, so a
 bundle taken at edge t applies from input starts in cycle t+1 on. A bundle
-that changes ``WIDTH``, ``BAND_HEIGHT`` or ``BAND_COUNT``
-must be committed while no frame is under way on any input, after the last
-frame's beats and gyro samples and before the next frame's first.
+that changes ``WIDTH``, ``BAND_HEIGHT`` or ``BAND_COUNT`` must be committed
+while no frame is under way on any input, after the last frame's beats and
+gyro samples, and ``COMMIT`` must read 0 again before the next frame's first
+beat or sample is sent.
 
 
 Outcomes where requests meet
@@ -431,7 +433,10 @@ Outcomes where requests meet
        while no frame is under way on any input, after the last frame's beats
        and gyro samples and before the next frame's first.
    * - a bundle taken at the edge that ends the cycle of an input start
-     - that frame runs on the bundle before it, the next frame on the new one
+     - that frame runs on the bundle before it, the next frame on the new one.
+       At the ports, a frame whose input starts while ``COMMIT`` reads 1 runs
+       on either bundle, whole, and one whose first beats are sent after
+       ``COMMIT`` reads 0 runs on the new one
    * - a ring read of a status register at the edge at which new status lands
      - returns the old value; the next read returns the new one
    * - reads of the four status registers while new status lands
@@ -458,4 +463,5 @@ Outcomes where requests meet
    * - a core reset alone while a luma stream has delivered the first beats
        of its next frame and the other stream has not
      - the delivered beats stay in the port buffer, and the streams pair on
-       that frame after the reset
+       that frame after the reset, or drop it whole where the gyro port had
+       begun more frames (the specification's frame pairing)

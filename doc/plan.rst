@@ -205,8 +205,9 @@ A frame passes four events, each at a defined cycle.
    reset runs on the bundle sent after that reset.
 2. **Matcher start.** The first cycle after the frame's input start in which
    the previous frame's last output beat has been accepted (at an edge no
-   later than the start of that cycle). There is no previous frame
-   after a core reset. At the matcher start the statistics clear their
+   later than the start of that cycle). The previous frame is the last legal
+   one, since a refused frame has no output, and there is none after a core
+   reset. Matcher starts come in frame order, at most one a cycle. At the matcher start the statistics clear their
    per-band written flags, the matcher releases the seed-table half of the
    previous frame, and the frame's settings become the frame settings used by
    the matcher, the statistics and the solver.
@@ -225,8 +226,10 @@ A frame is refused when at input start its settings break a range of the
 parameter table. Its beats are then consumed and dropped on each luma stream
 until the next ``tuser``. In a refused frame a ``tuser`` beat starts the next
 frame on its stream, so a misplaced one can leave the streams paired one frame
-apart. At its matcher start it releases the previous seed
-half and is finished at once. It produces no output beats. Its status is
+apart. At its matcher start it releases the previous seed half and is
+finished at once. The input start of a legal frame waits until every refused
+frame before it has had its matcher start, the last of them possibly in the
+same cycle. It produces no output beats. Its status is
 captured at its matcher start with the refused flag set.
 
 
@@ -268,28 +271,33 @@ streams would then pair one frame apart for good. The ring reset is brought
 into the core domain through its own synchronizer for this purpose.
 
 **Frame pairing.** The gyro samples and the luma beats of a frame are paired
-by counting frames. Counted since both resets, the luma streams have started
-a frame when its two ``tuser`` beats are consumed, and the gyro port has begun
-a frame when its frame-start sample (bit 63) leaves the gyro port buffer. The
-core keeps the difference of the two counts, gyro less luma, in
-``wpe_frame_pair``. Like the port buffers, that count is cleared only by both
-resets together. Two bounds keep it between -6 and 2. An input start waits
-while the luma streams have started six frames more than the gyro port has
-begun, and the seeder starts a frame on its frame-start sample only while the
-gyro port has begun at most one frame more than the luma streams have started.
-In normal operation neither bound acts. Only a run of refused frames, which
-the luma streams can pass without gyro samples, meets the first.
+by counting frames, so the gyro port receives a frame-start sample for every
+luma frame, refused frames included. Counted since both resets, the luma
+streams have started a frame when its two ``tuser`` beats are consumed, and
+the gyro port has begun a frame when its frame-start sample (bit 63) leaves
+the gyro port buffer, which is when its rates are added to the accumulators
+or when it is dropped. The core keeps the difference of the two counts, gyro
+less luma, in ``wpe_frame_pair``. Like the port buffers, that count is
+cleared only by both resets together. Two bounds keep it between -6 and 2. An
+input start waits while the luma streams have started six frames more than
+the gyro port has begun, and the seeder starts every frame, the first after a
+reset included, only while the gyro port has begun at most one frame more
+than the luma streams have started. In normal operation neither bound acts.
+Only a run of refused frames, which the luma streams can pass while their
+gyro samples are late, meets the first.
 
 A core reset alone aborts the frames in progress on both sides, while the
-sources go on from their next beats. At the reset the core takes the count as
-the number of frames to drop. When the gyro port had begun d more frames, the
-luma writers drop their next d frames whole after the one that they were in:
-each pair of ``tuser`` beats is consumed together as at an input start and the
-rest of the frame is dropped. When the luma streams had started d more frames,
-the seeder drops its samples through d frame-start samples after the frame
-that it was in. The two sides then pair again from the next frame. Every frame
-that either side had begun before the reset therefore gives no output and no
-status.
+sources go on from their next beats. At the reset the core takes the count c
+as the number of frames to drop. With c > 0 the luma writers drop the next c
+frames whole after the one that they were in. Each pair of ``tuser`` beats
+is consumed together and the rest of the frame is dropped, but such a frame
+is no input start. It takes no settings, has no matcher start and no status,
+and is not the writers' frame fm + 1, which is the first frame that is not
+dropped. With c < 0 the seeder drops every sample until the (1 - c)-th
+frame-start sample after the reset, and starts on that one. With c = 0 it
+starts on the first. The two sides then pair again from the next frame.
+Every frame that either side had begun before the reset and whose results
+were not done therefore gives no further output and no status.
 
 **Bank ports.** Each bank has one port. A read issued by the matcher has
 priority. The matcher decides a block's issue in cycle t and reads all strip
@@ -375,14 +383,16 @@ A gyro sample is a 64-bit beat: bit 63 marks the first sample of a frame, bits
 a sample). The seeder keeps two 32-bit saturating accumulators (x, y) and a
 next-band index nb.
 
-* After a core reset, samples are dropped until one has bit 63 set, and
-  through as many further frame-start samples as the frame pairing drops (see
-  Input stage).
+* After a core reset, samples are dropped until the frame-start sample on
+  which the frame pairing (see Input stage) starts the next frame. That first
+  frame starts once the core has received a configuration after the reset,
+  because until then the geometry is the defaults.
 * A frame-start sample first finishes the previous frame, if any, by writing
   the remaining bands nb to B-1 with the final accumulators, then switches to
   the other half of the seed table. It waits until the matcher has released
   that half (at the matcher start of the frame before) and every seed-valid
-  flag of the half is clear, and while the frame pairing holds it back. It
+  flag of the half is clear, and while the frame pairing holds it back. The
+  luma side's bound of six frames leaves at most seven releases pending. It
   then clears the accumulators, sets nb = 0, takes the
   newest received configuration for its band geometry, and is handled as an
   ordinary sample. The first frame after a reset uses half 0 and does not
@@ -859,7 +869,7 @@ takes no beat from the input port registers. A beat accepted on the edge at
 which a ready or valid falls was taken by logic that was still running. An
 output beat taken so is gone from the block; an input beat stays in its port
 buffer through a core reset alone and is dropped afterwards unless it starts
-a frame. Every clock gate of a domain is forced open while
+a frame that the frame pairing does not drop. Every clock gate of a domain is forced open while
 its reset is asserted, so synchronous reset reaches gated state (design
 review R4).
 
@@ -910,6 +920,13 @@ The guard rests on these limits, which the SoC must meet:
   edges leaves the ring unreset, and no logic in the core can tell.
 * At power-up both resets are low together for at least 8 ``core_clk``
   cycles and 8 ``ring_clk`` cycles. They may then be released in any order.
+* The core counts both resets as together when both pins are low at a common
+  ``core_clk`` edge, since each passes a synchronizer of three stages in the
+  core domain. To count as together for the SoC as well, both pins are low
+  together for at least 2 ``core_clk`` cycles. A core reset alone leaves
+  ``core_rst_n`` high from 2 ``core_clk`` cycles before ``ring_rst_n`` falls
+  until 2 after it rises, and a ring reset alone does the same the other way
+  round. Closer placements may count either way in the core.
 * The core clock is at least four times the ring clock, as the configuration
   crossing already requires.
 * ``test_mode`` changes only while both resets are asserted, and after scan
