@@ -2,7 +2,7 @@
 
 module wpe_tb;
 
-  localparam int MAX_FRAMES = 6;
+  localparam int MAX_FRAMES = 8;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_OUT = 64;
   localparam int MAX_REGS = 64;
@@ -818,12 +818,20 @@ module wpe_tb;
     ref_source.push(f * MAX_BEATS, ref_beats[f]);
   endtask
 
-  task automatic expect_frame(input int f);
+  // a message under the name of its step, unless it already carries it
+  function automatic string in_step(input string what, input string text);
+    if (what == "" || text.substr(0, what.len()) == {what, ":"}) begin
+      return text;
+    end
+    return {what, ": ", text};
+  endfunction
+
+  task automatic expect_frame(input int f, input string what = "");
     status_frame.push_back(f);
     if (frame_kind[f] == 0) begin
       for (int b = 0; b < out_beats[f]; b++) begin
         expected_address.push_back(f * MAX_OUT + b);
-        expected_label.push_back($sformatf("frame %0d output beat %0d", f, b));
+        expected_label.push_back(in_step(what, $sformatf("frame %0d output beat %0d", f, b)));
       end
     end
   endtask
@@ -892,7 +900,7 @@ module wpe_tb;
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("%s: %s not seen after %0d cycles", what, expected_label[0], limit));
+        fail($sformatf("%s not seen after %0d cycles", in_step(what, expected_label[0]), limit));
       end
     end
   endtask
@@ -901,13 +909,14 @@ module wpe_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  task automatic wait_accepted(input int cur_count, input int ref_count, input int limit);
+  task automatic wait_accepted(input int cur_count, input int ref_count, input int limit, input string what = "");
     int waited = 0;
     while (cur_source.accepted < cur_count || ref_source.accepted < ref_count) begin
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("input stalled at %0d current and %0d reference beats", cur_source.accepted, ref_source.accepted));
+        fail(in_step(what, $sformatf("input stalled at %0d current and %0d reference beats",
+                                     cur_source.accepted, ref_source.accepted)));
       end
     end
   endtask
@@ -949,7 +958,7 @@ module wpe_tb;
   endfunction
 
   // polls ST_FRAME until its count reaches count; a later frame may have landed already
-  task automatic check_status(input int count);
+  task automatic check_status(input int count, input string what = "");
     logic [31:0] data;
     logic [31:0] expected;
     int landed;
@@ -959,19 +968,19 @@ module wpe_tb;
       if (landed >= count && landed <= status_frame.size()) begin
         expected = status_word(landed);
         if (data !== expected) begin
-          fail($sformatf("ST_FRAME reads %h after %0d frames, expected %h", data, landed, expected));
+          fail(in_step(what, $sformatf("ST_FRAME reads %h after %0d frames, expected %h", data, landed, expected)));
         end
         return;
       end
     end
-    fail($sformatf("ST_FRAME reads %h, its count never reached %0d", data, count));
+    fail(in_step(what, $sformatf("ST_FRAME reads %h, its count never reached %0d", data, count)));
   endtask
 
   task automatic finish_frame(input int f, input string what);
     wait_streams(what, frame_limit(f));
     wait_outputs(what, frame_limit(f));
     frame_finished();
-    check_status(status_count);
+    check_status(status_count, what);
     $display("%s done at cycle %0d", what, cycle);
   endtask
 

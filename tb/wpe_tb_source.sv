@@ -6,7 +6,7 @@ module wpe_tb_source (
   input  logic        ready
 );
 
-  localparam int DEPTH = 6 * 4096;
+  localparam int DEPTH = 8 * 4096;
 
   logic [65:0] mem [DEPTH];
 
