@@ -30,6 +30,7 @@ class Frame:
     samples: list
     note: str = ""
     full_registers: bool = False
+    stray_last: tuple = None
     result: model.FrameResult = None
 
 
@@ -170,6 +171,13 @@ def normal_frame(rng, config, note="", **motion_range):
     motion = rolling(rng, config, **motion_range)
     current, reference = render(canvas_for(rng, config), config, motion)
     return Frame(config, current, reference, gyro_from_motion(rng, config, motion), note)
+
+
+def refused_frame(rng, config, note=""):
+    """Eight rows of the refused width with two gyro samples, the first a frame start."""
+    image = pixels(texture(rng, 8, config.width))
+    samples = [model.gyro_word(True, 0, 0, 0), model.gyro_word(False, 8, 0, 0)]
+    return Frame(config, image, image, samples, note)
 
 
 # tests
@@ -425,7 +433,14 @@ def case_edges():
     refused = model.Config(width=32, band_height=8, band_count=1, stat_shift=5)
     frames.append(normal_frame(rng, refused, "32 x 8, refused"))
     frames.append(normal_frame(rng, smallest, "legal frame after the refused one"))
+    narrow = small_config(band_height=8)
+    framing = normal_frame(rng, narrow, "tlast in mid-row of the current stream")
+    framing.stray_last = (1, 2)
+    frames.append(framing)
+    frames.append(refused_frame(rng, replace(narrow, width=16), "WIDTH 16, refused, clean sidebands"))
     case = Case("edges", frames)
+    case.checks.append(("the mid-row tlast sets the framing flag alone, and WIDTH 16 is refused",
+                        lambda: framing.result.flags == model.FRAME_FRAMING and frames[7].result.refused))
 
     def clamps_as_intended():
         at, beyond, far = (frame.result for frame in frames[:3])
@@ -545,7 +560,7 @@ def warp_error(frame, pixel_warp):
 
 # files
 
-def stream_items(image, config):
+def stream_items(image, config, stray_last=None):
     words = config.blocks_per_strip
     data = image.astype(np.uint64).reshape(image.shape[0], words, 8)
     packed = np.zeros((image.shape[0], words), dtype=np.uint64)
@@ -555,7 +570,7 @@ def stream_items(image, config):
     for row in range(image.shape[0]):
         for word in range(words):
             user = int(row == 0 and word == 0)
-            last = int(word == words - 1)
+            last = int(word == words - 1 or (row, word) == stray_last)
             items.append(f"{(user << 65) | (last << 64) | int(packed[row, word]):017x}")
     return items
 
@@ -572,7 +587,7 @@ def write_case(case, folder, lanes):
     previous = None
     for number, frame in enumerate(case.frames):
         config = frame.config
-        cur = stream_items(frame.current, config)
+        cur = stream_items(frame.current, config, frame.stray_last)
         ref = stream_items(frame.reference, config)
         gyro = [f"{sample:016x}" for sample in frame.samples]
         out = [f"{(user << 129) | (last << 128) | data:033x}" for user, last, data in frame.result.beats]
@@ -637,7 +652,8 @@ def main(argv):
         if args.only and case.name not in args.only:
             continue
         for frame in case.frames:
-            frame.result = model.run_frame(frame.config, frame.current, frame.reference, frame.samples)
+            frame.result = model.run_frame(frame.config, frame.current, frame.reference, frame.samples,
+                                           framing=frame.stray_last is not None)
         summary(case)
         if case.workload:
             for count in sorted(set(FIGURE_LANES) | {lanes}):

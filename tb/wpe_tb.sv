@@ -274,6 +274,12 @@ module wpe_tb;
     return meta[1 + 8 * frames + index];
   endfunction
 
+  task automatic need_frames(input int count, input string what);
+    if (frames < count) begin
+      fail($sformatf("%s: case %s has %0d frames, the step needs %0d", what, case_dir, frames, count));
+    end
+  endtask
+
   // every value of a hex file, so that a short or long file shows in the count
   task automatic read_words(input string file, output int unsigned words[$]);
     int handle;
@@ -1714,12 +1720,32 @@ module wpe_tb;
     end
   endtask
 
-  task automatic test_sequence();
+  task automatic test_sequence(input int count);
     first_reset();
     ready_mode = READY_HIGH;
-    for (int f = 0; f < frames; f++) begin
+    for (int f = 0; f < count; f++) begin
       run_frame(f);
     end
+  endtask
+
+  // mid-row tlast, then a refused frame
+  localparam int FRAMING_FRAME = 6;
+
+  task automatic refused_after_framing_error(input int f);
+    string what;
+
+    what = "frame with a mid-row tlast";
+    need_frames(f + 2, what);
+    configure(f);
+    send_frame(f);
+    expect_frame(f, what);
+    finish_frame(f, what);
+
+    what = "refused frame after a framing error";
+    configure(f + 1);
+    send_frame(f + 1);
+    expect_frame(f + 1, what);
+    finish_frame(f + 1, what);
   endtask
 
   task automatic test_settings();
@@ -2201,7 +2227,11 @@ module wpe_tb;
       "backpressure": test_backpressure();
       "settings": test_settings();
       "stream_align": test_stream_align();
-      "selection", "global_warp", "bad_bands", "edges": test_sequence();
+      "selection", "global_warp", "bad_bands": test_sequence(frames);
+      "edges": begin
+        test_sequence(FRAMING_FRAME);
+        refused_after_framing_error(FRAMING_FRAME);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
