@@ -196,6 +196,10 @@ def case_reset_core():
     frames = [normal_frame(rng, config, "reset in mid-traffic"),
               normal_frame(rng, config, "reset during its output"),
               normal_frame(rng, config, "fresh frame after the resets")]
+    narrow = small_config(band_height=8)
+    frames += [normal_frame(rng, narrow, "frame A, reset while its blocks issue"),
+               normal_frame(rng, narrow, "frame C, first beats held in the port buffers across the reset"),
+               normal_frame(rng, narrow, "frame D, after frame C")]
     return Case("reset_core", frames)
 
 

@@ -1193,13 +1193,61 @@ module wpe_tb;
     end
   endtask
 
+  // frames A, C and D of reset_core
+  localparam int HELD_FIRST = 3;
+
+  // Frame C's tuser beat and the beat behind it wait in both port buffers while frame A's blocks
+  // issue, and a core reset alone meets them there. C's gyro samples are offered only after the
+  // reset, because a frame-start sample taken before it would have begun C on the gyro side.
+  task automatic held_start_across_reset(input int a);
+    string what;
+    int c;
+    int d;
+    int cur_held;
+    int ref_held;
+
+    c = a + 1;
+    d = a + 2;
+    what = "frame C held in both port buffers across a core reset";
+    need_frames(d + 1, what);
+    configure(a);
+    frame_open = 1'b1;
+    send_frame(a);
+    cur_held = cur_source.accepted + cur_beats[a] + 2;
+    ref_held = ref_source.accepted + ref_beats[a] + 2;
+    cur_source.push(c * MAX_BEATS, cur_beats[c]);
+    ref_source.push(c * MAX_BEATS, ref_beats[c]);
+    wait_accepted(cur_held, ref_held, frame_limit(a), what);
+    repeat (50) @(posedge core_clk);
+    if (cur_source.accepted != cur_held || ref_source.accepted != ref_held || cur_tready !== 1'b0 || ref_tready !== 1'b0
+        || !gyro_source.idle()) begin
+      fail($sformatf("%s: before the reset %0d current and %0d reference beats of frame %0d taken, expected 2 each, cur_tready %b, ref_tready %b, %0d gyro samples of frame %0d left",
+                     what, cur_source.accepted - cur_held + 2, ref_source.accepted - ref_held + 2, c,
+                     cur_tready, ref_tready, gyro_source.pending(), a));
+    end
+    note($sformatf("core reset with the first two beats of frame %0d held on both streams and frame %0d being matched", c, a));
+    core_reset(CORE_RESET_CYCLES);
+    core_was_reset();
+    frame_open = 1'b0;
+
+    gyro_source.push(c * MAX_BEATS, gyro_beats[c]);
+    expect_frame(c, what);
+    finish_frame(c, what);
+
+    what = "frame D after frame C";
+    configure(d);
+    send_frame(d);
+    expect_frame(d, what);
+    finish_frame(d, what);
+  endtask
+
   task automatic test_reset_core();
     int middle;
     int fresh;
     int outputs_seen;
 
-    middle = (frames > 1) ? 1 : 0;
-    fresh = frames - 1;
+    middle = 1;
+    fresh = HELD_FIRST - 1;
     first_reset();
     ready_mode = READY_HIGH;
     configure(0);
@@ -1265,6 +1313,8 @@ module wpe_tb;
     ring_write(REG_COMMIT, 32'h1);
     wait_commit_idle();
     finish_frame(fresh, $sformatf("frame %0d after the second reset", fresh));
+
+    held_start_across_reset(HELD_FIRST);
   endtask
 
   task automatic test_reset_ring();
