@@ -167,6 +167,12 @@ def gyro_for_seeds(config, seeds):
     return samples
 
 
+def constant_frame(rng, config, shift, note=""):
+    """A frame moved by a whole-pixel shift, with gyro samples that seed every band with it."""
+    current, reference = render(canvas_for(rng, config), config, constant(*shift))
+    return Frame(config, current, reference, gyro_for_seeds(config, [shift] * config.band_count), note)
+
+
 def normal_frame(rng, config, note="", **motion_range):
     motion = rolling(rng, config, **motion_range)
     current, reference = render(canvas_for(rng, config), config, motion)
@@ -486,8 +492,19 @@ def case_stream_align():
     frames = [normal_frame(rng, config, "frame N"),
               normal_frame(rng, config, "frame N+1, reference start held through a core reset"),
               normal_frame(rng, config, "frame N+2, the next pair")]
+
+    # shifts of opposite sign, so that only a frame's own gyro samples find its matches
+    narrow = small_config(band_height=8)
+    shifts = ((-6, -2), (6, 2), (-6, -2), (6, 2))
+    paired = [constant_frame(rng, narrow, shift, f"shift {shift}, gyro and luma paired across a core reset")
+              for shift in shifts]
+    frames += paired
     case = Case("stream_align", frames)
     case.checks.append(("frames N+1 and N+2 give different results", differ(frames[1], frames[2])))
+    for number, (frame, other) in enumerate(zip(paired, paired[1:] + paired[:1]), start=3):
+        case.checks.append((f"frame {number} on the gyro samples of the other shift gives other results",
+                            lambda f=frame, o=other: model.run_frame(f.config, f.current, f.reference,
+                                                                     o.samples).beats != f.result.beats))
     return case
 
 

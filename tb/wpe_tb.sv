@@ -1804,6 +1804,93 @@ module wpe_tb;
     run_overlapped(0, frames - 1);
   endtask
 
+  // shifted frames of stream_align
+  localparam int PAIRED_FIRST = 3;
+
+  task automatic wait_outputs_left(input int left, input string what, input int limit);
+    int waited = 0;
+    while (expected_address.size() > left) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s not seen after %0d cycles", expected_label[0], limit));
+      end
+    end
+  endtask
+
+  // The seeder takes the next frame's samples while the luma frame is matched, and a core reset alone
+  // then aborts that frame. Only the frames after the next one may give results, each on its own seeds.
+  task automatic gyro_ahead_across_reset(input int first);
+    string what;
+
+    what = "core reset with the gyro samples a frame ahead of the luma";
+    need_frames(first + 4, what);
+    configure(first);
+    frame_open = 1'b1;
+    gyro_source.push(first * MAX_BEATS, gyro_beats[first]);
+    gyro_source.push((first + 1) * MAX_BEATS, gyro_beats[first + 1]);
+    cur_source.push(first * MAX_BEATS, cur_beats[first]);
+    ref_source.push(first * MAX_BEATS, ref_beats[first]);
+    quiet_span = what;
+    wait_streams(what, frame_limit(first));
+    note($sformatf("core reset with frame %0d being matched and the gyro samples of frame %0d taken", first, first + 1));
+    core_reset(CORE_RESET_CYCLES);
+    core_was_reset();
+    frame_open = 1'b0;
+
+    for (int f = first + 1; f <= first + 3; f++) begin
+      cur_source.push(f * MAX_BEATS, cur_beats[f]);
+      ref_source.push(f * MAX_BEATS, ref_beats[f]);
+    end
+    for (int f = first + 2; f <= first + 3; f++) begin
+      gyro_source.push(f * MAX_BEATS, gyro_beats[f]);
+      expect_frame(f, what);
+    end
+    wait_outputs_left(out_beats[first + 3], what, 2 * frame_limit(first));
+    frame_finished();
+    check_status(status_count, what);
+    wait_streams(what, frame_limit(first));
+    wait_outputs(what, frame_limit(first));
+    frame_finished();
+    check_status(status_count, what);
+    quiet_span = "";
+  endtask
+
+  // Frame k+1's luma input has started behind frame k, and its gyro samples are offered in the cycle
+  // of the core reset, which falls at its matcher start. The reset reaches the gyro port before the
+  // seeder can take the frame-start sample, so that sample waits in the port buffer across it.
+  task automatic reset_at_matcher_start(input int k);
+    string what;
+    int cur_start_next;
+
+    what = "core reset at the matcher start of the frame behind frame k";
+    need_frames(k + 3, what);
+    configure_full(k);
+    send_frame(k);
+    expect_frame(k, what);
+    cur_start_next = cur_source.accepted + cur_source.pending();
+    cur_source.push((k + 1) * MAX_BEATS, cur_beats[k + 1]);
+    ref_source.push((k + 1) * MAX_BEATS, ref_beats[k + 1]);
+    wait_outputs(what, frame_limit(k));
+    #(core_phase());
+    core_rst_n = 1'b0;
+    gyro_source.push((k + 1) * MAX_BEATS, gyro_beats[k + 1]);
+    if (cur_source.accepted < cur_start_next + 3) begin
+      fail($sformatf("%s: the input of frame %0d had not started at the reset, %0d of its current beats taken",
+                     what, k + 1, cur_source.accepted - cur_start_next));
+    end
+    note($sformatf("core reset at the end of frame %0d with frame %0d's input started and its gyro samples offered", k, k + 1));
+    #(core_period * CORE_RESET_CYCLES);
+    core_rst_n = 1'b1;
+    core_was_reset();
+
+    cur_source.push((k + 2) * MAX_BEATS, cur_beats[k + 2]);
+    ref_source.push((k + 2) * MAX_BEATS, ref_beats[k + 2]);
+    gyro_source.push((k + 2) * MAX_BEATS, gyro_beats[k + 2]);
+    expect_frame(k + 2, what);
+    finish_frame(k + 2, what);
+  endtask
+
   task automatic test_stream_align();
     int next;
     int after;
@@ -1841,6 +1928,9 @@ module wpe_tb;
 
     // and frame N+2 follows as usual
     run_frame(after);
+
+    gyro_ahead_across_reset(PAIRED_FIRST);
+    reset_at_matcher_start(PAIRED_FIRST);
   endtask
 
   // resets against the configuration and status crossings
