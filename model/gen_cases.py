@@ -479,8 +479,13 @@ def case_settings():
               Frame(second, base.current, base.reference, base.samples,
                     "settings B, committed during frame 0"),
               normal_frame(rng, third, "settings C, 48-row bands under a strong lambda")]
+    narrow = small_config(band_height=8)
+    frames += [refused_frame(rng, replace(narrow, width=16), "WIDTH 16, refused, sent ahead of its gyro samples"),
+               normal_frame(rng, narrow, "legal frame after the refused ones")]
     case = Case("settings", frames)
     case.checks.append(("the new settings change the results", differ(frames[0], frames[1])))
+    case.checks.append(("WIDTH 16 is refused and the frame after it is legal",
+                        lambda: frames[3].result.refused and not frames[4].result.refused))
     case.checks.append(("frame 0's gyro stops short, so frame 1's first sample writes its last seed",
                         lambda: all((sample >> 48) & 0x7FFF < centre for sample in early)))
     return case

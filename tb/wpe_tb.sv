@@ -1798,10 +1798,130 @@ module wpe_tb;
     finish_frame(f + 1, what);
   endtask
 
+  // refused and legal frames of settings
+  localparam int REFUSED_FRAME = 3;
+  localparam int LEGAL_FRAME = 4;
+  localparam int LUMA_LEAD = 6;
+
+  // count refused frames of beats beats each, and their status
+  task automatic push_refused(input int count, input int beats);
+    repeat (count) begin
+      cur_source.push(REFUSED_FRAME * MAX_BEATS, beats);
+      ref_source.push(REFUSED_FRAME * MAX_BEATS, beats);
+      expect_frame(REFUSED_FRAME);
+    end
+  endtask
+
+  task automatic push_refused_gyro(input int count);
+    repeat (count) begin
+      gyro_source.push(REFUSED_FRAME * MAX_BEATS, gyro_beats[REFUSED_FRAME]);
+    end
+  endtask
+
+  // until no luma beat is taken for quiet cycles
+  task automatic wait_luma_settled(input int quiet, input string what);
+    int still = 0;
+    int waited = 0;
+    int cur_seen;
+    int ref_seen;
+
+    cur_seen = cur_source.accepted;
+    ref_seen = ref_source.accepted;
+    while (still < quiet && !(cur_source.idle() && ref_source.idle())) begin
+      @(posedge core_clk);
+      waited++;
+      still = (cur_source.accepted == cur_seen && ref_source.accepted == ref_seen) ? still + 1 : 0;
+      cur_seen = cur_source.accepted;
+      ref_seen = ref_source.accepted;
+      if (waited > 20000) begin
+        fail($sformatf("%s: luma beats still taken after %0d cycles", what, waited));
+      end
+    end
+  endtask
+
+  task automatic wait_gyro(input int samples, input string what, input int limit);
+    int waited = 0;
+    int first;
+
+    first = gyro_source.accepted;
+    while (!streams_idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d of %0d gyro samples taken, gyro_ready %b, %0d current and %0d reference beats left",
+                       what, gyro_source.accepted - first, samples, gyro_ready, cur_source.pending(), ref_source.pending()));
+      end
+    end
+  endtask
+
+  task automatic finish_refused(input int count, input string what);
+    repeat (count) begin
+      frame_finished();
+    end
+    check_status(status_count, what);
+  endtask
+
+  task automatic run_legal(input string what);
+    configure_full(LEGAL_FRAME);
+    send_frame(LEGAL_FRAME);
+    expect_frame(LEGAL_FRAME, what);
+    finish_frame(LEGAL_FRAME, what);
+  endtask
+
+  // Refused frames give the seeder nothing to wait for, so every frame-start sample is taken however far
+  // the luma streams run ahead. The luma input start alone waits, once the luma streams have started
+  // LUMA_LEAD frames more than the gyro port has begun.
+  task automatic refused_ahead_of_gyro();
+    string what;
+    int cur_first;
+    int ref_first;
+    int lead_beats;
+
+    // ten frames, then their samples
+    what = "ten refused frames ahead of their gyro samples";
+    need_frames(LEGAL_FRAME + 1, what);
+    configure(REFUSED_FRAME);
+    cur_first = cur_source.accepted;
+    ref_first = ref_source.accepted;
+    push_refused(10, cur_beats[REFUSED_FRAME]);
+    wait_luma_settled(1000, what);
+    note($sformatf("%s: %0d current and %0d reference beats taken with gyro_valid low, gyro samples offered",
+                   what, cur_source.accepted - cur_first, ref_source.accepted - ref_first));
+    push_refused_gyro(10);
+    wait_gyro(10 * gyro_beats[REFUSED_FRAME], what, 20000);
+    finish_refused(10, what);
+    run_legal("legal frame after ten refused frames");
+
+    // luma lead bound
+    what = "refused frames with gyro_valid low";
+    configure_full(REFUSED_FRAME);
+    cur_first = cur_source.accepted;
+    ref_first = ref_source.accepted;
+    push_refused(LUMA_LEAD + 2, cur_beats[REFUSED_FRAME]);
+    wait_luma_settled(1000, what);
+    lead_beats = LUMA_LEAD * cur_beats[REFUSED_FRAME] + 2;
+    if (cur_source.accepted - cur_first != lead_beats || ref_source.accepted - ref_first != lead_beats) begin
+      fail($sformatf("%s: %0d current and %0d reference beats taken, expected %0d each (%0d frames, then the next frame's tuser beat and the beat behind it)",
+                     what, cur_source.accepted - cur_first, ref_source.accepted - ref_first, lead_beats, LUMA_LEAD));
+    end
+    push_refused_gyro(LUMA_LEAD + 2);
+    wait_gyro((LUMA_LEAD + 2) * gyro_beats[REFUSED_FRAME], what, 20000);
+    finish_refused(LUMA_LEAD + 2, what);
+
+    // burst of one-beat frames
+    what = "twenty one-beat refused frames with their gyro samples";
+    push_refused(20, 1);
+    push_refused_gyro(20);
+    wait_gyro(20 * gyro_beats[REFUSED_FRAME], what, 20000);
+    finish_refused(20, what);
+    run_legal("legal frame after the one-beat refused frames");
+  endtask
+
   task automatic test_settings();
     first_reset();
     ready_mode = READY_HIGH;
-    run_overlapped(0, frames - 1);
+    run_overlapped(0, REFUSED_FRAME - 1);
+    refused_ahead_of_gyro();
   endtask
 
   // shifted frames of stream_align
