@@ -30,6 +30,7 @@ class Frame:
     samples: list
     note: str = ""
     full_registers: bool = False
+    stray_last: tuple = None
     result: model.FrameResult = None
 
 
@@ -166,10 +167,23 @@ def gyro_for_seeds(config, seeds):
     return samples
 
 
+def constant_frame(rng, config, shift, note=""):
+    """A frame moved by a whole-pixel shift, with gyro samples that seed every band with it."""
+    current, reference = render(canvas_for(rng, config), config, constant(*shift))
+    return Frame(config, current, reference, gyro_for_seeds(config, [shift] * config.band_count), note)
+
+
 def normal_frame(rng, config, note="", **motion_range):
     motion = rolling(rng, config, **motion_range)
     current, reference = render(canvas_for(rng, config), config, motion)
     return Frame(config, current, reference, gyro_from_motion(rng, config, motion), note)
+
+
+def refused_frame(rng, config, note=""):
+    """Eight rows of the refused width with two gyro samples, the first a frame start."""
+    image = pixels(texture(rng, 8, config.width))
+    samples = [model.gyro_word(True, 0, 0, 0), model.gyro_word(False, 8, 0, 0)]
+    return Frame(config, image, image, samples, note)
 
 
 # tests
@@ -188,6 +202,10 @@ def case_reset_core():
     frames = [normal_frame(rng, config, "reset in mid-traffic"),
               normal_frame(rng, config, "reset during its output"),
               normal_frame(rng, config, "fresh frame after the resets")]
+    narrow = small_config(band_height=8)
+    frames += [normal_frame(rng, narrow, "frame A, reset while its blocks issue"),
+               normal_frame(rng, narrow, "frame C, first beats held in the port buffers across the reset"),
+               normal_frame(rng, narrow, "frame D, after frame C")]
     return Case("reset_core", frames)
 
 
@@ -425,7 +443,14 @@ def case_edges():
     refused = model.Config(width=32, band_height=8, band_count=1, stat_shift=5)
     frames.append(normal_frame(rng, refused, "32 x 8, refused"))
     frames.append(normal_frame(rng, smallest, "legal frame after the refused one"))
+    narrow = small_config(band_height=8)
+    framing = normal_frame(rng, narrow, "tlast in mid-row of the current stream")
+    framing.stray_last = (1, 2)
+    frames.append(framing)
+    frames.append(refused_frame(rng, replace(narrow, width=16), "WIDTH 16, refused, clean sidebands"))
     case = Case("edges", frames)
+    case.checks.append(("the mid-row tlast sets the framing flag alone, and WIDTH 16 is refused",
+                        lambda: framing.result.flags == model.FRAME_FRAMING and frames[7].result.refused))
 
     def clamps_as_intended():
         at, beyond, far = (frame.result for frame in frames[:3])
@@ -454,8 +479,13 @@ def case_settings():
               Frame(second, base.current, base.reference, base.samples,
                     "settings B, committed during frame 0"),
               normal_frame(rng, third, "settings C, 48-row bands under a strong lambda")]
+    narrow = small_config(band_height=8)
+    frames += [refused_frame(rng, replace(narrow, width=16), "WIDTH 16, refused, sent ahead of its gyro samples"),
+               normal_frame(rng, narrow, "legal frame after the refused ones")]
     case = Case("settings", frames)
     case.checks.append(("the new settings change the results", differ(frames[0], frames[1])))
+    case.checks.append(("WIDTH 16 is refused and the frame after it is legal",
+                        lambda: frames[3].result.refused and not frames[4].result.refused))
     case.checks.append(("frame 0's gyro stops short, so frame 1's first sample writes its last seed",
                         lambda: all((sample >> 48) & 0x7FFF < centre for sample in early)))
     return case
@@ -467,8 +497,19 @@ def case_stream_align():
     frames = [normal_frame(rng, config, "frame N"),
               normal_frame(rng, config, "frame N+1, reference start held through a core reset"),
               normal_frame(rng, config, "frame N+2, the next pair")]
+
+    # shifts of opposite sign, so that only a frame's own gyro samples find its matches
+    narrow = small_config(band_height=8)
+    shifts = ((-6, -2), (6, 2), (-6, -2), (6, 2))
+    paired = [constant_frame(rng, narrow, shift, f"shift {shift}, gyro and luma paired across a core reset")
+              for shift in shifts]
+    frames += paired
     case = Case("stream_align", frames)
     case.checks.append(("frames N+1 and N+2 give different results", differ(frames[1], frames[2])))
+    for number, (frame, other) in enumerate(zip(paired, paired[1:] + paired[:1]), start=3):
+        case.checks.append((f"frame {number} on the gyro samples of the other shift gives other results",
+                            lambda f=frame, o=other: model.run_frame(f.config, f.current, f.reference,
+                                                                     o.samples).beats != f.result.beats))
     return case
 
 
@@ -545,7 +586,7 @@ def warp_error(frame, pixel_warp):
 
 # files
 
-def stream_items(image, config):
+def stream_items(image, config, stray_last=None):
     words = config.blocks_per_strip
     data = image.astype(np.uint64).reshape(image.shape[0], words, 8)
     packed = np.zeros((image.shape[0], words), dtype=np.uint64)
@@ -555,7 +596,7 @@ def stream_items(image, config):
     for row in range(image.shape[0]):
         for word in range(words):
             user = int(row == 0 and word == 0)
-            last = int(word == words - 1)
+            last = int(word == words - 1 or (row, word) == stray_last)
             items.append(f"{(user << 65) | (last << 64) | int(packed[row, word]):017x}")
     return items
 
@@ -572,7 +613,7 @@ def write_case(case, folder, lanes):
     previous = None
     for number, frame in enumerate(case.frames):
         config = frame.config
-        cur = stream_items(frame.current, config)
+        cur = stream_items(frame.current, config, frame.stray_last)
         ref = stream_items(frame.reference, config)
         gyro = [f"{sample:016x}" for sample in frame.samples]
         out = [f"{(user << 129) | (last << 128) | data:033x}" for user, last, data in frame.result.beats]
@@ -637,7 +678,8 @@ def main(argv):
         if args.only and case.name not in args.only:
             continue
         for frame in case.frames:
-            frame.result = model.run_frame(frame.config, frame.current, frame.reference, frame.samples)
+            frame.result = model.run_frame(frame.config, frame.current, frame.reference, frame.samples,
+                                           framing=frame.stray_last is not None)
         summary(case)
         if case.workload:
             for count in sorted(set(FIGURE_LANES) | {lanes}):

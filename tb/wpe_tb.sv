@@ -2,7 +2,7 @@
 
 module wpe_tb;
 
-  localparam int MAX_FRAMES = 6;
+  localparam int MAX_FRAMES = 8;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_OUT = 64;
   localparam int MAX_REGS = 64;
@@ -273,6 +273,12 @@ module wpe_tb;
   function automatic logic [31:0] figure(input int index);
     return meta[1 + 8 * frames + index];
   endfunction
+
+  task automatic need_frames(input int count, input string what);
+    if (frames < count) begin
+      fail($sformatf("%s: case %s has %0d frames, the step needs %0d", what, case_dir, frames, count));
+    end
+  endtask
 
   // every value of a hex file, so that a short or long file shows in the count
   task automatic read_words(input string file, output int unsigned words[$]);
@@ -818,12 +824,20 @@ module wpe_tb;
     ref_source.push(f * MAX_BEATS, ref_beats[f]);
   endtask
 
-  task automatic expect_frame(input int f);
+  // a message under the name of its step, unless it already carries it
+  function automatic string in_step(input string what, input string text);
+    if (what == "" || text.substr(0, what.len()) == {what, ":"}) begin
+      return text;
+    end
+    return {what, ": ", text};
+  endfunction
+
+  task automatic expect_frame(input int f, input string what = "");
     status_frame.push_back(f);
     if (frame_kind[f] == 0) begin
       for (int b = 0; b < out_beats[f]; b++) begin
         expected_address.push_back(f * MAX_OUT + b);
-        expected_label.push_back($sformatf("frame %0d output beat %0d", f, b));
+        expected_label.push_back(in_step(what, $sformatf("frame %0d output beat %0d", f, b)));
       end
     end
   endtask
@@ -892,7 +906,7 @@ module wpe_tb;
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("%s: %s not seen after %0d cycles", what, expected_label[0], limit));
+        fail($sformatf("%s not seen after %0d cycles", in_step(what, expected_label[0]), limit));
       end
     end
   endtask
@@ -901,13 +915,14 @@ module wpe_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  task automatic wait_accepted(input int cur_count, input int ref_count, input int limit);
+  task automatic wait_accepted(input int cur_count, input int ref_count, input int limit, input string what = "");
     int waited = 0;
     while (cur_source.accepted < cur_count || ref_source.accepted < ref_count) begin
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("input stalled at %0d current and %0d reference beats", cur_source.accepted, ref_source.accepted));
+        fail(in_step(what, $sformatf("input stalled at %0d current and %0d reference beats",
+                                     cur_source.accepted, ref_source.accepted)));
       end
     end
   endtask
@@ -949,7 +964,7 @@ module wpe_tb;
   endfunction
 
   // polls ST_FRAME until its count reaches count; a later frame may have landed already
-  task automatic check_status(input int count);
+  task automatic check_status(input int count, input string what = "");
     logic [31:0] data;
     logic [31:0] expected;
     int landed;
@@ -959,19 +974,19 @@ module wpe_tb;
       if (landed >= count && landed <= status_frame.size()) begin
         expected = status_word(landed);
         if (data !== expected) begin
-          fail($sformatf("ST_FRAME reads %h after %0d frames, expected %h", data, landed, expected));
+          fail(in_step(what, $sformatf("ST_FRAME reads %h after %0d frames, expected %h", data, landed, expected)));
         end
         return;
       end
     end
-    fail($sformatf("ST_FRAME reads %h, its count never reached %0d", data, count));
+    fail(in_step(what, $sformatf("ST_FRAME reads %h, its count never reached %0d", data, count)));
   endtask
 
   task automatic finish_frame(input int f, input string what);
     wait_streams(what, frame_limit(f));
     wait_outputs(what, frame_limit(f));
     frame_finished();
-    check_status(status_count);
+    check_status(status_count, what);
     $display("%s done at cycle %0d", what, cycle);
   endtask
 
@@ -1178,13 +1193,61 @@ module wpe_tb;
     end
   endtask
 
+  // frames A, C and D of reset_core
+  localparam int HELD_FIRST = 3;
+
+  // Frame C's tuser beat and the beat behind it wait in both port buffers while frame A's blocks
+  // issue, and a core reset alone meets them there. C's gyro samples are offered only after the
+  // reset, because a frame-start sample taken before it would have begun C on the gyro side.
+  task automatic held_start_across_reset(input int a);
+    string what;
+    int c;
+    int d;
+    int cur_held;
+    int ref_held;
+
+    c = a + 1;
+    d = a + 2;
+    what = "frame C held in both port buffers across a core reset";
+    need_frames(d + 1, what);
+    configure(a);
+    frame_open = 1'b1;
+    send_frame(a);
+    cur_held = cur_source.accepted + cur_beats[a] + 2;
+    ref_held = ref_source.accepted + ref_beats[a] + 2;
+    cur_source.push(c * MAX_BEATS, cur_beats[c]);
+    ref_source.push(c * MAX_BEATS, ref_beats[c]);
+    wait_accepted(cur_held, ref_held, frame_limit(a), what);
+    repeat (50) @(posedge core_clk);
+    if (cur_source.accepted != cur_held || ref_source.accepted != ref_held || cur_tready !== 1'b0 || ref_tready !== 1'b0
+        || !gyro_source.idle()) begin
+      fail($sformatf("%s: before the reset %0d current and %0d reference beats of frame %0d taken, expected 2 each, cur_tready %b, ref_tready %b, %0d gyro samples of frame %0d left",
+                     what, cur_source.accepted - cur_held + 2, ref_source.accepted - ref_held + 2, c,
+                     cur_tready, ref_tready, gyro_source.pending(), a));
+    end
+    note($sformatf("core reset with the first two beats of frame %0d held on both streams and frame %0d being matched", c, a));
+    core_reset(CORE_RESET_CYCLES);
+    core_was_reset();
+    frame_open = 1'b0;
+
+    gyro_source.push(c * MAX_BEATS, gyro_beats[c]);
+    expect_frame(c, what);
+    finish_frame(c, what);
+
+    what = "frame D after frame C";
+    configure(d);
+    send_frame(d);
+    expect_frame(d, what);
+    finish_frame(d, what);
+  endtask
+
   task automatic test_reset_core();
     int middle;
     int fresh;
     int outputs_seen;
 
-    middle = (frames > 1) ? 1 : 0;
-    fresh = frames - 1;
+    middle = 1;
+    fresh = HELD_FIRST - 1;
     first_reset();
     ready_mode = READY_HIGH;
     configure(0);
@@ -1250,6 +1313,8 @@ module wpe_tb;
     ring_write(REG_COMMIT, 32'h1);
     wait_commit_idle();
     finish_frame(fresh, $sformatf("frame %0d after the second reset", fresh));
+
+    held_start_across_reset(HELD_FIRST);
   endtask
 
   task automatic test_reset_ring();
@@ -1705,18 +1770,245 @@ module wpe_tb;
     end
   endtask
 
-  task automatic test_sequence();
+  task automatic test_sequence(input int count);
     first_reset();
     ready_mode = READY_HIGH;
-    for (int f = 0; f < frames; f++) begin
+    for (int f = 0; f < count; f++) begin
       run_frame(f);
     end
+  endtask
+
+  // mid-row tlast, then a refused frame
+  localparam int FRAMING_FRAME = 6;
+
+  task automatic refused_after_framing_error(input int f);
+    string what;
+
+    what = "frame with a mid-row tlast";
+    need_frames(f + 2, what);
+    configure(f);
+    send_frame(f);
+    expect_frame(f, what);
+    finish_frame(f, what);
+
+    what = "refused frame after a framing error";
+    configure(f + 1);
+    send_frame(f + 1);
+    expect_frame(f + 1, what);
+    finish_frame(f + 1, what);
+  endtask
+
+  // refused and legal frames of settings
+  localparam int REFUSED_FRAME = 3;
+  localparam int LEGAL_FRAME = 4;
+  localparam int LUMA_LEAD = 6;
+
+  // count refused frames of beats beats each, and their status
+  task automatic push_refused(input int count, input int beats);
+    repeat (count) begin
+      cur_source.push(REFUSED_FRAME * MAX_BEATS, beats);
+      ref_source.push(REFUSED_FRAME * MAX_BEATS, beats);
+      expect_frame(REFUSED_FRAME);
+    end
+  endtask
+
+  task automatic push_refused_gyro(input int count);
+    repeat (count) begin
+      gyro_source.push(REFUSED_FRAME * MAX_BEATS, gyro_beats[REFUSED_FRAME]);
+    end
+  endtask
+
+  // until no luma beat is taken for quiet cycles
+  task automatic wait_luma_settled(input int quiet, input string what);
+    int still = 0;
+    int waited = 0;
+    int cur_seen;
+    int ref_seen;
+
+    cur_seen = cur_source.accepted;
+    ref_seen = ref_source.accepted;
+    while (still < quiet && !(cur_source.idle() && ref_source.idle())) begin
+      @(posedge core_clk);
+      waited++;
+      still = (cur_source.accepted == cur_seen && ref_source.accepted == ref_seen) ? still + 1 : 0;
+      cur_seen = cur_source.accepted;
+      ref_seen = ref_source.accepted;
+      if (waited > 20000) begin
+        fail($sformatf("%s: luma beats still taken after %0d cycles", what, waited));
+      end
+    end
+  endtask
+
+  task automatic wait_gyro(input int samples, input string what, input int limit);
+    int waited = 0;
+    int first;
+
+    first = gyro_source.accepted;
+    while (!streams_idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d of %0d gyro samples taken, gyro_ready %b, %0d current and %0d reference beats left",
+                       what, gyro_source.accepted - first, samples, gyro_ready, cur_source.pending(), ref_source.pending()));
+      end
+    end
+  endtask
+
+  task automatic finish_refused(input int count, input string what);
+    repeat (count) begin
+      frame_finished();
+    end
+    check_status(status_count, what);
+  endtask
+
+  task automatic run_legal(input string what);
+    configure_full(LEGAL_FRAME);
+    send_frame(LEGAL_FRAME);
+    expect_frame(LEGAL_FRAME, what);
+    finish_frame(LEGAL_FRAME, what);
+  endtask
+
+  // Refused frames give the seeder nothing to wait for, so every frame-start sample is taken however far
+  // the luma streams run ahead. The luma input start alone waits, once the luma streams have started
+  // LUMA_LEAD frames more than the gyro port has begun.
+  task automatic refused_ahead_of_gyro();
+    string what;
+    int cur_first;
+    int ref_first;
+    int lead_beats;
+
+    // ten frames, then their samples
+    what = "ten refused frames ahead of their gyro samples";
+    need_frames(LEGAL_FRAME + 1, what);
+    configure(REFUSED_FRAME);
+    cur_first = cur_source.accepted;
+    ref_first = ref_source.accepted;
+    push_refused(10, cur_beats[REFUSED_FRAME]);
+    wait_luma_settled(1000, what);
+    note($sformatf("%s: %0d current and %0d reference beats taken with gyro_valid low, gyro samples offered",
+                   what, cur_source.accepted - cur_first, ref_source.accepted - ref_first));
+    push_refused_gyro(10);
+    wait_gyro(10 * gyro_beats[REFUSED_FRAME], what, 20000);
+    finish_refused(10, what);
+    run_legal("legal frame after ten refused frames");
+
+    // luma lead bound
+    what = "refused frames with gyro_valid low";
+    configure_full(REFUSED_FRAME);
+    cur_first = cur_source.accepted;
+    ref_first = ref_source.accepted;
+    push_refused(LUMA_LEAD + 2, cur_beats[REFUSED_FRAME]);
+    wait_luma_settled(1000, what);
+    lead_beats = LUMA_LEAD * cur_beats[REFUSED_FRAME] + 2;
+    if (cur_source.accepted - cur_first != lead_beats || ref_source.accepted - ref_first != lead_beats) begin
+      fail($sformatf("%s: %0d current and %0d reference beats taken, expected %0d each (%0d frames, then the next frame's tuser beat and the beat behind it)",
+                     what, cur_source.accepted - cur_first, ref_source.accepted - ref_first, lead_beats, LUMA_LEAD));
+    end
+    push_refused_gyro(LUMA_LEAD + 2);
+    wait_gyro((LUMA_LEAD + 2) * gyro_beats[REFUSED_FRAME], what, 20000);
+    finish_refused(LUMA_LEAD + 2, what);
+
+    // burst of one-beat frames
+    what = "twenty one-beat refused frames with their gyro samples";
+    push_refused(20, 1);
+    push_refused_gyro(20);
+    wait_gyro(20 * gyro_beats[REFUSED_FRAME], what, 20000);
+    finish_refused(20, what);
+    run_legal("legal frame after the one-beat refused frames");
   endtask
 
   task automatic test_settings();
     first_reset();
     ready_mode = READY_HIGH;
-    run_overlapped(0, frames - 1);
+    run_overlapped(0, REFUSED_FRAME - 1);
+    refused_ahead_of_gyro();
+  endtask
+
+  // shifted frames of stream_align
+  localparam int PAIRED_FIRST = 3;
+
+  task automatic wait_outputs_left(input int left, input string what, input int limit);
+    int waited = 0;
+    while (expected_address.size() > left) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s not seen after %0d cycles", expected_label[0], limit));
+      end
+    end
+  endtask
+
+  // The seeder takes the next frame's samples while the luma frame is matched, and a core reset alone
+  // then aborts that frame. Only the frames after the next one may give results, each on its own seeds.
+  task automatic gyro_ahead_across_reset(input int first);
+    string what;
+
+    what = "core reset with the gyro samples a frame ahead of the luma";
+    need_frames(first + 4, what);
+    configure(first);
+    frame_open = 1'b1;
+    gyro_source.push(first * MAX_BEATS, gyro_beats[first]);
+    gyro_source.push((first + 1) * MAX_BEATS, gyro_beats[first + 1]);
+    cur_source.push(first * MAX_BEATS, cur_beats[first]);
+    ref_source.push(first * MAX_BEATS, ref_beats[first]);
+    quiet_span = what;
+    wait_streams(what, frame_limit(first));
+    note($sformatf("core reset with frame %0d being matched and the gyro samples of frame %0d taken", first, first + 1));
+    core_reset(CORE_RESET_CYCLES);
+    core_was_reset();
+    frame_open = 1'b0;
+
+    for (int f = first + 1; f <= first + 3; f++) begin
+      cur_source.push(f * MAX_BEATS, cur_beats[f]);
+      ref_source.push(f * MAX_BEATS, ref_beats[f]);
+    end
+    for (int f = first + 2; f <= first + 3; f++) begin
+      gyro_source.push(f * MAX_BEATS, gyro_beats[f]);
+      expect_frame(f, what);
+    end
+    wait_outputs_left(out_beats[first + 3], what, 2 * frame_limit(first));
+    frame_finished();
+    check_status(status_count, what);
+    wait_streams(what, frame_limit(first));
+    wait_outputs(what, frame_limit(first));
+    frame_finished();
+    check_status(status_count, what);
+    quiet_span = "";
+  endtask
+
+  // Frame k+1's luma input has started behind frame k, and its gyro samples are offered in the cycle
+  // of the core reset, which falls at its matcher start. The reset reaches the gyro port before the
+  // seeder can take the frame-start sample, so that sample waits in the port buffer across it.
+  task automatic reset_at_matcher_start(input int k);
+    string what;
+    int cur_start_next;
+
+    what = "core reset at the matcher start of the frame behind frame k";
+    need_frames(k + 3, what);
+    configure_full(k);
+    send_frame(k);
+    expect_frame(k, what);
+    cur_start_next = cur_source.accepted + cur_source.pending();
+    cur_source.push((k + 1) * MAX_BEATS, cur_beats[k + 1]);
+    ref_source.push((k + 1) * MAX_BEATS, ref_beats[k + 1]);
+    wait_outputs(what, frame_limit(k));
+    #(core_phase());
+    core_rst_n = 1'b0;
+    gyro_source.push((k + 1) * MAX_BEATS, gyro_beats[k + 1]);
+    if (cur_source.accepted < cur_start_next + 3) begin
+      fail($sformatf("%s: the input of frame %0d had not started at the reset, %0d of its current beats taken",
+                     what, k + 1, cur_source.accepted - cur_start_next));
+    end
+    note($sformatf("core reset at the end of frame %0d with frame %0d's input started and its gyro samples offered", k, k + 1));
+    #(core_period * CORE_RESET_CYCLES);
+    core_rst_n = 1'b1;
+    core_was_reset();
+
+    cur_source.push((k + 2) * MAX_BEATS, cur_beats[k + 2]);
+    ref_source.push((k + 2) * MAX_BEATS, ref_beats[k + 2]);
+    gyro_source.push((k + 2) * MAX_BEATS, gyro_beats[k + 2]);
+    expect_frame(k + 2, what);
+    finish_frame(k + 2, what);
   endtask
 
   task automatic test_stream_align();
@@ -1756,6 +2048,9 @@ module wpe_tb;
 
     // and frame N+2 follows as usual
     run_frame(after);
+
+    gyro_ahead_across_reset(PAIRED_FIRST);
+    reset_at_matcher_start(PAIRED_FIRST);
   endtask
 
   // resets against the configuration and status crossings
@@ -2192,7 +2487,11 @@ module wpe_tb;
       "backpressure": test_backpressure();
       "settings": test_settings();
       "stream_align": test_stream_align();
-      "selection", "global_warp", "bad_bands", "edges": test_sequence();
+      "selection", "global_warp", "bad_bands": test_sequence(frames);
+      "edges": begin
+        test_sequence(FRAMING_FRAME);
+        refused_after_framing_error(FRAMING_FRAME);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
