@@ -548,3 +548,119 @@ release 1.2's flow.
      - The recipe names the reset NOR2 and the INV from QN, and a cluster
        holds four INVx2 (2.538 um2, 0.77% of the cell area with 54 clusters).
      - document and cluster contents; not tested by a trial change
+
+Release 1.3.1 repairs four faults of release 1.3 at the ports: a frame that
+started on a settings copy one cycle older than the bundle just taken, gyro
+seeds and luma frames that paired one frame apart after a core reset alone,
+a seeder count of matcher releases that saturated behind runs of refused
+frames, and a refused frame that reported the previous frame's framing
+error. The RTL of the repairs was written first. The specification's changes
+(input start, frame pairing, seeder, resets, status) were then reviewed once,
+before the layout, by a reader who had only the requirements and the
+specification with the changes. Rows R42 to R44 are serious. The fix of R42
+changed the RTL, and the others changed the specification only, because the
+RTL already behaved as the fix states or the fault lies in what the SoC must
+do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R42
+     - A frame-start sample waits in the gyro port buffer across a core reset
+       alone. After the reset the seeder starts that frame at once, before the
+       re-sent bundle arrives, on the register defaults' band geometry, so
+       its seeds are wrong or a band seed is never written.
+     - serious
+     - The seeder starts its first frame after a reset only once the core has
+       received a configuration.
+     - ``test=reset_core`` (frame-start sample held across the reset)
+   * - R43
+     - The core counts both resets as together when their synchronized
+       copies overlap, which the SoC cannot see at the pins. Pins that
+       overlap by less than a core cycle, or miss each other by less, can
+       empty the port buffers and clear the frame pairing count when the SoC
+       did not restart its sources, or keep them when it did.
+     - serious
+     - The Resets section states the placements at the pins that count as
+       together (low together for at least 2 core cycles) and as alone
+       (apart by at least 2 core cycles).
+     - limit stated, not simulated
+   * - R44
+     - With the gyro bound checked only where the seeder switches halves, the
+       first frame after each reset starts unchecked, so repeated core resets
+       during a long luma drop push the count past 2 and wrap it.
+     - serious
+     - The bound holds for every frame that the seeder starts, the first after
+       a reset included (as the RTL does).
+     - ``test=stream_align`` (gyro samples held at the bound after a reset)
+   * - R45
+     - The gyro drop rule after a reset could be read to drop one frame-start
+       sample too many or to leave the samples between them undefined.
+     - minor
+     - With a count c < 0 the seeder drops every sample until the (1 - c)-th
+       frame-start sample after the reset and starts on that one.
+     - ``test=stream_align``
+   * - R46
+     - A luma frame dropped by the pairing was not defined. Counted as the
+       writers' next frame it would leave the first paired frame waiting.
+     - minor
+     - A dropped frame is no input start, takes no settings, has no matcher
+       start or status, and is not the writers' frame fm + 1.
+     - ``test=stream_align``
+   * - R47
+     - After refused frames the writer tables and the matcher start had no
+       rule for a legal frame two frames ahead of the matcher.
+     - minor
+     - A legal frame's input start waits for the matcher starts of the
+       refused frames before it; matcher starts come in order, one a cycle,
+       and the previous frame is the last legal one.
+     - ``test=settings`` (refused frames, then a legal frame)
+   * - R48
+     - The interface's outcome of a core reset with a delivered ``tuser`` beat
+       and the Resets sentence on kept beats both said that frame runs.
+     - minor
+     - Both say that the frame runs or is dropped as the frame pairing gives.
+     - document only
+   * - R49
+     - A frame whose results were done just before a core reset can still
+       report status, against "no output and no status".
+     - minor
+     - Such frames give no further output and no status unless their results
+       were done.
+     - ``test=crossing_resets`` (core reset around results done)
+   * - R50
+     - Only bit 17 was stated as 0 for a refused frame.
+     - minor
+     - Bits 17 to 20 of ``ST_FRAME`` are 0 for a refused frame.
+     - ``test=edges`` (refused frame after a framing error)
+   * - R51
+     - The cycle at which a frame-start sample leaves the gyro buffer was not
+       stated, so a reset near it could not be predicted.
+     - minor
+     - It leaves when its rates are added to the accumulators or when it is
+       dropped.
+     - document only
+   * - R52
+     - The gyro port's frame-start sample for a refused frame was not stated
+       as required.
+     - minor
+     - Every luma frame, refused ones included, needs its frame-start sample.
+     - ``test=settings``
+   * - R53
+     - The number of pending matcher releases was not stated.
+     - minor
+     - At most seven, from the bound of six frames and the first frame.
+     - ``test=settings`` (the bound of six frames)
+   * - R54
+     - The cycle of a bundle's take cannot be seen at the ports, so the rule
+       for an input start near a take could not be checked.
+     - minor
+     - The interface gives the window at the ports: a frame whose input starts
+       while ``COMMIT`` reads 1 runs on either bundle, whole.
+     - not checked by the bench at the take's cycle

@@ -293,7 +293,7 @@ frames whole after the one that they were in. Each pair of ``tuser`` beats
 is consumed together and the rest of the frame is dropped, but such a frame
 is no input start. It takes no settings, has no matcher start and no status,
 and is not the writers' frame fm + 1, which is the first frame that is not
-dropped. With c < 0 the seeder drops every sample until the (1 - c)-th
+dropped. The writers drop these frames without waiting for a configuration. With c < 0 the seeder drops every sample until the (1 - c)-th
 frame-start sample after the reset, and starts on that one. With c = 0 it
 starts on the first. The two sides then pair again from the next frame.
 Every frame that either side had begun before the reset and whose results
