@@ -396,7 +396,8 @@ next-band index nb.
   then clears the accumulators, sets nb = 0, takes the
   newest received configuration for its band geometry, and is handled as an
   ordinary sample. The first frame after a reset uses half 0 and does not
-  switch.
+  switch. Half 1 counts as released after a reset, so the second frame waits
+  for no release.
 * An ordinary sample at row R writes band nb while nb < B and R >= nb x H +
   H/2 (one band a cycle, the port's ready held low meanwhile), then adds its
   rates to the accumulators.
@@ -408,8 +409,9 @@ next-band index nb.
 The matcher reads a seed as integers sx = (x + 128) >>> 8 and sy = (y + 128)
 >>> 8, each clamped to [-1024, 1023]. Frame f since a core reset (counting
 refused frames, but not the frames that the frame pairing drops) uses half f
-mod 2 on both sides. At its matcher start, frame f
-clears the seed-valid flags of half (f - 1) mod 2.
+mod 2 on both sides. At its matcher start, frame f > 0
+clears the seed-valid flags of half (f - 1) mod 2 and releases that half. The
+first frame's matcher start releases nothing.
 
 
 Matcher
