@@ -173,6 +173,18 @@ def constant_frame(rng, config, shift, note=""):
     return Frame(config, current, reference, gyro_for_seeds(config, [shift] * config.band_count), note)
 
 
+def banded_frame(rng, config, shifts, note=""):
+    """A frame whose bands move by whole-pixel shifts of their own, with gyro samples that seed each band with its shift."""
+    table = np.array(shifts, dtype=np.float64)
+
+    def motion(x, y):
+        band = np.minimum((y // config.band_height).astype(int), config.band_count - 1)
+        return table[band, 0] + 0 * x, table[band, 1] + 0 * x
+
+    current, reference = render(canvas_for(rng, config), config, motion)
+    return Frame(config, current, reference, gyro_for_seeds(config, shifts), note)
+
+
 def normal_frame(rng, config, note="", **motion_range):
     motion = rolling(rng, config, **motion_range)
     current, reference = render(canvas_for(rng, config), config, motion)
@@ -206,7 +218,18 @@ def case_reset_core():
     frames += [normal_frame(rng, narrow, "frame A, reset while its blocks issue"),
                normal_frame(rng, narrow, "frame C, first beats held in the port buffers across the reset"),
                normal_frame(rng, narrow, "frame D, after frame C")]
-    return Case("reset_core", frames)
+
+    # A frame of 16 rows has one window position, so band 0 finds only downward motion and band 1 only
+    # upward. The bands move that way, by shifts far enough apart that each matches on its own seed alone.
+    shifts = [(6, 2), (-6, -2)]
+    split = banded_frame(rng, narrow, shifts, "first frame after a core reset, its frame-start sample held across it")
+    frames.append(split)
+    case = Case("reset_core", frames)
+    same_seeds = gyro_for_seeds(narrow, [shifts[1]] * 2)
+    case.checks.append(("frame 6 with band 1's seed in both bands gives other results",
+                        lambda: model.run_frame(narrow, split.current, split.reference, same_seeds).beats
+                        != split.result.beats))
+    return case
 
 
 def case_reset_ring():

@@ -1241,6 +1241,67 @@ module wpe_tb;
     finish_frame(d, what);
   endtask
 
+  // frame of reset_core whose bands move apart
+  localparam int SPLIT_FRAME = 6;
+
+  // After both resets frame A is matched with its results held back by out_tready, and frame C's input
+  // starts with its gyro samples on seed half 1. Frame f's frame-start sample then waits in the gyro port
+  // buffer, since half 0 is released only at C's matcher start, and a core reset alone meets it there.
+  // The seeder must not begin f before the committed settings have arrived again. Frame f is sent twice
+  // because a seeder begun on the default geometry writes the first copy's bands only at the second
+  // copy's frame-start sample, with band 1's seed in both, so the fault shows in the results.
+  task automatic start_sample_held_until_settings(input int a, input int f);
+    string what;
+    int c;
+    int gyro_first;
+    int cur_next;
+    int ref_next;
+
+    c = a + 1;
+    what = "frame-start sample held across a core reset until the settings arrive";
+    need_frames(f + 1, what);
+    both_reset_together();
+    configure_full(f);
+    ready_mode = READY_LOW;
+    frame_open = 1'b1;
+    quiet_span = what;
+
+    gyro_first = gyro_source.accepted;
+    send_frame(a);
+    cur_next = cur_source.accepted + cur_source.pending();
+    ref_next = ref_source.accepted + ref_source.pending();
+    send_frame(c);
+    gyro_source.push(f * MAX_BEATS, 1);
+    wait_accepted(cur_next + 3, ref_next + 3, frame_limit(a), what);
+    wait_core(200);
+
+    // frames A and C begun on both sides
+    if (gyro_source.accepted - gyro_first != gyro_beats[a] + gyro_beats[c] + 1 || cur_source.accepted < cur_next + 3
+        || ref_source.accepted < ref_next + 3) begin
+      fail($sformatf("%s: before the reset %0d gyro samples taken, expected %0d (frames %0d and %0d and the frame-start sample of frame %0d), %0d current and %0d reference beats of frame %0d, expected 3 or more",
+                     what, gyro_source.accepted - gyro_first, gyro_beats[a] + gyro_beats[c] + 1, a, c, f,
+                     cur_source.accepted - cur_next, ref_source.accepted - ref_next, c));
+    end
+    note($sformatf("core reset with frame %0d's results held, frame %0d's input started and frame %0d's frame-start sample in the gyro buffer", a, c, f));
+    core_reset(CORE_RESET_CYCLES);
+    core_was_reset();
+    ready_mode = READY_HIGH;
+    frame_open = 1'b0;
+
+    // the luma sources go on with the rest of frame C, which the block drops
+    gyro_source.push(f * MAX_BEATS + 1, gyro_beats[f] - 1);
+    cur_source.push(f * MAX_BEATS, cur_beats[f]);
+    ref_source.push(f * MAX_BEATS, ref_beats[f]);
+    expect_frame(f, what);
+    send_frame(f);
+    expect_frame(f, what);
+    wait_outputs_left(out_beats[f], what, 2 * frame_limit(f));
+    frame_finished();
+    check_status(status_count, what);
+    finish_frame(f, what);
+    quiet_span = "";
+  endtask
+
   task automatic test_reset_core();
     int middle;
     int fresh;
@@ -1315,6 +1376,7 @@ module wpe_tb;
     finish_frame(fresh, $sformatf("frame %0d after the second reset", fresh));
 
     held_start_across_reset(HELD_FIRST);
+    start_sample_held_until_settings(HELD_FIRST, SPLIT_FRAME);
   endtask
 
   task automatic test_reset_ring();
