@@ -2000,12 +2000,8 @@ module wpe_tb;
     end
   endtask
 
-  // The seeder takes the next frame's samples while the luma frame is matched, and a core reset alone
-  // then aborts that frame. Only the frames after the next one may give results, each on its own seeds.
-  task automatic gyro_ahead_across_reset(input int first);
-    string what;
-
-    what = "core reset with the gyro samples a frame ahead of the luma";
+  // core reset with the gyro samples a frame ahead
+  task automatic reset_with_gyro_ahead(input int first, input string what);
     need_frames(first + 4, what);
     configure(first);
     frame_open = 1'b1;
@@ -2018,6 +2014,15 @@ module wpe_tb;
     note($sformatf("core reset with frame %0d being matched and the gyro samples of frame %0d taken", first, first + 1));
     core_reset(CORE_RESET_CYCLES);
     core_was_reset();
+  endtask
+
+  // The seeder takes the next frame's samples while the luma frame is matched, and a core reset alone
+  // then aborts that frame. Only the frames after the next one may give results, each on its own seeds.
+  task automatic gyro_ahead_across_reset(input int first);
+    string what;
+
+    what = "core reset with the gyro samples a frame ahead of the luma";
+    reset_with_gyro_ahead(first, what);
     frame_open = 1'b0;
 
     for (int f = first + 1; f <= first + 3; f++) begin
@@ -2035,6 +2040,53 @@ module wpe_tb;
     wait_outputs(what, frame_limit(first));
     frame_finished();
     check_status(status_count, what);
+    quiet_span = "";
+  endtask
+
+  localparam int GYRO_BOUND_WAIT = 1000;
+
+  // After the same reset the luma sources stay idle while the samples of the next two frames are offered.
+  // The seeder begins the first of them, which puts the gyro side two frames ahead, so the second frame's
+  // frame-start sample must wait in the port buffer with one sample behind it. A second core reset alone
+  // then has both luma frames dropped, and the seeder may start on the held sample only once the luma
+  // side has dropped the first of them.
+  task automatic gyro_bound_after_reset(input int first);
+    string what;
+    int gyro_first;
+    int held;
+    int last;
+
+    what = "gyro side held to one frame ahead after a core reset";
+    last = first + 3;
+    reset_with_gyro_ahead(first, what);
+    gyro_first = gyro_source.accepted;
+    gyro_source.push((first + 2) * MAX_BEATS, gyro_beats[first + 2]);
+    gyro_source.push(last * MAX_BEATS, gyro_beats[last]);
+    wait_core(GYRO_BOUND_WAIT);
+    held = gyro_beats[first + 2] + 2;
+    if (gyro_source.accepted - gyro_first != held) begin
+      fail($sformatf("%s: %0d gyro samples taken in %0d cycles with the luma sources idle, expected %0d (frame %0d's and two of frame %0d)",
+                     what, gyro_source.accepted - gyro_first, GYRO_BOUND_WAIT, held, first + 2, last));
+    end
+    note($sformatf("%s: %0d gyro samples taken with the luma sources idle", what, held));
+
+    // second reset, gyro side two frames ahead
+    core_reset(CORE_RESET_CYCLES);
+    core_was_reset();
+    wait_core(GYRO_BOUND_WAIT);
+    if (gyro_source.accepted - gyro_first != held) begin
+      fail($sformatf("%s: %0d samples of frame %0d taken in %0d cycles after a second core reset with the luma sources idle, expected 2",
+                     what, gyro_source.accepted - gyro_first - gyro_beats[first + 2], last, GYRO_BOUND_WAIT));
+    end
+    note($sformatf("%s: frame %0d's frame-start sample held across a second core reset", what, last));
+    frame_open = 1'b0;
+
+    for (int f = first + 1; f <= last; f++) begin
+      cur_source.push(f * MAX_BEATS, cur_beats[f]);
+      ref_source.push(f * MAX_BEATS, ref_beats[f]);
+    end
+    expect_frame(last, what);
+    finish_frame(last, what);
     quiet_span = "";
   endtask
 
@@ -2113,6 +2165,7 @@ module wpe_tb;
 
     gyro_ahead_across_reset(PAIRED_FIRST);
     reset_at_matcher_start(PAIRED_FIRST);
+    gyro_bound_after_reset(PAIRED_FIRST);
   endtask
 
   // resets against the configuration and status crossings
