@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/wpe.toml
 BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: test cases cases-check extra-cases extra-cases-check sim-extra sim-extra-fault sim-crossing-fault icg-models icg-models-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
+.PHONY: test cases cases-check extra-cases extra-cases-check sim-extra sim-extra-fault sim-crossing-fault sim-pairing-fault icg-models icg-models-check sim sim-fault function early slack-check slack-check-fault run-steps-fault
 
 # generated test cases, and a check that the committed ones are current
 cases:
@@ -86,6 +86,27 @@ sim-crossing-fault: $(UNGUARDED_RECEIVER)
 # ring resets around a status transfer
 	$(call crossing_fault,crossing run with ST_BLOCK_MAX out of the status reset,status_reset,,status 00000000 [0-9a-f]{8} 00000000 00000000 after a ring reset -?[0-9]+ cycles after results done. expected zeros or)
 
+# each repair of the input pairing, the settings copy and a refused frame's status undone in a copy of the
+# RTL (tests/pairing_faults), which the bench run named must fail on the pattern
+SIM_PAIRING_FAULT := $(BUILD)/check/sim_pairing
+
+# $(call pairing_fault,case,patch,run,pattern)
+define pairing_fault
+	@rm -rf $(SIM_PAIRING_FAULT)/$(2) && mkdir -p $(SIM_PAIRING_FAULT)/$(2)/copy
+	@cp --parents $$(sed -n 's/^+++ //p' tests/pairing_faults/$(2).patch) $(SIM_PAIRING_FAULT)/$(2)/copy/
+	@patch -s -p0 -d $(SIM_PAIRING_FAULT)/$(2)/copy < tests/pairing_faults/$(2).patch
+	$(call expect_fail,$(1),$(MAKE) --no-print-directory sim BENCH_RUNS=$(3) SIM_DIR=$(SIM_PAIRING_FAULT)/$(2) \
+	    BENCH_FILES="$$(for file in $(BENCH_FILES); do if [ -f $(SIM_PAIRING_FAULT)/$(2)/copy/$$file ]; then file=$(SIM_PAIRING_FAULT)/$(2)/copy/$$file; fi; printf '%s ' $$file; done)",$(SIM_PAIRING_FAULT)/$(2).log,$(4))
+endef
+
+sim-pairing-fault:
+	$(call pairing_fault,input start in the cycle after a take,input_start_take,reset_core,frame C held in both port buffers across a core reset: frame 4 output beat 0 not seen)
+	$(call pairing_fault,seeder begun before a configuration,seeder_config,reset_core,frame-start sample held across a core reset until the settings arrive: frame 6 output beat 0: expected)
+	$(call pairing_fault,seeder begun with the gyro side two frames ahead,seeder_room,stream_align,gyro side held to one frame ahead after a core reset: 6 gyro samples taken)
+	$(call pairing_fault,first frame begun with the gyro side two frames ahead,seeder_room_first,stream_align,3 samples of frame 6 taken in 1000 cycles after a second core reset)
+	$(call pairing_fault,luma input with no bound on its lead,luma_room_open,settings,ten refused frames ahead of their gyro samples: [0-9]+ of 20 gyro samples taken)
+	$(call pairing_fault,refused frame with the framing error input,refused_framing,edges,refused frame after a framing error: ST_FRAME reads 00030008)
+
 # the bench's clock gate models, one for each ICG cell of the kit's Liberty, and a check that the
 # committed file is current
 ICG_MODELS = $(PYTHON) scripts/icg_models.py --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --flavours L SL R
@@ -167,7 +188,7 @@ run-steps-fault:
 
 # the continuous-integration set, each step run and counted even after a failure
 test:
-	@$(PYTHON) scripts/run_steps.py cases-check extra-cases-check icg-models-check function sim-extra sim-extra-fault sim-crossing-fault xcheck xcheck-fault route route-report-fault \
+	@$(PYTHON) scripts/run_steps.py cases-check extra-cases-check icg-models-check function sim-extra sim-extra-fault sim-crossing-fault sim-pairing-fault xcheck xcheck-fault route route-report-fault \
 	    clock-report-fault eco slot-check slot-reference-fault check-floorplan check-floorplan-fault slack-check slack-check-fault \
 	    early equiv checks-copy check-handoff check-handoff-fault check-spares-fault scan-sim scan-sim-fault xcheck-netlist bench-netlist \
 	    bench-netlist-extra bench-netlist-fault sim-fault run-steps-fault
