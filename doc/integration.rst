@@ -264,7 +264,7 @@ sees them as ordinary scan flops that capture 0. They draw leakage and clock
 power only. A tool that trims unloaded cells must keep every ``spare_*``
 instance.
 
-Bits 7:0 of ``ID`` are the revision, 0x31 in release 1.3. Each bit is driven
+Bits 7:0 of ``ID`` are the revision, 0x31 in releases 1.3 and 1.3.1. Each bit is driven
 by one of two tie cells, ``u_ring/u_regs/u_revision/gen_bit[N].u_high`` and
 ``.u_low``, which stand side by side next to the bit's reader, so a
 metal-only change sets each bit to either value by moving one connection.

@@ -286,7 +286,7 @@ Registers are 32 bits, addressed by the address byte. Unused bits read 0.
 Unlisted addresses read 0 and ignore writes.
 
 Bits 31:8 of ``ID`` read 0x575045 in every release. Bits 7:0 are the
-revision, 0x31 in release 1.3, and each metal-only change to the block raises
+revision, 0x31 in releases 1.3 and 1.3.1, and each metal-only change to the block raises
 it. The revision bits are driven by tie cells in the base layers, so a change
 in the metal layers alone can set each bit to either value.
 
