@@ -70,6 +70,7 @@ module wpe_front_control import wpe_pkg::*; (
   logic [9:0]  in_row_last;
   logic        legal_pending;
   logic [3:0]  refused_pending;
+  logic        skip_start;
   cfg_t        pending_cfg;
 
   // current writer position, the next beat to consume
@@ -238,7 +239,6 @@ module wpe_front_control import wpe_pkg::*; (
   logic both_first;
   logic room_legal;
   logic free_effective;
-  logic skip_start;
   assign both_first = cur_valid & !cur_active & cur_user & ref_valid & !ref_active & ref_user;
   assign free_effective = free_all | start_refused;
   assign room_legal = !legal_pending
