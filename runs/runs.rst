@@ -13,7 +13,7 @@ utilization of the core by cells, taps and macros, fill excluded. Records of
 the runs named in the last column are in this folder.
 
 runs/signoff.csv is generated: the sign-off command writes it in a run with
-``--record`` (last written by the record run of flow run 18, release 1.3's layout), and its record check compares
+``--record`` (last written by the record run of flow run 19, release 1.3.1's layout), and its record check compares
 later runs' main figures with it.
 
 The RTL was frozen at commit e8d4ebf. The flow runs 1 to 12 were made at 8 lanes in the order given, on the RTL of
@@ -220,6 +220,16 @@ gave the same DEF (same MD5).
      - 68.6%
      - 618,360
      - 20_release_1_3_layout.rst
+   * - 19
+     - release 1.3.1: the four repairs at the ports and the seeder's wait for a configuration; route, ECO stage, views
+     - +28.5
+     - 0
+     - +5.1
+     - 0 / 10
+     - 0
+     - 68.9%
+     - 614,613
+     - 25_release_1_3_1.rst
 
 Flow run 17 is release 1.2's layout, commit 49f1c96: the current RTL with
 the seven read register gates behind the SAD array's gate, the chains
@@ -254,3 +264,12 @@ runs/23_mutant_survivors.rst.
 The release run of release 1.3 is ``make release`` in a fresh clone of
 commit 98bde9e. It rebuilt the same routed DEF and ended SIGNOFF PASS with
 the release bars (runs/24_release_1_3.rst).
+
+Flow run 19 is release 1.3.1's layout on the working checkout at commit
+c74b3bf: the RTL with the four repairs at the ports and the seeder's wait
+for a configuration (commits dcf7819 and 5d4307a), with release 1.3's
+scripts and settings. Its routed DEF has MD5
+6588cc02ddc52214dddc683645b6eb70, and the build of commit eadd2db (one
+declaration moved) gave the same DEF. The record run on its layout wrote
+runs/signoff.csv at commit f46e001. Sign-off run 21 is ``make signoff`` in a
+fresh clone of commit eadd2db (runs/25_release_1_3_1.rst).
