@@ -10,13 +10,14 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from a clean checkout into build/wpe/views/.
-The views are those of release 1.2, a new layout in release 1.1's slot. Its
-outline, ports, pins and pin order equal release 1.1's (the sign-off's
-``frozen`` check), so the SoC's floorplan and routing to the block stand. Its
-netlist, parasitics, timing views and power differ: the input stage's read
-registers are clock-gated, the scan chains are stitched in a new order, and
-the block has 2,306 hold buffers where release 1.1 had 9,386. A pattern
-generator must take the stitching order from the new netlist.
+The views are those of release 1.3.1, a new layout in release 1.1's slot.
+Its outline, ports, pins and pin order equal release 1.1's (the sign-off's
+``frozen`` check), so the SoC's floorplan and routing to the block stand.
+Its netlist, parasitics, timing views and power differ from release 1.3's,
+because the repaired RTL was laid out again: the cells, the spare clusters
+and the scan chains are placed and stitched anew, and the block has
+2,176 hold buffers. A pattern generator must take the stitching
+order from the new netlist.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +79,9 @@ sign-off timing is its flat timing.
 
 The SRAM macros inside the block have a typical timing view only, whose
 delays the constraints derate by 10% at every corner, so slack at their pins
-is an estimate. In release 1.2's sign-off run 18 the block's worst hold path
-at FF ends at a macro pin (``u_front/strip_bank[1].u_ram/u_macro/ce_in``,
-+3.5 ps, estimate: typical macro view). SoC timing with the same macro views
+is an estimate. In release 1.3.1's sign-off run 21 the block's worst hold
+path at FF ends at a macro pin (``u_stats/sum_bank[0].u_ram/u_macro/wd_in[45]``,
++4.0 ps, estimate: typical macro view). SoC timing with the same macro views
 carries the same estimate.
 
 
@@ -181,13 +182,12 @@ Clocks and resets
      - 10 ns
      - scan shift
 
-Insertion delays, the mean clock arrival at the registers in release 1.2's
-sign-off run 18 (the sign-off's clocks check), are 218.0 ps at SS, 166.5 ps
-at TT and 139.1 ps at FF for ``core_clk``, and 133.9, 105.0 and 89.6 ps for
-``ring_clk``. The SoC balances its own trees to these; they are about 10 ps
-later than release 1.1's (207.7, 158.5 and 132.3 ps), because 6,016 flops
-now hang behind two clock gates in series. Skew inside the core tree is
-19.4 ps, and the port registers lie within 6.2 ps of the mean.
+Insertion delays, the mean clock arrival at the registers in release
+1.3.1's sign-off run 21 (the sign-off's clocks check), are 204.0 ps at SS,
+155.7 ps at TT and 130.1 ps at FF for ``core_clk``, and 130.2, 102.3 and
+87.3 ps for ``ring_clk``. The SoC balances its own trees to these. Skew
+inside the core tree is 20.3 ps at SS, and the port registers lie within
+7.2 ps of the mean.
 
 The core clock must be at least four times the ring clock, because the core
 samples a configuration bundle within three core cycles of its request.
@@ -247,15 +247,16 @@ registers they reach with ``test_mode`` low.
 Spare cells and revision
 ------------------------
 
-The hand-off netlist and layout hold 1,138 spare cells for a later change in
+The hand-off netlist and layout hold 1,136 spare cells for a later change in
 the metal layers alone, in 54 clusters on a 30 um grid over both logic
 channels and the north strip, so that no logic cell is farther than 30 um
 from a cluster. A cluster holds four INVx2, two BUFx2, one BUFx4f, two
 NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1
 and XNOR2x1, two scan flops (SDFHx1) and a TIEHIx1 and a TIELOx1, all LVT.
-Two clusters in channel 2, beside the ring logic, hold two more scan flops
-on ``ring_clk``. The cells are named ``spare_REGION_NN_KIND_I`` (REGION is
-``c1``, ``c2`` or ``ns``, NN the cluster), and each cluster's tie nets
+One cluster in channel 2, beside the ring logic (``spare_c2_12``), holds
+two more scan flops on ``ring_clk``. The cells are named
+``spare_REGION_NN_KIND_I`` (REGION is ``c1``, ``c2`` or ``ns``, NN the
+cluster), and each cluster's tie nets
 ``spare_REGION_NN_high`` and ``spare_REGION_NN_low``. The combinational spares
 have their inputs on their cluster's tie cells and their outputs open. The
 spare flops have D tied low, are clocked from the leaf of the nearest flop of
@@ -279,11 +280,10 @@ Static IR drop is held to 3% of the supply a rail inside the block, with
 power. The SoC's own grid drop adds to this, so the SoC must budget its share
 of the drop from the bumps to the block's M9 pins separately.
 
-Release 1.2's sign-off run 18 read 129.3 mW on the workload at TT (release
-1.1: 144.4 mW), 9.0 mW of it in the clock network, and a static drop of
-1.68% on VDD and 1.22% on VSS inside the block, at a clock buffer in
-channel 1 (all estimates: macro power from the specification's figures). The
-macros' power is the kit's Liberty figures plus these adders, which make
-79.7 mW of the 88.7 mW of macro power. Since drops add across levels, a 3%
-budget from bump to cell leaves the SoC's grid 1.3% of the supply at the
-block's M9 pins.
+Release 1.3.1's sign-off run 21 read 128.3 mW on the workload at TT, 8.6
+mW of it in the clock network, and a static drop of 1.54% on VDD and 1.25%
+on VSS inside the block (all estimates: macro power from the
+specification's figures). The macros' power is the kit's Liberty figures
+plus these adders, which make 79.7 mW of the 88.7 mW of macro power. Since
+drops add across levels, a 3% budget from bump to cell leaves the SoC's grid
+1.4% of the supply at the block's M9 pins.
