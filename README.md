@@ -6,20 +6,97 @@ reference frame around a gyro-predicted offset, turns each accepted match into
 two homography equations for its row band, and at frame end solves one
 smoothness-regularized system for the eight coefficients of every band. It is
 one flat block, `wpe_top`, in ASAP7 at 690 ps (1.45 GHz, SS, 0.63 V, 100 C),
-with 45 SRAM macros, built at 8 SAD lanes. The current work is release 1.3,
-release 1.2's function, floorplan and slot with 1,138 spare cells in the
-base layers and a revision byte in `ID` that a metal-only change can raise,
-so that the next change to the block can be made in the metal layers alone.
-Release 1.3 is commit 98bde9e: `make release` in a fresh clone of it,
-with an empty build folder and HOME, ended **SIGNOFF PASS** with the release
-bars and every own script passing (runs/24_release_1_3.rst), on the routed
-DEF with MD5 41248f554d1ccd3d2a04245adaab8c1b, from which the next
-metal-only change starts. The figures in this file come from that commit's
-sign-off run 20 and release run, each named with its run. Releases 1.2
-(9485192), 1.1 and 1.0 stay buildable from their commits (see their
-sections).
+with 45 SRAM macros, built at 8 SAD lanes. The current work is release
+1.3.1, release 1.3's function with four faults at the ports repaired: a
+frame started on the register defaults after a core reset alone, gyro seeds
+paired with the wrong frame after a core reset alone, a seeder that stopped
+behind a run of refused frames, and a refused frame that reported the
+framing error of the frame before it. The repaired RTL was laid out again by the flow
+in release 1.3's slot, with its spares and revision byte. The figures in
+this file come from sign-off run 21, `make signoff` in a fresh clone of
+commit eadd2db with an empty build folder and HOME, which ended
+**SIGNOFF PASS** with all 11 own scripts passing (runs/25_release_1_3_1.rst), and each names its run.
+Release 1.3 (98bde9e), 1.2 (9485192), 1.1 and 1.0 stay buildable from their
+commits (see their sections).
 
 <img src="doc/layout.png" width="200" alt="routed block: four macro columns, two logic channels, interfaces on the north edge">
+
+## Release 1.3.1
+
+Release 1.3.1 repairs four faults of release 1.3's RTL that legal input
+reaches, each shown first by a testbench step that fails on release 1.3
+(runs/25_release_1_3_1.rst).
+
+- **Settings at input start.** The front's copy of the settings loads one
+  edge after the configuration receiver takes a bundle, so a frame whose
+  `tuser` beats waited in the port buffers across a core reset alone started
+  on the register defaults, took every later beat and gave no output. No
+  frame now starts in the cycle after a take, between frames as after a
+  reset. The seeder's first frame after a reset also waits for a
+  configuration, a case of the same cause found by the review of the
+  specification's changes (row R42 of doc/design_review.rst).
+- **Frame pairing.** `wpe_frame_pair` counts gyro frames begun against luma
+  frames started, keeps the count through a core reset alone like the port
+  buffers, and after such a reset makes the side that passed fewer frames
+  drop whole frames, so that both sides pair on the same frame again. Before,
+  every frame after such a reset could be matched on another frame's seeds.
+- **Seeder behind refused frames.** The luma input waits while it is six
+  frames ahead of the gyro side, and the seeder begins a frame only while the
+  gyro side is at most one frame ahead. At most seven matcher releases are
+  then pending, so the seeder's count of them no longer saturates and loses
+  none, however many refused frames go before.
+- **Refused frame status.** A refused frame reads 0 in `ST_FRAME` bit 17.
+
+The specification (Input stage, Seeder, Frame sequencing, Resets) and the
+interface state the repaired behaviour, with the bounds of the frame pairing
+and the rule that a geometry change is committed between frames. The RTL
+changes are commits dcf7819 and 5d4307a; `ID` still reads 0x57504531.
+
+| Figure | Release 1.3 | Release 1.3.1 | Target | Run |
+|---|---|---|---|---|
+| setup at SS | +19.0 ps | +31.8 ps | at least +10 ps | sign-off runs 20 and 21 |
+| hold at FF (macro pin: estimate), at SS | +4.2 ps, +17.6 ps | +4.0 ps, +8.0 ps | at least 0 | sign-off runs 20 and 21 |
+| cell area, spares included | 17,688.1 um2 | 17,855.7 um2 | at most 18,100 | sign-off runs 20 and 21 |
+| synthesized cells | 91,235 | 90,701 | | sign-off runs 20 and 21 |
+| hold buffers (spares aside) | 2,670 | 2,176 | at most 4,700 | sign-off runs 20 and 21 (check-handoff) |
+| SLVT share | 7.4% | 13.1% | at most 16.7% | sign-off runs 20 and 21 (check-handoff) |
+| spare cells, area | 1,138 cells, 138.5 um2 (0.78%), two ring clusters | 1,136 cells, 137.7 um2 (0.77%), one ring cluster | 0.5% to 2% of cell area | sign-off runs 20 and 21 (check-handoff) |
+| largest distance from a logic cell to a cluster | 19.1 um | 19.2 um | at most 30 um | sign-off runs 20 and 21 (check-handoff) |
+| power on the workload at TT (estimate) | 129.05 mW | 128.29 mW | at most 136.0 | sign-off runs 20 and 21 |
+| power by class (mW) | registers 24.07, clock tree 8.77, clock gates 0.10, hold buffers 0.21, combinational 7.15, spares 0.09, macros 88.65 | registers 23.36, clock tree 8.47, clock gates 0.12, hold buffers 0.15, combinational 7.46, spares 0.08, macros 88.65 | | power breakdown of each run |
+| clock insertion delay at SS, TT, FF | `core_clk` 210.2 ps at SS; TT, FF and `ring_clk` not recorded | `core_clk` 204.0, 155.7, 130.1 ps; `ring_clk` 130.2, 102.3, 87.3 ps | | sign-off runs 20 and 21 (clocks) |
+| clock skew at SS; port skew | 23.7 ps; 9.3 ps | 20.3 ps; 7.2 ps | port skew at most 34.5 ps | sign-off runs 20 and 21 |
+| static IR drop VDD, VSS (estimate) | 1.55%, 1.28% | 1.54%, 1.25% | at most 3% | sign-off runs 20 and 21 |
+| coverage, lines and branches | 99.1%, 97.6% | 99.2%, 97.9% | at least 99.1%, 97.6% | sign-off runs 20 and 21 |
+| mutants, all and control | 30 of 30, 16 of 20 | 30 of 30, 16 of 20 | 30 of 30, 20 of 20 | sign-off runs 20 and 21 |
+| routed netlist equal to the RTL | proved (exit 0, 51 s) | proved (exit 0, 31 s) | proved | `make equiv` on flow runs 18 and 19 |
+| scan shift through every chain | 16 chains, 0 wrong bits | 16 chains (core 1,493 to 1,495 flops, ring 442), 0 wrong bits | | sign-off runs 20 and 21 (scan-sim) |
+
+Exit criteria of release 1.3.1 and the runs that show them:
+
+| Criterion | Result | Run |
+|---|---|---|
+| each of the four faults shown by a test that fails on release 1.3's RTL | four failing lines, in the sign-off's bench runs and in the four-state simulator | runs/25_release_1_3_1.rst |
+| each repair and each new seeder gate undone fails its bench run | 6 of 6 | `make sim-pairing-fault` |
+| twelve bench runs pass | 12 of 12 in the sign-off's simulator; the six fault copies fail | sign-off run 21 (bench) |
+| routed netlist equal to the RTL | proved (exit 0, 31 s) | `make equiv` on flow run 19 |
+| same slot: ports, pins, pin order, outline | 4 of 4 | sign-off run 21 (frozen) |
+| release 1.2's goals | 8 of 8 | sign-off run 21 (goals) |
+| `make signoff` in a fresh clone: SIGNOFF PASS, own scripts pass | SIGNOFF PASS, 30 checks passed, record 22 of 22; own scripts 11 of 11 | sign-off run 21 |
+
+Flow run 19 is `make views THREADS=8` on the working checkout at commit
+c74b3bf, whose RTL is that of 5d4307a; its routed DEF has MD5
+6588cc02ddc52214dddc683645b6eb70, and the build of commit eadd2db, which
+moves one declaration ahead of its use, gave the same DEF. It is a new run of the flow with release
+1.3's floorplan, macro places, grid, pins and spare plan, not an ECO on
+release 1.3's routed database, so the spare cells and tie cells are placed
+anew and the next metal-only change starts from this layout. The fault tests
+of the four-state reset check and of the crossing sweeps now take the
+receiver without its ring reset term from a copy of the current RTL, since
+release 1.0's copies in release/1.0/rtl/ no longer fit the current module
+ports. Those copies stay in the tree, outside the build and CI, and run at
+commit 98bde9e (release 1.3). `make release` has not been run on release
+1.3.1.
 
 ## Release 1.3
 
@@ -93,8 +170,9 @@ sign-off run 20 (runs/22_signoff_release_1_3_pass.rst), `make signoff` in a
 fresh clone of commit 0182640 with an empty build folder and HOME, rebuilt
 the same DEF again and ended **SIGNOFF PASS** with 30 checks passed (goals 8
 of 8, frozen 4 of 4, record 22 of 22) and all 11 own scripts. The figures of
-the table are from that run unless another is named. Later commits change
-the testbench's checks and documents, not the layout's inputs.
+the table are from that run unless another is named. The commits after it
+up to release 1.3 (98bde9e) change the testbench's checks and documents, not
+the layout's inputs.
 
 Exit criteria of release 1.3 and the runs that show them:
 
@@ -196,35 +274,37 @@ and gave the figures of the table above. Later commits add only records.
 
 ## Targets and results
 
-"Sign-off run 18" is `make signoff` in a fresh clone of commit 7690b23 beside
-the working checkout, with an empty build folder and an empty HOME:
-synthesis, the flow to the ECO stage, the hand-off views, the installed
+"Sign-off run 21" is `make signoff THREADS=8` in a fresh clone of commit
+eadd2db beside the working checkout, with an empty build folder and an empty
+HOME: synthesis, the flow to the ECO stage, the hand-off views, the installed
 `signoff` command's whole run (both modes at SS, TT and FF) and the
-project's own scripts (runs/16_signoff_release_1_2.rst).
+project's own scripts, in 64 minutes (runs/25_release_1_3_1.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, both modes | >= 0 at 690 ps; release 1.2 goal >= +10 ps | +30.4 ps (func, SS) | sign-off run 18 |
-| hold at SS, TT and FF, both modes | >= 0 | +3.5 ps (FF, at a macro pin: estimate, typical macro view), +18.5 ps (SS) | sign-off run 18 |
-| setup and hold, final layout | >= 0 | +17.1 ps, +5.3 ps (flow's own report) | flow run 17 |
-| clock latency, skew | none set | 218 ps at SS, 19.4 ps; port skew 6.2 ps | sign-off run 18 |
-| SLVT share of cells | at most 35%; release 1.2 goal at most 16.7% | 11.5% | sign-off run 18 (check-handoff) |
-| hold buffers | release 1.2 goal at most 4,700 | 2,306 | sign-off run 18 (check-handoff) |
-| cell area | release 1.2 goal at most 18,100 um2 | 17,706.9 um2 | sign-off run 18 (goals) |
-| power on the workload (TT) | release 1.2 goal at most 136.0 mW | 129.3 mW, clock 9.0 mW (estimate: macro power from the specification's figures) | sign-off run 18 (goals) |
-| static IR drop | at most 3% a rail | VDD 1.68%, VSS 1.22% (estimate) | sign-off run 18 |
-| withdrawn fakeram_256x64 | none | none in netlist, DEF, LEF or GDS | sign-off run 18, check-handoff, check-views |
-| north pin order | pin-order file | matches flow/wpe.pins | sign-off run 18 (frozen), check-handoff |
-| die area, outline | at most 51,300 um2, release 1.1's | 51,299.2 um2, unchanged | sign-off run 18 (goals, frozen) |
-| DRC, LVS, routing, antennas | clean | pass; 0 router markers, 0 antenna | sign-off run 18, flow run 17 |
-| crossings | every crossing listed | pass | sign-off run 18 |
-| equivalence, routed netlist to RTL | proved | proved (exit 0), 45 s | `make equiv` on flow run 17 |
-| scan | 16 chains shift | 16 chains, 0 wrong bits | sign-off run 18 (scan-sim) |
-| four-state reset check | no early take, ready low until configured, every control output known | 160 of 160 RTL runs, 40 of 40 on the routed netlist | sign-off run 18 (xcheck, xcheck-netlist) |
-| clock gates | each stops once its unit or macro is idle | 56 gates watched in every bench run, 56 of 56 at gate level | sign-off run 18 (bench, bench-netlist) |
-| workload frame | under 50,000 cycles; block interval 160 at 8 lanes | 37,195, equal to the model; 160 | sign-off run 18 (bench) |
-| coverage | 90% of lines and branches | 99.1%, 97.6% | sign-off run 18 |
-| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off run 18 |
+| setup at SS, both modes | >= 0 at 690 ps; release 1.2 goal >= +10 ps | +31.8 ps (func, SS) | sign-off run 21 |
+| hold at SS, TT and FF, both modes | >= 0 | +4.0 ps (FF, at a macro pin: estimate, typical macro view), +8.0 ps (SS), +9.1 ps (TT) | sign-off run 21 |
+| setup and hold, final layout | >= 0 | +28.5 ps, +5.1 ps (flow's own report) | flow run 19 |
+| clock insertion delay at SS, TT, FF | none set | `core_clk` 204.0, 155.7, 130.1 ps; `ring_clk` 130.2, 102.3, 87.3 ps | sign-off run 21 (clocks) |
+| clock skew at SS, port skew | port skew at most 34.5 ps | 20.3 ps; 7.2 ps | sign-off run 21 (clocks) |
+| SLVT share of cells | at most 35%; release 1.2 goal at most 16.7% | 13.1% | sign-off run 21 (check-handoff) |
+| hold buffers | release 1.2 goal at most 4,700 | 2,176 | sign-off run 21 (check-handoff) |
+| cell area, spares included | release 1.2 goal at most 18,100 um2 | 17,855.7 um2 | sign-off run 21 (goals) |
+| spare cells | 0.5% to 2% of cell area, every logic cell within 30 um of a cluster | 1,136 cells, 137.7 um2 (0.77%), 19.2 um | sign-off run 21 (check-handoff) |
+| power on the workload (TT) | release 1.2 goal at most 136.0 mW | 128.3 mW, clock 8.6 mW (estimate: macro power from the specification's figures) | sign-off run 21 (goals) |
+| static IR drop | at most 3% a rail | VDD 1.54%, VSS 1.25% (estimate) | sign-off run 21 |
+| withdrawn fakeram_256x64 | none | none in netlist, DEF, LEF or GDS | sign-off run 21, check-handoff, check-views |
+| north pin order | pin-order file | matches flow/wpe.pins | sign-off run 21 (frozen), check-handoff |
+| die area, outline | at most 51,300 um2, release 1.1's | 51,299.2 um2, unchanged | sign-off run 21 (goals, frozen) |
+| DRC, LVS, routing, antennas | clean | pass; 0 router markers, 0 antenna | sign-off run 21, flow run 19 |
+| crossings | every crossing listed | pass | sign-off run 21 |
+| equivalence, routed netlist to RTL | proved | proved (exit 0), 31 s | `make equiv` on flow run 19 |
+| scan | 16 chains shift | 16 chains (core 1,493 to 1,495 flops, ring 442), 0 wrong bits | sign-off run 21 (scan-sim) |
+| four-state reset check | no early take, ready low until configured, every control output known | 160 of 160 RTL runs, 40 of 40 on the routed netlist | sign-off run 21 (xcheck, xcheck-netlist) |
+| clock gates | each stops once its unit or macro is idle | 56 gates watched in every bench run, 56 of 56 at gate level | sign-off run 21 (bench, bench-netlist) |
+| workload frame | under 50,000 cycles; block interval 160 at 8 lanes | 37,195, equal to the model; 160 | sign-off run 21 (bench) |
+| coverage | 90% of lines and branches | 99.2%, 97.9% | sign-off run 21 |
+| mutants | 85% of all, 70% of control; release 1.3 goal 20 of 20 in control | 30 of 30, 16 of 20 | sign-off run 21 |
 
 The SRAM macros come with a typical timing view only, whose delays the
 constraints derate by 10% at every corner, and their power is the kit's
@@ -286,9 +366,10 @@ and runs/signoff.csv's re-recorded figures.
 Release 1.0 is commit 3f96cb3, and commit c89bd87 adds its records. `make
 release` in a checkout of either rebuilds it (routed DEF MD5
 3a1faa81defdfe03cd6fb40b068995bb), and commit 2d880d2 rebuilds it as the
-start of release 1.1's ECO. The current tree keeps release 1.0's copies of
-the two RTL files that release 1.1 changed (release/1.0/rtl/) for the
-four-state check's fault test only. Its release run (runs/07_release.rst) is
+start of release 1.1's ECO. The tree keeps release 1.0's copies of the two
+RTL files that release 1.1 changed (release/1.0/rtl/), outside the build and
+CI; the fault tests of releases 1.1 to 1.3 read them, and they run at commit
+98bde9e. Its release run (runs/07_release.rst) is
 `make release` in a fresh clone with an empty build folder: the level
 rebuilt to GDS, the sign-off's release bars, the own scripts and the views.
 It ended **SIGNOFF PASS** with 29 checks passed and nothing open, and every
@@ -330,19 +411,20 @@ router violations against signoff/pending; runs the early sign-off on the
 placed DEF; proves the routed netlist equal to the RTL; and runs the
 hand-off check (SLVT share, hold buffers, withdrawn macro, the spare cells and the revision byte's tie cells), the scan-shift
 check, the four-state reset check on the routed netlist, and the testbench's
-`selection` run on the routed netlist, with the locked cases and with the
+`selection` run on the routed netlist, with the committed cases and with the
 extra cases, every clock gate of the netlist watched. Each failing step that signoff/pending lists by name is reported
 and does not fail the run.
 
 The fault tests in the same run (`route-report-fault`, `clock-report-fault`,
 `check-floorplan-fault`, `slack-check-fault`, `check-handoff-fault`, `check-spares-fault`,
 `scan-sim-fault`, `bench-netlist-fault`, `xcheck-fault`, `sim-fault`, `sim-extra-fault`,
-`sim-crossing-fault`,
+`sim-crossing-fault`, `sim-pairing-fault`,
 `slot-reference-fault` and `run-steps-fault`) run each project check on an
 altered copy of its input, such as a deleted, emptied or truncated report, a
 netlist or DEF cut short, two swapped pins, a zero chain length, a hold
-buffer limit below the layout's count, or a workload case whose list of
-output beat cycles has one beat a cycle late or its last beat cut. A fault
+buffer limit below the layout's count, a workload case whose list of
+output beat cycles has one beat a cycle late or its last beat cut, or a copy
+of the RTL with one repair of release 1.3.1 undone. A fault
 test passes only if its check fails with the expected message, so that a
 check stopping for another reason does not count. The router leaves its
 report empty after a clean route, so the route stage accepts an empty report
@@ -368,71 +450,50 @@ scripts take from a hook file are described in tools/README.rst.
 
 ## Status
 
-Release 1.3 (commit 98bde9e) stands as follows.
+Release 1.3.1 (sign-off run 21, commit eadd2db) stands as follows.
 
 Closed:
-- spare cells: the plan in the specification's floorplan section, reviewed
-  before the flow script (rows R38 to R41); 54 clusters, 1,138 LVT cells,
-  138.5 um2 (0.78% of the cell area), largest distance from a logic cell to
-  a cluster 19.1 um, no floating spare input and no connected combinational
-  output, spare flops on local leaf clocks and in their domains' chains; the
-  hand-off check measures all of it and fails on a layout without a cluster
-  and on a floating spare input (flow run 18, `make check-handoff`,
-  `make check-spares-fault`); the power breakdown has a spare class and the
-  hold buffer count leaves spares out; the integration notes name them;
-- revision byte: `ID` bits 7:0 from tie cells through `wpe_revision`, both
-  values within 5 um of every bit's reader in the layout, `ID` still
-  0x57504531; flow run 18's routed netlist, spares included, is proved equal
-  to the RTL (`make equiv`, exit 0, 51 s) and all 16 chains shift without a
-  wrong bit (`make scan-sim`);
-- same slot, same targets: the floorplan, macro places, pins and grid are
-  release 1.2's, and sign-off run 20 passes frozen 4 of 4 and goals 8 of 8
-  (cell area with spares 17,688.1 um2 against 18,100, 129.05 mW against
-  136.0, setup +19.0 ps at SS, hold +4.2 ps at FF and +17.6 ps at SS, 2,670
-  hold buffers against 4,700, SLVT 7.4% against 16.7%);
-- whole sign-off and release: sign-off run 20 (`make signoff` in a fresh
-  clone of 0182640, empty build folder and HOME) and the release run
-  (`make release` in a fresh clone of 98bde9e) ended SIGNOFF PASS, the
-  second with the release bars, each with 30 checks passed and all 11 own
-  scripts, on the same routed DEF as flow run 18;
-- testbench: the column-offset frames are part of `test=selection`, so
-  mutant 17 (release 1.2's survivor) fails a sign-off run and row R35 is
-  covered inside the twelve runs; `crossing_resets` resets each domain alone
-  and both together in every step of a configuration transfer, with two
-  settings told apart whole, reads the status registers in the first ring
-  cycle after each reset and checks all four after a ring reset around a
-  status transfer (rows R22, R23; `make sim-crossing-fault` fails it on
-  release 1.0's receiver, on a flipped result bit, and each of these checks
-  first on a bad input of its own: four RTL faults of the register, copy and
-  status resets and a case with settings C written for D; the quiet window
-  after both resets is 10,000 core cycles, long enough for a core on either
-  setting); coverage unchanged
-  at 99.1% of lines and 97.6% of branches, the twelve runs in 25.5 s
-  (runs/19_testbench_1_3.rst); the withdrawn request for a `test_mode` term
-  on the read register gates is no longer an open item.
+- the four faults of release 1.3 at the ports: each has a testbench step
+  that failed on release 1.3's RTL and passes now (runs/25_release_1_3_1.rst),
+  and `make sim-pairing-fault` fails each bench run on a copy of the RTL with
+  its repair undone, the seeder's two new gates included (6 of 6);
+- the specification and interface state the input start's wait after a
+  take, the frame pairing and its bounds, the drops after a core reset
+  alone, the seeder's first frame after a reset and a refused frame's status
+  bits; the review of those changes is rows R42 to R54 of
+  doc/design_review.rst;
+- layout: flow run 19 in release 1.3's slot, routed netlist proved equal to
+  the RTL (`make equiv`, exit 0, 31 s), frozen 4 of 4 and goals 8 of 8 in sign-off run 21 (cell area 17,855.7 um2 against 18,100, 128.3 mW against 136.0, setup +31.8 ps at SS, hold +4.0 ps at FF and +8.0 ps at SS, 2,176 hold buffers against 4,700, SLVT 13.1% against 16.7%);
+- sign-off: sign-off run 21 (`make signoff` in a fresh clone of eadd2db, empty build folder and HOME) ended SIGNOFF PASS with 30 checks passed and all 11 own scripts, on flow run 19's routed DEF (MD5 6588cc02ddc52214dddc683645b6eb70); the integration notes give its hand-off figures, insertion delays at SS, TT and FF for both clocks included;
+- release 1.3's state below (spares, revision byte, slot and goals) carries
+  over to the new layout, with the figures of sign-off run 21.
 
 Open:
-- mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20
-  in control logic (sign-off run 20), against the goal of 20 of 20; the
-  sign-off's own bar of 14 of 20 is met. The release 1.0 survivors 92, 94,
-  97 and 101 differ from the RTL only in states that no input sequence
-  allowed by the specification reaches, and the equivalence check of each
-  mutated copy against the RTL (`make equiv-mutant`) ended with no answer,
-  because the proofs need an invariant within one copy that its search does
-  not find and that could not be given to it. After three attempts they
-  stay listed in signoff/pending (`mutants-control`) as survivors, neither
-  killed nor proved (runs/23_mutant_survivors.rst);
+- `ID` reads 0x57504531 in release 1.3.1 as in 1.3, so software can't tell
+  the two apart by `ID`; the revision byte is kept for metal-only changes;
+- mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20 in control logic (sign-off run 21), the same survivors as release 1.3's run, against release 1.3's goal of 20 of 20; the sign-off's own bar of 14 of 20 is met; the survivors 92, 94, 97 and 101 are release
+  1.0's, differ from the RTL only in states that no input sequence allowed
+  by the specification reaches, and the equivalence check of each mutated
+  copy (`make equiv-mutant`) ended with no answer, because the proofs need an
+  invariant within one copy that its search does not find and that could
+  not be given to it. They stay listed in signoff/pending
+  (`mutants-control`), neither killed nor proved (runs/23_mutant_survivors.rst);
+- the testbench does not check a bundle taken in the cycle in which a frame
+  could start between frames (the same gate is checked after a core reset),
+  nor the limit on resets at the pins (review row R43, stated, not
+  simulated); the two checks of the gyro side's bound wait a fixed 1,000
+  cycles, not for an event at the ports;
 - the check that the new settings arrive after a core reset alone is seen
   to fail on a copy of the case only, as no RTL fault was found that the
   sweep ends on the whole old settings; the sweep checks mixes of single
   registers of its two settings, not of two or more;
-- the interface now states that the four status reads can combine two
-  frames when new status lands between them, and that after a ring reset
-  during a status transfer the frame's status lands at the fourth ring edge
-  after `ring_rst_n` rises while the core still requests; both are derived
-  from the RTL. The testbench checks neither: it still fails a mix of two
-  frames in the four reads (no step met one), and it does not check the
-  cycle of the late landing;
+- the interface states that the four status reads can combine two frames
+  when new status lands between them, and that after a ring reset during a
+  status transfer the frame's status lands at the fourth ring edge after
+  `ring_rst_n` rises while the core still requests; both are derived from
+  the RTL. The testbench checks neither: it still fails a mix of two frames
+  in the four reads (no step met one), and it does not check the cycle of
+  the late landing;
 - no trial change has used the spares yet (review row R41's register bit
   with its reset is a recipe, not a tested change);
 - the pulse when `test_mode` falls with the resets released is not
@@ -447,9 +508,17 @@ Open:
   simulator's single `selection` run on the routed netlist;
 - power, IR drop and slack at macro pins are estimates, because the macros
   have only a typical timing view and the specification's power figures;
-- known weaknesses: gyro samples taken before a core reset alone are lost;
-  geometry should be committed between frames; a `COMMIT` under way during a
-  ring reset is lost, so software commits again after one.
+- `make release` has not been run on release 1.3.1; with the release bars
+  the `mutants-control` item of signoff/pending is left to the project;
+- the new-settings bit in `ST_FRAME` requested for release 1.4 is not built;
+- known weakness: a `COMMIT` under way during a ring reset is lost, so
+  software commits again after one.
+
+Release 1.3's closing figures (commit 98bde9e, sign-off run 20 and its
+release run): 129.05 mW, 17,688.1 um2 with spares, 2,670 hold buffers, SLVT
+7.4%, setup +19.0 ps at SS, hold +4.2 ps at FF, SIGNOFF PASS with the
+release bars, own scripts 11 of 11, mutants 30 of 30 and 16 of 20, coverage
+99.1% and 97.6%.
 
 Release 1.2's closing figures (commit 9485192, release run of release 1.2):
 129.3 mW, 17,706.9 um2, 2,306 hold buffers, SLVT 11.5%, setup +30.4 ps,
@@ -465,8 +534,12 @@ a815410 and 8780fea, release 1.2, clock the input stage's read registers
 through seven gates behind the SAD array's gate (the power breakdown,
 runs/13_power_breakdown.rst, and the hold buffers of runs/15); commit
 33b79f4, release 1.3, takes `ID` bits 7:0 from tie cells through
-`wpe_revision`, so that a metal-only change shows in the block's identity.
-Later RTL changes need a reason from a report, a review or a failing test.
+`wpe_revision`, so that a metal-only change shows in the block's identity;
+commits dcf7819 and 5d4307a, release 1.3.1, repair the four faults at the
+ports that the testbench steps of runs/25_release_1_3_1.rst show, and
+eadd2db moves a declaration ahead of its use (a warning of synthesis, same
+netlist). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Layout of the repository
 
@@ -475,10 +548,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | rtl/ | SystemVerilog RTL, one module a file |
 | tb/ | top-level testbench; models of the macros, the clock gate cells (generated) and the reset bypass cell |
 | model/ | reference model and case generator |
-| tests/ | generated cases, scan and four-state check benches |
+| tests/ | generated cases, scan and four-state check benches, RTL faults for the crossing and pairing fault tests |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | one Tcl script a layout stage, the scan restitch, settings, pin-order file, release 1.1's slot cut and its checksum |
-| release/1.0/rtl/ | release 1.0's copies of the two RTL files that release 1.1 changed, read by the four-state check's fault test |
+| release/1.0/rtl/ | release 1.0's copies of the two RTL files that release 1.1 changed, read by the fault tests up to commit 98bde9e and outside the build since |
 | scripts/ | project checks, the power breakdown and the slot cut |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, design review, integration notes |
