@@ -11,11 +11,12 @@ with 45 SRAM macros, built at 8 SAD lanes. The current work is release
 frame started on the register defaults after a core reset alone, gyro seeds
 paired with the wrong frame after a core reset alone, a seeder that stopped
 behind a run of refused frames, and a refused frame that reported the
-framing error of the frame before it. The repaired RTL was laid out again by the flow
-in release 1.3's slot, with its spares and revision byte. The figures in
-this file come from sign-off run 21, `make signoff` in a fresh clone of
-commit eadd2db with an empty build folder and HOME, which ended
-**SIGNOFF PASS** with all 11 own scripts passing (runs/25_release_1_3_1.rst), and each names its run.
+framing error of the frame before it. The repaired RTL was laid out again
+by the flow in release 1.3's slot, with its spares and revision byte. The
+figures in this file come from sign-off run 21, `make signoff` in a fresh
+clone of commit eadd2db with an empty build folder and HOME, which ended
+**SIGNOFF PASS** with all 11 own scripts passing
+(runs/25_release_1_3_1.rst), and each names its run.
 Release 1.3 (98bde9e), 1.2 (9485192), 1.1 and 1.0 stay buildable from their
 commits (see their sections).
 
@@ -50,7 +51,8 @@ reaches, each shown first by a testbench step that fails on release 1.3
 The specification (Input stage, Seeder, Frame sequencing, Resets) and the
 interface state the repaired behaviour, with the bounds of the frame pairing
 and the rule that a geometry change is committed between frames. The RTL
-changes are commits dcf7819 and 5d4307a; `ID` still reads 0x57504531.
+changes are commits dcf7819 and 5d4307a, and eadd2db moves a declaration
+ahead of its use; `ID` still reads 0x57504531.
 
 | Figure | Release 1.3 | Release 1.3.1 | Target | Run |
 |---|---|---|---|---|
@@ -78,7 +80,7 @@ Exit criteria of release 1.3.1 and the runs that show them:
 |---|---|---|
 | each of the four faults shown by a test that fails on release 1.3's RTL | four failing lines, in the sign-off's bench runs and in the four-state simulator | runs/25_release_1_3_1.rst |
 | each repair and each new seeder gate undone fails its bench run | 6 of 6 | `make sim-pairing-fault` |
-| twelve bench runs pass | 12 of 12 in the sign-off's simulator; the six fault copies fail | sign-off run 21 (bench) |
+| twelve bench runs pass | 12 of 12 in the sign-off's simulator | sign-off run 21 (bench) |
 | routed netlist equal to the RTL | proved (exit 0, 31 s) | `make equiv` on flow run 19 |
 | same slot: ports, pins, pin order, outline | 4 of 4 | sign-off run 21 (frozen) |
 | release 1.2's goals | 8 of 8 | sign-off run 21 (goals) |
@@ -87,10 +89,11 @@ Exit criteria of release 1.3.1 and the runs that show them:
 Flow run 19 is `make views THREADS=8` on the working checkout at commit
 c74b3bf, whose RTL is that of 5d4307a; its routed DEF has MD5
 6588cc02ddc52214dddc683645b6eb70, and the build of commit eadd2db, which
-moves one declaration ahead of its use, gave the same DEF. It is a new run of the flow with release
-1.3's floorplan, macro places, grid, pins and spare plan, not an ECO on
-release 1.3's routed database, so the spare cells and tie cells are placed
-anew and the next metal-only change starts from this layout. The fault tests
+moves one declaration ahead of its use, gave the same DEF. It is a new run
+of the flow with release 1.3's floorplan, macro places, grid, pins and spare
+plan, not an ECO on release 1.3's routed database, so the spare cells and
+tie cells are placed anew and the next metal-only change starts from this
+layout. The fault tests
 of the four-state reset check and of the crossing sweeps now take the
 receiver without its ring reset term from a copy of the current RTL, since
 release 1.0's copies in release/1.0/rtl/ no longer fit the current module
