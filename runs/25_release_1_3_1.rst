@@ -54,7 +54,12 @@ in the four-state simulator:
    BENCH FAIL: refused frame after a framing error: ST_FRAME reads 00030008 after 8 frames, expected 00010008
 
 The beat received in the second line is the model's first beat for luma
-frame 4 matched on frame 5's samples. The steps are in the runs
+frame 4 matched on frame 5's samples. The same four runs were also made in
+the four-state simulator at 40 lanes, with a copy of the package whose
+``LANES`` is 40 in the build folder (``make sim`` with ``BENCH_FILES``
+naming the copy): on release 1.3's RTL each fails on the same line, and on
+release 1.3.1's RTL (commit c9459f7) all four pass. No make target keeps
+this 40-lane run. The steps are in the runs
 ``reset_core``, ``stream_align``, ``settings`` and ``edges``. Two more steps
 hold the seeder's new gates: a frame-start sample held in the gyro buffer
 across a core reset alone (``reset_core``) and the gyro side's bound after a
