@@ -485,7 +485,9 @@ Open:
   could start between frames (the same gate is checked after a core reset),
   nor the limit on resets at the pins (review row R43, stated, not
   simulated); the two checks of the gyro side's bound wait a fixed 1,000
-  cycles, not for an event at the ports;
+  cycles, not for an event at the ports; the four faults' runs at 40 lanes
+  were made by hand in the simulator (runs/25_release_1_3_1.rst), and no
+  make target keeps them;
 - the check that the new settings arrive after a core reset alone is seen
   to fail on a copy of the case only, as no RTL fault was found that the
   sweep ends on the whole old settings; the sweep checks mixes of single
