@@ -228,3 +228,7 @@ two; the ring scan chain is 442 flops long. The four control survivors are
 release 1.3's and stand as in runs/23_mutant_survivors.rst. The sign-off DRC
 ran on 107 of the die's 532 windows, as the command draws them. ``make
 release`` was not run on this commit.
+
+.ci/run in a fresh clone of commit c9459f7, with an empty HOME and a new
+build folder, ran ``make test`` to 34 of 34 steps passed in 16 minutes
+(``sim-pairing-fault`` among them), and its routed DEF has the same MD5.

@@ -85,6 +85,7 @@ Exit criteria of release 1.3.1 and the runs that show them:
 | same slot: ports, pins, pin order, outline | 4 of 4 | sign-off run 21 (frozen) |
 | release 1.2's goals | 8 of 8 | sign-off run 21 (goals) |
 | `make signoff` in a fresh clone: SIGNOFF PASS, own scripts pass | SIGNOFF PASS, 30 checks passed, record 22 of 22; own scripts 11 of 11 | sign-off run 21 |
+| `make test` through .ci/run in a fresh clone with an empty HOME | 34 of 34 steps, 16 minutes, same routed DEF | .ci/run on commit c9459f7 |
 
 Flow run 19 is `make views THREADS=8` on the working checkout at commit
 c74b3bf, whose RTL is that of 5d4307a; its routed DEF has MD5
