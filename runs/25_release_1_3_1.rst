@@ -80,8 +80,10 @@ last lines of the first block recur). The twelve bench runs took 19.8 s of simul
 sign-off run 21.
 
 Not checked by the testbench: a bundle taken in the cycle in which a frame
-could start between frames (the same gate as the reset case, which is
-checked), and the limit on resets at the pins, which the specification
+could start between frames, because at the ports that frame running on the
+previous bundle can't be told from the bundle arriving a cycle later (the
+same gate serves the reset case, which is checked), and the limit on resets
+at the pins, which the specification
 states and no run drives (review row R43). The two checks of the gyro
 side's bound wait a fixed 1,000 cycles, about 20 times the arrival of the
 settings after a reset.

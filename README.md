@@ -483,8 +483,11 @@ Open:
   not be given to it. They stay listed in signoff/pending
   (`mutants-control`), neither killed nor proved (runs/23_mutant_survivors.rst);
 - the testbench does not check a bundle taken in the cycle in which a frame
-  could start between frames (the same gate is checked after a core reset),
-  nor the limit on resets at the pins (review row R43, stated, not
+  could start between frames: at the ports, that frame running on the
+  previous bundle can't be told from the bundle arriving a cycle later, so
+  only the case after a core reset, where the copy held the defaults, shows
+  the fault (the same gate serves both); nor does it check the limit on
+  resets at the pins (review row R43, stated, not
   simulated); the two checks of the gyro side's bound wait a fixed 1,000
   cycles, not for an event at the ports; the four faults' runs at 40 lanes
   were made by hand in the simulator (runs/25_release_1_3_1.rst), and no
