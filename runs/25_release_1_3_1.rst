@@ -228,9 +228,33 @@ The placement put enough ring flops (a tenth of the domain's) in one window
 only, so one cluster carries the two ring spare flops where release 1.3 had
 two; the ring scan chain is 442 flops long. The four control survivors are
 release 1.3's and stand as in runs/23_mutant_survivors.rst. The sign-off DRC
-ran on 107 of the die's 532 windows, as the command draws them. ``make
-release`` was not run on this commit.
+ran on 107 of the die's 532 windows, as the command draws them.
 
 .ci/run in a fresh clone of commit c9459f7, with an empty HOME and a new
 build folder, ran ``make test`` to 34 of 34 steps passed in 16 minutes
 (``sim-pairing-fault`` among them), and its routed DEF has the same MD5.
+
+Release run
+-----------
+
+The release run of release 1.3.1 is ``make release THREADS=8`` in a fresh
+clone of commit 54b9a22 beside the working checkout, with an empty build
+folder and an empty HOME. It rebuilt flow run 19's routed DEF bit for bit
+(MD5 6588cc02ddc52214dddc683645b6eb70) and took 43 minutes in the sign-off
+command and 50 minutes in all.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2545 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS wpe: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == signoff-release: pass (2557 s)
+   12 passed, 0 failed
+
+The own scripts passed, 11 of 11. The figures equal sign-off run 21's (128.29
+mW, 17,855.7 um2, 90,701 synthesized cells, setup +31.8 ps at SS, hold +4.0
+ps at FF and +8.0 ps at SS, clock latency 204.0 ps and skew 20.3 ps at SS,
+port skew 7.2 ps, IR drop 1.54% and 1.25%, coverage 99.203% and 97.870%,
+mutants 30 of 30 and 16 of 20), with the same four control survivors, which
+signoff/pending lists under a key of the project's own.

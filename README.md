@@ -86,6 +86,7 @@ Exit criteria of release 1.3.1 and the runs that show them:
 | release 1.2's goals | 8 of 8 | sign-off run 21 (goals) |
 | `make signoff` in a fresh clone: SIGNOFF PASS, own scripts pass | SIGNOFF PASS, 30 checks passed, record 22 of 22; own scripts 11 of 11 | sign-off run 21 |
 | `make test` through .ci/run in a fresh clone with an empty HOME | 34 of 34 steps, 16 minutes, same routed DEF | .ci/run on commit c9459f7 |
+| `make release` in a fresh clone: SIGNOFF PASS with the release bars, own scripts pass | met, same routed DEF and figures as sign-off run 21 | release run of 1.3.1 (commit 54b9a22) |
 
 Flow run 19 is `make views THREADS=8` on the working checkout at commit
 c74b3bf, whose RTL is that of 5d4307a; its routed DEF has MD5
@@ -99,8 +100,13 @@ of the four-state reset check and of the crossing sweeps now take the
 receiver without its ring reset term from a copy of the current RTL, since
 release 1.0's copies in release/1.0/rtl/ no longer fit the current module
 ports. Those copies stay in the tree, outside the build and CI, and run at
-commit 98bde9e (release 1.3). `make release` has not been run on release
-1.3.1.
+commit 98bde9e (release 1.3).
+
+Release 1.3.1 is commit 54b9a22. `make release THREADS=8` in a fresh clone
+of it, with an empty build folder and HOME, rebuilt the same routed DEF and
+ended **SIGNOFF PASS** with the release bars, 30 checks passed and all 11
+own scripts, in 50 minutes, with sign-off run 21's figures
+(runs/25_release_1_3_1.rst).
 
 ## Release 1.3
 
@@ -454,7 +460,8 @@ scripts take from a hook file are described in tools/README.rst.
 
 ## Status
 
-Release 1.3.1 (sign-off run 21, commit eadd2db) stands as follows.
+Release 1.3.1 (commit 54b9a22; sign-off run 21 on commit eadd2db, and the
+release run) stands as follows.
 
 Closed:
 - the four faults of release 1.3 at the ports: each has a testbench step
@@ -467,17 +474,28 @@ Closed:
   bits; the review of those changes is rows R42 to R54 of
   doc/design_review.rst;
 - layout: flow run 19 in release 1.3's slot, routed netlist proved equal to
-  the RTL (`make equiv`, exit 0, 31 s), frozen 4 of 4 and goals 8 of 8 in sign-off run 21 (cell area 17,855.7 um2 against 18,100, 128.3 mW against 136.0, setup +31.8 ps at SS, hold +4.0 ps at FF and +8.0 ps at SS, 2,176 hold buffers against 4,700, SLVT 13.1% against 16.7%);
-- sign-off: sign-off run 21 (`make signoff` in a fresh clone of eadd2db, empty build folder and HOME) ended SIGNOFF PASS with 30 checks passed and all 11 own scripts, on flow run 19's routed DEF (MD5 6588cc02ddc52214dddc683645b6eb70); the integration notes give its hand-off figures, insertion delays at SS, TT and FF for both clocks included;
+  the RTL (`make equiv`, exit 0, 31 s), frozen 4 of 4 and goals 8 of 8 in
+  sign-off run 21 (cell area 17,855.7 um2 against 18,100, 128.3 mW against
+  136.0, setup +31.8 ps at SS, hold +4.0 ps at FF and +8.0 ps at SS, 2,176
+  hold buffers against 4,700, SLVT 13.1% against 16.7%);
+- sign-off and release: sign-off run 21 (`make signoff` in a fresh clone of
+  eadd2db, empty build folder and HOME) ended SIGNOFF PASS with 30 checks
+  passed and all 11 own scripts, on flow run 19's routed DEF (MD5
+  6588cc02ddc52214dddc683645b6eb70), and the release run (`make release` in
+  a fresh clone of 54b9a22) ended SIGNOFF PASS with the release bars on the
+  same DEF; the integration notes give the hand-off figures, insertion
+  delays at SS, TT and FF for both clocks included;
 - release 1.3's state below (spares, revision byte, slot and goals) carries
   over to the new layout, with the figures of sign-off run 21.
 
 Open:
 - `ID` reads 0x57504531 in release 1.3.1 as in 1.3, so software can't tell
   the two apart by `ID`; the revision byte is kept for metal-only changes;
-- mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20 in control logic (sign-off run 21), the same survivors as release 1.3's run, against release 1.3's goal of 20 of 20; the sign-off's own bar of 14 of 20 is met; the survivors 92, 94, 97 and 101 are release
-  1.0's, differ from the RTL only in states that no input sequence allowed
-  by the specification reaches, and the equivalence check of each mutated
+- mutants: the sign-off's draw on this RTL is caught 30 of 30 and 16 of 20
+  in control logic (sign-off run 21 and the release run), against release
+  1.3's goal of 20 of 20; the sign-off's own bar of 14 of 20 is met. The
+  survivors 92, 94, 97 and 101 are release 1.0's, differ from the RTL only
+  in states that no input sequence allowed by the specification reaches, and the equivalence check of each mutated
   copy (`make equiv-mutant`) ended with no answer, because the proofs need an
   invariant within one copy that its search does not find and that could
   not be given to it. They stay listed in signoff/pending
@@ -517,8 +535,9 @@ Open:
   simulator's single `selection` run on the routed netlist;
 - power, IR drop and slack at macro pins are estimates, because the macros
   have only a typical timing view and the specification's power figures;
-- `make release` has not been run on release 1.3.1; with the release bars
-  the `mutants-control` item of signoff/pending is left to the project;
+- with the release bars the `mutants-control` item of signoff/pending is
+  left to the project, so the release run of release 1.3.1 passes with the
+  four control survivors still open;
 - the new-settings bit in `ST_FRAME` requested for release 1.4 is not built;
 - known weakness: a `COMMIT` under way during a ring reset is lost, so
   software commits again after one.
