@@ -272,4 +272,7 @@ scripts and settings. Its routed DEF has MD5
 6588cc02ddc52214dddc683645b6eb70, and the build of commit eadd2db (one
 declaration moved) gave the same DEF. The record run on its layout wrote
 runs/signoff.csv at commit f46e001. Sign-off run 21 is ``make signoff`` in a
-fresh clone of commit eadd2db (runs/25_release_1_3_1.rst).
+fresh clone of commit eadd2db, and the release run of release 1.3.1 is
+``make release`` in a fresh clone of commit 54b9a22; both rebuilt the same
+routed DEF and ended SIGNOFF PASS, the second with the release bars
+(runs/25_release_1_3_1.rst).

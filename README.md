@@ -16,8 +16,9 @@ by the flow in release 1.3's slot, with its spares and revision byte. The
 figures in this file come from sign-off run 21, `make signoff` in a fresh
 clone of commit eadd2db with an empty build folder and HOME, which ended
 **SIGNOFF PASS** with all 11 own scripts passing
-(runs/25_release_1_3_1.rst), and each names its run.
-Release 1.3 (98bde9e), 1.2 (9485192), 1.1 and 1.0 stay buildable from their
+(runs/25_release_1_3_1.rst), and each names its run. Release 1.3.1 is
+commit 54b9a22, whose `make release` in a fresh clone ended SIGNOFF PASS
+with the release bars on the same routed DEF. Release 1.3 (98bde9e), 1.2 (9485192), 1.1 and 1.0 stay buildable from their
 commits (see their sections).
 
 <img src="doc/layout.png" width="200" alt="routed block: four macro columns, two logic channels, interfaces on the north edge">
